@@ -1,0 +1,212 @@
+Nisaetus-FFBR interface
+=======================
+
+This manual gives what is seen at the pins and registers of both levels,
+``ffbr_top`` and the port partition ``ffbr_port``. The data formats and the
+arithmetic are defined in the specification (``doc/specification.rst``).
+
+Ports of ffbr_top
+-----------------
+
+N runs from 0 to 7. Every input is sampled and every output is launched on the
+rising edge of the clock named in the table.
+
+==========================  =====  ======  ==========  ==============================================
+port                        dir    width   clock       function
+==========================  =====  ======  ==========  ==============================================
+``core_clk``                in     1       --          core clock, 1.2 GHz
+``core_rst_n``              in     1       async       core reset, active low
+``frame_strobe``            in     1       core_clk    one-cycle pulse that starts an output frame
+``rx_clk_N``                in     1       --          converter link receive clock, 150 MHz
+``rx_rst_n_N``              in     1       async       rx reset of beam N, active low
+``rx_valid_N``              in     1       rx_clk_N    rx_data_N holds a sample
+``rx_data_N``               in     32      rx_clk_N    sample, I in bits 31:16, Q in bits 15:0
+``tx_clk_N``                in     1       --          converter link transmit clock, 150 MHz
+``tx_rst_n_N``              in     1       async       tx reset of beam N, active low
+``tx_valid_N``              out    1       tx_clk_N    tx_data_N holds a sample
+``tx_data_N``               out    32      tx_clk_N    sample, I in bits 31:16, Q in bits 15:0
+``ring_clk``                in     1       --          configuration ring clock, 100 MHz
+``ring_rst_n``              in     1       async       ring reset, active low
+``ring_in_valid``           in     1       ring_clk    ring_in_data holds a ring word
+``ring_in_data``            in     16      ring_clk    ring word from the host
+``ring_out_valid``          out    1       ring_clk    ring_out_data holds a ring word
+``ring_out_data``           out    16      ring_clk    ring word to the host
+``test_mode``               in     1       static      1 in every test mode
+``scan_en``                 in     1       static      1 while scan chains shift
+``scan_in``                 in     104     shift       chain inputs, bits 12N to 12N+11 for u_port_N, 96 to 103 for the top
+``scan_out``                out    104     shift       chain outputs, numbered as scan_in
+==========================  =====  ======  ==========  ==============================================
+
+Ports of ffbr_port
+------------------
+
+=====================  =====  ======  ==========  ==============================================
+port                   dir    width   clock       function
+=====================  =====  ======  ==========  ==============================================
+``core_clk``           in     1       --          core clock
+``core_rst_n``         in     1       async       core reset, active low
+``rx_clk``             in     1       --          receive clock
+``rx_rst_n``           in     1       async       rx reset, active low
+``rx_valid``           in     1       rx_clk      rx_data holds a sample
+``rx_data``            in     32      rx_clk      sample
+``tx_clk``             in     1       --          transmit clock
+``tx_rst_n``           in     1       async       tx reset, active low
+``tx_valid``           out    1       tx_clk      tx_data holds a sample
+``tx_data``            out    32      tx_clk      sample
+``ring_clk``           in     1       --          ring clock
+``ring_rst_n``         in     1       async       ring reset, active low
+``ring_in_valid``      in     1       ring_clk    ring word from the previous node
+``ring_in_data``       in     16      ring_clk
+``ring_out_valid``     out    1       ring_clk    ring word to the next node
+``ring_out_data``      out    16      ring_clk
+``band_out_valid``     out    1       core_clk    band_out_data holds a subband word
+``band_out_last``      out    1       core_clk    last word of an analysis frame
+``band_out_parity``    out    1       core_clk    shift parity of the frame, valid with band_out_last
+``band_out_data``      out    64      core_clk    channel 2w in bits 31:0, channel 2w+1 in bits 63:32
+``band_in_valid``      in     1       core_clk    band_in_data holds a subband sample
+``band_in_first``      in     1       core_clk    first sample (channel 0) of an output frame
+``band_in_parity``     in     1       core_clk    shift parity of the output frame, valid with band_in_first
+``band_in_data``       in     32      core_clk    subband sample, I in bits 31:16
+``test_mode``          in     1       static
+``scan_en``            in     1       static
+``scan_in``            in     12      shift       chain inputs
+``scan_out``           out    12      shift       chain outputs
+=====================  =====  ======  ==========  ==============================================
+
+Every partition output is driven by a register, and ``band_in_*`` and
+``ring_in_*`` are captured in a register at the partition edge.
+
+Subband interface
+-----------------
+
+``band_out`` and ``band_in`` connect each partition with the switch on the
+core clock. A partition drives ``band_out_valid`` for one cycle per word, ten
+words per analysis frame, exactly four cycles apart. The last word of the
+frame has ``band_out_last`` set and carries the frame's parity on
+``band_out_parity``. The switch drives ``band_in_valid`` for one cycle per
+sample, 20 samples per output frame, exactly four cycles apart, channel 0
+first with ``band_in_first`` and the output frame's parity on
+``band_in_parity``. The first sample follows the strobe by at most 20 cycles.
+
+Configuration ring
+------------------
+
+A packet is two ring words on consecutive valid cycles, a header and then a
+data word. ``ring_in_valid`` may stay high across packets, and a node counts
+valid words from reset to tell headers from data.
+
+=========  ==========  ====================================================
+bits       field       meaning
+=========  ==========  ====================================================
+15:12      hop         nodes still to pass before the target
+11:10      op          00 served or empty, 01 write, 10 read, 11 broadcast write
+9:8        --          zero
+7:0        address     register address in the target node
+=========  ==========  ====================================================
+
+The nodes are numbered by hop from the host: the top's node is 0,
+``u_port_0`` to ``u_port_3`` are 1 to 4, and ``u_port_7`` to ``u_port_4`` are
+5 to 8. A node that receives a write or read with a hop of zero serves it and
+passes the packet on with op 00; a read replaces the data word with the
+register's value. A node that receives a write or read with a hop above zero
+passes it on with the hop less one. Packets with op 00 pass unchanged. A
+broadcast write is served by every partition node, not by the top's node, and
+passes unchanged. Every packet returns to the host on ``ring_out`` in the
+order sent, nine ring cycles later plus the ring's own register stages.
+
+Registers that live in the core domain are written through a queue of two
+entries in each node, handed over by a request and acknowledge handshake. The
+host spaces packets to one node at least three ring cycles apart, which the
+queue always absorbs. A write that finds the queue full is dropped and sets
+the node's sticky overrun bit. Reads return a ring-domain copy of each
+register that the node refreshes continuously, so a read that follows a write
+by fewer than eight ring cycles can return the old value. Unused addresses
+read as zero and ignore writes.
+
+Partition registers
+-------------------
+
+=======  ===============  ======  =====================================================
+addr     name             access  bits
+=======  ===============  ======  =====================================================
+0x00     CTRL             RW      0 ENABLE, 0 after core reset
+0x01     STATUS           R       0 RX_UNDERFLOW, 1 RX_OVERFLOW, 2 TX_UNDERFLOW, 3 TX_OVERFLOW,
+                                  4 RING_OVERRUN (sticky); 8 RUNNING, 9 COEF_PENDING
+0x02     STATUS_CLEAR     W       a 1 clears the sticky bit of the same number
+0x04     COEF_DATA0       W       bits 15:0 of the staged coefficient word
+0x05     COEF_DATA1       W       bits 31:16
+0x06     COEF_DATA2       W       bits 47:32
+0x07     COEF_DATA3       W       bits 63:48
+0x08     COEF_WRITE       W       5:0 word address; writes the staged word to the store
+0x0F     ID               R       0x4642
+=======  ===============  ======  =====================================================
+
+RUNNING is set while the frame counter runs. COEF_PENDING is set from a
+COEF_WRITE until the store has taken it, which happens in the next write
+window of the frame schedule, or at once while the frame counter is stopped.
+
+Top registers
+-------------
+
+=============  ===============  ======  ====================================================
+addr           name             access  bits
+=============  ===============  ======  ====================================================
+0x00 to 0x9F   MAP              W       7:5 source beam, 4:0 source channel, for output
+                                        addr / 20, slot addr mod 20, in the shadow bank
+0xF0           BEAM_ENABLE      RW      7:0 the top's enable of each beam, 0 after core reset
+0xF1           STATUS           R       0 SWAP_ARMED, 1 SWAP_REFUSED (sticky), 2 MAP_DROPPED,
+                                        3 RING_OVERRUN (sticky), 4 ACTIVE_BANK
+0xF2           STATUS_CLEAR     W       a 1 clears bit 1 or 3
+0xF3           MAP_CMD          W       0 SWAP, 1 CLEAR_DROP
+0xFF           ID               R       0x4654
+=============  ===============  ======  ====================================================
+
+MAP reads return zero. MAP_DROPPED is set when a map write is dropped by the
+queue or refused while a swap is armed, and cleared by a swap or by
+CLEAR_DROP. A write with SWAP and CLEAR_DROP both set clears first and then
+arms.
+
+A beam is in service when both its partition's CTRL.ENABLE and the top's
+BEAM_ENABLE bit are set. The host sets both.
+
+Reset of one clock domain
+-------------------------
+
+==============  ===========================================================================
+reset           effect
+==============  ===========================================================================
+core            Every core-domain register returns to its reset value: CTRL and
+                BEAM_ENABLE clear, the map banks take the identity map, the frame
+                counter stops and every sticky bit clears. Both sides of the rx and tx
+                FIFOs and the core side of the ring handshake are reset. Ring words keep
+                passing; writes to core registers wait in the queue until the reset ends.
+ring            The ring registers, the queue and both sides of the handshake are reset.
+                Words in flight are lost; ``ring_out_valid`` is low until new words
+                arrive. Core registers keep their values.
+rx (partition)  Both sides of the rx FIFO are reset. Samples are not taken while rx
+                reset is asserted. The core reads zeros, without the underflow bit,
+                until the FIFO holds four entries again; the frame counter keeps
+                running.
+tx (partition)  Both sides of the tx FIFO and the output register are reset, and
+                ``tx_valid`` is low. Samples that the core writes meanwhile are
+                dropped without the overflow bit. After the reset the tx side starts
+                again at four entries.
+==============  ===========================================================================
+
+Where requests meet
+-------------------
+
+===========================  ====================================================================
+resource                     outcome
+===========================  ====================================================================
+coefficient store            A ring write waits for the next write window, where no bank reads.
+                             A second COEF_WRITE before the first is taken replaces it.
+reorder buffers              Writes and reads use different slots by construction; the bench
+                             asserts that no read meets a write on one address.
+map banks                    Ring writes go to the shadow bank only; the swap changes the select
+                             at a strobe and never meets a write, since writes are refused while
+                             a swap is armed.
+ring queue                   In order. A write to a full queue is dropped and flagged.
+rx and tx FIFOs              A write to a full FIFO is dropped and flagged; a read from an empty
+                             one gives zero (rx) or no valid (tx) and is flagged.
+===========================  ====================================================================
