@@ -85,14 +85,17 @@ sample is in, with N = 10m + 9, the bank forms for every branch p = 0 to 19::
     u[p] = sat(rnd(sum over t = 0 .. TAPS-1 of h[p + 20t] * x[N - p - 20t], 14))
 
 The sum is exact (a 36-bit accumulator suffices). The frame's shift parity is
-P = m mod 2. The transform input is the branch sums reversed and, on odd
-frames, rotated by ten::
+P = m mod 2. The transform input is the branch sums reversed and rotated by
+10P + 1::
 
-    v[n] = u[(10P - n) mod 20]        n = 0 .. 19
+    v[n] = u[(10P - 1 - n) mod 20]        n = 0 .. 19
 
-so that channel k of the transform is centred on k/20 of the sample rate
-(7.5 MHz steps, channel 10 at the Nyquist edge) and the alternating sign that
-a decimation by ten puts on odd channels is removed on odd frames.
+The reversal centres channel k of the transform on k/20 of the sample rate
+(7.5 MHz steps, channel 10 at the Nyquist edge). The rotation by ten on odd
+frames removes the alternating sign that a decimation by ten puts on odd
+channels. The extra rotation by one cancels the phase step of 2 pi / 20
+between neighbouring channels that a prototype of length 20 x TAPS leaves,
+since its delay is one sample short of a multiple of 20.
 
 Lane 0 forms the even branch and lane 1 the odd branch of each pair
 (p = 2q and 2q + 1, q = 0 to 9). Both read one delay-line word, which holds
@@ -138,40 +141,47 @@ e^(+j 2 pi n k / 20), with k = 5 k1 + k2 and n = n1 + 4 n2:
 3. Radix 5: ``z[n1 + 4 n2] = sat(rnd(sum over k2 of b[k2][n1] * D[(n2 k2) mod 5], 14))``
    with D[i] = e^(+j 2 pi i / 5) in Q2.14 (D[0] = 16384).
 
-The output frame's parity Q comes with ``band_in_first``. The synthesis removes
-the rotation with ``s[p] = z[(p + 10Q) mod 20]``.
+The rotation by ten that odd output frames need is applied in the switch
+ahead of the inverse transform (see Subband switch), where it is an exact
+negation, so the synthesis uses z as it comes.
 
 Synthesis bank
 --------------
 
-The synthesis works on frames of s, one per frame period of the partition.
+The synthesis works on frames of z, one per frame period of the partition.
 The newest is the frame that the inverse transform finished before that
 period started, or a frame of zeros if none arrived. Frames before the first
 period after the port started are zero. Output sample r (0 to 9) of period m
 is::
 
-    y[10m + r] = sat(rnd(sum over l = 0 .. 2 TAPS-1 of h[r + 10 l] * s_(m-l)[(r + 10 l) mod 20], 13))
+    y[10m + r] = sat(rnd(sum over l = 0 .. 2 TAPS-1 of h[r + 10 l] * z_(m-l)[(r + 10 l) mod 20], 13))
 
-that is, TAPS terms from s[r] at even lags and TAPS terms from s[r + 10] at odd
+that is, TAPS terms from z[r] at even lags and TAPS terms from z[r + 10] at odd
 lags, with a gain of 2 in the rounding. Lane 0 forms the even outputs and
-lane 1 the odd ones. History words hold s[2j] in bits 31:0 and s[2j+1] in bits
+lane 1 the odd ones. History words hold z[2j] in bits 31:0 and z[2j+1] in bits
 63:32, so each lane pair reads one word a cycle.
 
 Gain and headroom
 -----------------
 
-The prototype is a lowpass of length 20 x TAPS with its passband edge at 1/40
-and its stopband from 3/40 of the sample rate, scaled so that its
-coefficients sum to 20 (327,680 in Q2.14). ``model/prototype.py`` designs and
+The prototype is a linear-phase lowpass of length 20 x TAPS whose squared
+responses, shifted by whole channels, add to one. It is flat to 1/80 of the
+sample rate, 3 dB down at the channel edge (1/40) and in its stopband from
+3/80, so neighbouring channels add to unity gain at a channel edge and the
+aliases of the decimation by ten fall in the stopband. Its coefficients sum
+to 20 (327,680 in Q2.14). ``model/prototype.py`` designs and
 quantizes it, and writes ``tests/cases/prototype_taps6.hex``.
 
 A tone inside one channel reaches that channel's subband at its own
 amplitude, since each polyphase branch has a gain near one and the transform
 divides by 20. Through the inverse transform (a gain of 1/4 on one channel)
 and the synthesis (a gain of 2 times the branch sum of 2), a route through one
-channel therefore has unity gain. The inverse transform saturates once the
-subbands of one output frame add to more than four times full scale, which a
-full-band signal at full scale reaches.
+channel therefore has unity gain. The inverse transform saturates only where the
+routed subbands of one output frame add coherently to more than four times
+full scale, for example one channel copied into all 20 slots from about
+-14 dBFS. With the identity map a full-band signal first saturates in the
+analysis branch sums, at -0.75 dBFS peak for one tone in every channel
+(model run ``python3 model/test_model.py``).
 
 Frame schedule
 --------------
@@ -263,10 +273,15 @@ The frame strobe is captured in a register at the west end. At each strobe the
 switch latches, for every source beam, its newest complete slot and that
 slot's parity, and toggles the output frame parity Q. Each output then reads
 its 20 mapped subbands from the latched slots, one every four cycles, and
-sends them on ``band_in``, the first with ``band_in_first`` and Q. Where a
-source slot's parity differs from Q, the read path negates (with saturation)
-the odd channels of that source, so a route gives the same samples whatever the
-phase between the source beam and the strobe. A source beam that completed no
+sends them on ``band_in``, the first with ``band_in_first`` and Q. The read
+path negates a sample (with saturation) when exactly one of two conditions
+holds: the source channel is odd and the source slot's parity P differs from
+Q, or the output slot is odd and Q is 1. The first condition aligns the
+source's frame phase with the output's, so a route gives the same samples
+whatever the phase between the source beam and the strobe (negated for an odd
+shift between channel and slot, as a delay of one frame gives a signal moved
+by an odd number of channels). The second is the output frame's rotation by
+ten, done here where it is exact rather than after the inverse transform. A source beam that completed no
 frame in the last two strobe periods, or whose top enable is clear, reads as
 zero, so a disabled beam is never replayed. A map entry whose channel is 20
 or more reads as zero.
