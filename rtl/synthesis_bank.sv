@@ -1,0 +1,381 @@
+module synthesis_bank #(
+  parameter int TAPS = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        run,
+  input  logic [6:0]  frame_cycle,
+  input  logic        ifft_out_valid,
+  input  logic [3:0]  ifft_out_index,
+  input  logic [63:0] ifft_out_data,
+  input  logic        ifft_out_done,
+  input  logic        ifft_out_parity,
+  output logic        coef_read,
+  output logic [5:0]  coef_address,
+  input  logic [63:0] coef_data,
+  output logic        y_valid,
+  output logic [31:0] y_data
+);
+
+  if (TAPS < 4 || TAPS > 6) begin : g_taps_range
+    $error("synthesis_bank: TAPS is %0d, but the delay line holds only 4 to 6 taps", TAPS);
+  end
+
+  // the history is 4 TAPS + 1 half-frame slots of five words
+  localparam logic [6:0] LINE_WORDS = 7'(20 * TAPS + 5);
+  localparam logic [5:0] COEF_HIGH = 6'(5 * ((TAPS + 1) / 2));
+
+  // frame cycles at which the decoded registers are seen
+  localparam logic [6:0] TAKE_CYCLE = 7'd66;
+  localparam logic [6:0] SEQUENCE_CYCLE = 7'd75;
+
+  // two staging buffers, so that a frame can arrive while the previous one waits for its write
+  logic [1:0][9:0][63:0] staged;
+  logic                  fill;
+  logic                  ready;
+
+  // period state
+  logic [3:0]  periods;
+  logic [6:0]  period_base;
+  logic [6:0]  previous_base;
+
+  // history write
+  logic        write_active;
+  logic        write_first;
+  logic [3:0]  write_count;
+  logic [1:0][9:0] write_select;
+  logic [63:0]     selected_word;
+
+  // sequencer, two cycles ahead of the delay line
+  logic        slot_active;
+  logic [2:0]  slot_tap;
+  logic [3:0]  slot_group;
+  logic [3:0]  slot_lag;
+  logic        slot_read;
+  logic [5:0]  coef_low;
+  logic [5:0]  coef_high;
+
+  // one cycle ahead of the delay line
+  logic        ahead_valid;
+  logic        ahead_group_start;
+  logic        ahead_upper;
+  logic [2:0]  ahead_pair;
+  logic        ahead_read;
+  logic        ahead_tap_used;
+  logic        ahead_even;
+  logic        ahead_first;
+  logic        ahead_last;
+
+  // delay line pins
+  logic        ram_enable;
+  logic        ram_write;
+  logic [6:0]  ram_address;
+  logic [63:0] ram_write_data;
+  logic [63:0] ram_read_data;
+  logic        pin_read;
+  logic        pin_tap_used;
+  logic        pin_even;
+  logic        pin_first;
+  logic        pin_last;
+
+  // read data cycle
+  logic        data_read;
+  logic        data_tap_used;
+  logic        data_even;
+  logic        data_first;
+  logic        data_last;
+
+  // lane inputs
+  logic [63:0]        lane_word;
+  logic [31:0]        coef_upper;
+  logic signed [15:0] even_coefficient;
+  logic signed [15:0] odd_coefficient;
+  logic               lane_first;
+  logic               lane_last;
+  logic               result_valid;
+  logic [31:0]        even_result;
+  logic [31:0]        odd_result;
+
+  // output order
+  logic [1:0][1:0][31:0] held;
+  logic [2:0]            output_pair;
+  logic                  output_started;
+  logic [3:0]            output_index;
+
+  // transform words
+  always_ff @(posedge clk) begin
+    if (run && ifft_out_valid && ifft_out_index < 4'd10) begin
+      staged[fill][ifft_out_index] <= ifft_out_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run) begin
+      fill <= 1'b0;
+      ready <= 1'b0;
+    end else if (ifft_out_done) begin
+      fill <= !fill;
+      ready <= 1'b1;
+    end else if (frame_cycle == TAKE_CYCLE - 7'd1) begin
+      ready <= 1'b0;
+    end
+  end
+
+  // take the newest complete frame, or zeros, and move the history on by one frame
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run) begin
+      periods <= 4'd0;
+      period_base <= LINE_WORDS - 7'd10;
+      previous_base <= 7'd0;
+      write_active <= 1'b0;
+      write_first <= 1'b0;
+      write_count <= 4'd0;
+    end else if (frame_cycle == TAKE_CYCLE - 7'd1) begin
+      periods <= periods == 4'd15 ? periods : periods + 4'd1;
+      period_base <= period_base >= LINE_WORDS - 7'd10 ? period_base + 7'd10 - LINE_WORDS : period_base + 7'd10;
+      previous_base <= period_base >= LINE_WORDS - 7'd5 ? period_base + 7'd5 - LINE_WORDS : period_base + 7'd5;
+      write_active <= 1'b1;
+      write_first <= 1'b1;
+      write_count <= 4'd0;
+      write_select[fill] <= 10'd0;
+      write_select[!fill] <= {9'd0, ready};
+    end else if (write_active) begin
+      write_active <= write_count != 4'd9;
+      write_first <= 1'b0;
+      write_count <= write_count + 4'd1;
+      write_select[0] <= {write_select[0][8:0], write_select[0][9]};
+      write_select[1] <= {write_select[1][8:0], write_select[1][9]};
+    end
+  end
+
+  // an empty select writes zeros
+  always_comb begin
+    selected_word = 64'd0;
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < 10; i++) begin
+        selected_word = selected_word | (staged[b][i] & {64{write_select[b][i]}});
+      end
+    end
+  end
+
+  // ten groups of six slots, the even lags of output pair q and then its odd lags
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run) begin
+      slot_active <= 1'b0;
+      slot_tap <= 3'd0;
+      slot_group <= 4'd0;
+      slot_lag <= 4'd0;
+      coef_low <= 6'd0;
+      coef_high <= COEF_HIGH;
+    end else if (frame_cycle == SEQUENCE_CYCLE - 7'd1) begin
+      slot_active <= 1'b1;
+      slot_tap <= 3'd0;
+      slot_group <= 4'd0;
+      slot_lag <= 4'd0;
+      coef_low <= 6'd0;
+      coef_high <= COEF_HIGH;
+    end else if (slot_active) begin
+      if (slot_tap == 3'd5) begin
+        slot_tap <= 3'd0;
+        slot_group <= slot_group + 4'd1;
+        slot_lag <= {3'd0, !slot_group[0]};
+        slot_active <= slot_group != 4'd9;
+      end else begin
+        slot_tap <= slot_tap + 3'd1;
+        slot_lag <= slot_lag + 4'd2;
+      end
+      if (coef_read && slot_group[0]) begin
+        coef_high <= coef_high + 6'd1;
+      end
+      if (coef_read && !slot_group[0]) begin
+        coef_low <= coef_low + 6'd1;
+      end
+    end
+  end
+
+  // frames older than the start read as zero
+  assign slot_read = slot_active && slot_tap < 3'(TAPS) && slot_lag < periods;
+  assign coef_read = slot_active && !slot_tap[0] && slot_tap < 3'(TAPS);
+  assign coef_address = slot_group[0] ? coef_high : coef_low;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run) begin
+      ahead_valid <= 1'b0;
+      ahead_group_start <= 1'b0;
+      ahead_read <= 1'b0;
+      ahead_tap_used <= 1'b0;
+      ahead_even <= 1'b0;
+      ahead_first <= 1'b0;
+      ahead_last <= 1'b0;
+    end else begin
+      ahead_valid <= slot_active;
+      ahead_group_start <= slot_active && slot_tap == 3'd0;
+      ahead_read <= slot_read;
+      ahead_tap_used <= slot_active && slot_tap < 3'(TAPS);
+      ahead_even <= !slot_tap[0];
+      ahead_first <= slot_active && slot_tap == 3'd0 && !slot_group[0];
+      ahead_last <= slot_active && slot_tap == 3'd5 && slot_group[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ahead_upper <= slot_group[0];
+    ahead_pair <= slot_group[3:1];
+  end
+
+  // delay line pins, for ten history words and the window reads, which step back four slots a tap
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run) begin
+      ram_enable <= 1'b0;
+      ram_write <= 1'b0;
+    end else if (write_active) begin
+      ram_enable <= 1'b1;
+      ram_write <= 1'b1;
+      if (write_first) begin
+        ram_address <= period_base;
+      end else begin
+        ram_address <= ram_address == LINE_WORDS - 7'd1 ? 7'd0 : ram_address + 7'd1;
+      end
+    end else if (ahead_valid) begin
+      ram_enable <= ahead_read;
+      ram_write <= 1'b0;
+      if (ahead_group_start) begin
+        ram_address <= (ahead_upper ? previous_base : period_base) + 7'(ahead_pair);
+      end else begin
+        ram_address <= ram_address >= 7'd20 ? ram_address - 7'd20 : ram_address + LINE_WORDS - 7'd20;
+      end
+    end else begin
+      ram_enable <= 1'b0;
+      ram_write <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_active) begin
+      ram_write_data <= selected_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run) begin
+      pin_read <= 1'b0;
+      pin_tap_used <= 1'b0;
+      pin_even <= 1'b0;
+      pin_first <= 1'b0;
+      pin_last <= 1'b0;
+      data_read <= 1'b0;
+      data_tap_used <= 1'b0;
+      data_even <= 1'b0;
+      data_first <= 1'b0;
+      data_last <= 1'b0;
+      lane_first <= 1'b0;
+      lane_last <= 1'b0;
+    end else begin
+      pin_read <= ahead_read;
+      pin_tap_used <= ahead_tap_used;
+      pin_even <= ahead_even;
+      pin_first <= ahead_first;
+      pin_last <= ahead_last;
+      data_read <= pin_read;
+      data_tap_used <= pin_tap_used;
+      data_even <= pin_even;
+      data_first <= pin_first;
+      data_last <= pin_last;
+      lane_first <= data_first;
+      lane_last <= data_last;
+    end
+  end
+
+  delay_ram u_delay_ram (
+    .clk        (clk),
+    .enable     (ram_enable),
+    .write      (ram_write),
+    .address    (ram_address),
+    .write_data (ram_write_data),
+    .read_data  (ram_read_data)
+  );
+
+  // capture the macro outputs with nothing but the mask in front
+  always_ff @(posedge clk) begin
+    lane_word <= data_read ? ram_read_data : 64'd0;
+  end
+
+  // taps 2c and 2c + 1 share one coefficient word
+  always_ff @(posedge clk) begin
+    if (data_even) begin
+      coef_upper <= coef_data[63:32];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!data_tap_used) begin
+      even_coefficient <= 16'sd0;
+      odd_coefficient <= 16'sd0;
+    end else if (data_even) begin
+      even_coefficient <= coef_data[15:0];
+      odd_coefficient <= coef_data[31:16];
+    end else begin
+      even_coefficient <= coef_upper[15:0];
+      odd_coefficient <= coef_upper[31:16];
+    end
+  end
+
+  mac_lane #(
+    .SHIFT (13)
+  ) u_lane_even (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (!run),
+    .in_first     (lane_first),
+    .in_last      (lane_last),
+    .coefficient  (even_coefficient),
+    .sample       (lane_word[31:0]),
+    .result_valid (result_valid),
+    .result       (even_result)
+  );
+
+  mac_lane #(
+    .SHIFT (13)
+  ) u_lane_odd (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (!run),
+    .in_first     (lane_first),
+    .in_last      (lane_last),
+    .coefficient  (odd_coefficient),
+    .sample       (lane_word[63:32]),
+    .result_valid (),
+    .result       (odd_result)
+  );
+
+  // hold two pairs per lane, since a pair finishes every 12 cycles and leaves over 16
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      held[0][output_pair[0]] <= even_result;
+      held[1][output_pair[0]] <= odd_result;
+    end
+  end
+
+  // y[r] leaves at every eighth cycle, r = 0 at frame cycle 16
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run) begin
+      output_pair <= 3'd0;
+      output_started <= 1'b0;
+      output_index <= 4'd0;
+      y_valid <= 1'b0;
+    end else begin
+      if (result_valid) begin
+        output_pair <= output_pair == 3'd4 ? 3'd0 : output_pair + 3'd1;
+      end
+      if (result_valid && output_pair == 3'd0) begin
+        output_started <= 1'b1;
+      end
+      y_valid <= output_started && frame_cycle[2:0] == 3'd7;
+      if (output_started && frame_cycle[2:0] == 3'd7) begin
+        y_data <= held[output_index[0]][output_index[1]];
+        output_index <= output_index == 4'd9 ? 4'd0 : output_index + 4'd1;
+      end
+    end
+  end
+
+endmodule
