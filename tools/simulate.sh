@@ -1,0 +1,20 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+command -v poppy >/dev/null || { echo "simulate: the four-state simulator is not installed" >&2; exit 127; }
+
+arguments=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --param)
+      arguments+=(-G "$2")
+      shift 2
+      ;;
+    *)
+      arguments+=("$1")
+      shift
+      ;;
+  esac
+done
+
+exec poppy sim "${arguments[@]}"
