@@ -112,15 +112,24 @@ register's value. A node that receives a write or read with a hop above zero
 passes it on with the hop less one. Packets with op 00 pass unchanged. A
 broadcast write is served by every partition node, not by the top's node, and
 passes unchanged. Every packet returns to the host on ``ring_out`` in the
-order sent, nine ring cycles later plus the ring's own register stages.
+order sent, 18 ring cycles after it entered: one stage in the top's node, two
+in each partition and one on the return path.
 
 Registers that live in the core domain are written through a queue of two
 entries in each node, handed over by a request and acknowledge handshake. The
 host spaces packets to one node at least three ring cycles apart, which the
 queue always absorbs. A write that finds the queue full is dropped and sets
-the node's sticky overrun bit. Reads return a ring-domain copy of each
-register that the node refreshes continuously, so a read that follows a write
-by fewer than eight ring cycles can return the old value. Unused addresses
+the node's sticky overrun bit. The drop travels in queue order with the next
+write that is accepted, so a command queued before the drop never clears it.
+Writes that arrive while the core domain is in reset wait in the queue, and
+those that find it full are dropped and recorded the same way. Reads return a
+ring-domain copy of each register, which the node refreshes continuously on
+the ungated core clock, so a read that follows a write to the same register by
+fewer than 16 ring cycles can return the old value.
+
+After ``ring_rst_n`` rises the host waits eight ring cycles before the first
+word, so that every node has left reset and counts words from the same
+header. Unused addresses
 read as zero and ignore writes.
 
 Partition registers
@@ -141,8 +150,9 @@ addr     name             access  bits
 0x0F     ID               R       0x4642
 =======  ===============  ======  =====================================================
 
-RUNNING is set while the frame counter runs. COEF_PENDING is set from a
-COEF_WRITE until the store has taken it, which happens in the next write
+RUNNING is set while the frame counter runs. COEF_WRITE copies the staged word and the address into the pending
+write, so the staging registers may be written again at once. COEF_PENDING is
+set from a COEF_WRITE until the store has taken it, which happens in the next write
 window of the frame schedule, or at once while the frame counter is stopped.
 
 Top registers
@@ -171,6 +181,15 @@ BEAM_ENABLE bit are set. The host sets both.
 
 Reset of one clock domain
 -------------------------
+
+A reset acts at the first rising edge of its clock after the pin falls, so
+the domain's outputs are low from that edge on (a sample launched by the edge
+before is still seen there). A reset ends when its synchronizer releases, at
+the second rising edge of its clock after the pin rises. The ring accepts a
+word from the third rising edge on. The rx FIFO accepts a sample from the
+fourth, because its write side leaves reset one edge later, through the
+register that joins the rx reset with the port enable. The testbench makes
+its first access exactly at these edges.
 
 ==============  ===========================================================================
 reset           effect

@@ -198,10 +198,35 @@ synthesis bank writes the ten words of the newest transform frame (or zeros),
 and the coefficient store takes a pending configuration write. No memory is
 read and written in one cycle on one address.
 
+The windows sit in the frame cycles below, counted for the frame m whose
+samples were read in that period. The analysis MAC of frame m runs from cycle
+76 of period m into period m + 1, so its window straddles the period
+boundary. A transform frame counts for the synthesis period that starts after
+cycle 65 if its last word came at cycle 64 or earlier.
+
+==================================  ==============================================
+step                                frame cycles
+==================================  ==============================================
+analysis line writes                61 to 64 and 75 (words 5m to 5m + 4)
+analysis line reads                 76 + 6q + t, that is 76 to 79 and 0 to 55
+analysis coefficient reads          odd cycles 75 to 53
+synthesis coefficient reads         even cycles 76 to 54
+coefficient store write             one cycle in 55 to 74
+transform input v                   u[2q] at 8 + 6q, u[2q + 1] at 9 + 6q; done at 63
+synthesis line writes               67 to 76 (ten words of z)
+synthesis line reads                77 + 12q + 6o + t (o = 0 even, 1 odd lags)
+output samples y[10m + r]           16 + 8r of period m + 1 for r = 0 to 7, then 0 and 8 of m + 2
+==================================  ==============================================
+
+At TAPS 4 and 5 each tap group keeps its six cycles and the taps from TAPS to
+5 are masked (no read, a zero coefficient).
+
 Coefficient store
 -----------------
 
-Each branch pair q (0 to 9) has K = ceil(TAPS / 2) words, at addresses
+At TAPS = 5 both banks run the schedule of TAPS = 6 with a sixth tap of
+zero, so the coefficient reads keep their alternate cycles. Each branch pair
+q (0 to 9) has K = ceil(TAPS / 2) words, at addresses
 K q + c for c = 0 to K - 1. Word K q + c holds h[2q + 40c], h[2q + 1 + 40c],
 h[2q + 20 + 40c] and h[2q + 21 + 40c] in bits 15:0, 31:16, 47:32 and 63:48,
 that is taps 2c and 2c + 1 of branches 2q and 2q + 1. A tap number of TAPS or
@@ -226,7 +251,7 @@ j mod 128. It holds the 60 words of the window and the five words being
 written. The synthesis line is allocated in half-frame slots of five words:
 the lower half (s[0] to s[9]) of frame f goes to slot (2f) mod (4 TAPS + 1)
 and the upper half to slot (2f + 1) mod (4 TAPS + 1), at addresses 5 x slot to
-5 x slot + 4. A slot is reused exactly when its last lag has been read. At
+5 x slot + 4. A slot is rewritten two frame periods after its last lag has been read. At
 TAPS = 7 the synthesis line would need 145 words and 80 of 80 cycles, which is
 why TAPS is limited to 6.
 
@@ -251,8 +276,11 @@ bit. The tx side starts sending once its FIFO holds four entries, and sends a
 sample every tx clock cycle after that. An empty tx FIFO gives ``tx_valid``
 low and sets the sticky tx underflow bit.
 
-A partition closes its gates only at a frame boundary after its last
-``band_out`` word.
+A disable takes effect at a frame boundary. The frame counter runs on until
+the frame in progress has sent its last ``band_out`` word, then stops, and
+only then do the gates close. Every frame whose ten samples were read before
+the disable is sent. A port is idle when both its CTRL.ENABLE and its
+BEAM_ENABLE bit in the top are clear.
 
 Subband switch
 --------------
@@ -282,8 +310,13 @@ whatever the phase between the source beam and the strobe (negated for an odd
 shift between channel and slot, as a delay of one frame gives a signal moved
 by an odd number of channels). The second is the output frame's rotation by
 ten, done here where it is exact rather than after the inverse transform. A source beam that completed no
-frame in the last two strobe periods, or whose top enable is clear, reads as
-zero, so a disabled beam is never replayed. A map entry whose channel is 20
+frame since the previous strobe, or whose top enable is clear, reads as zero,
+so a frame is never sent twice and a disabled beam is never replayed. A frame
+that completes in the cycle of the strobe register belongs to that strobe.
+
+The strobe comes every 80 core cycles. A missing strobe leaves every output
+without a frame for that period, which the synthesis fills with zeros. An
+early strobe cuts short the output frame in progress. A map entry whose channel is 20
 or more reads as zero.
 
 With W = 36 cycles for a frame's words before completion and a read path delay
@@ -302,7 +335,9 @@ sets the swap-refused bit and the active bank stays. An armed swap takes effect
 at the next strobe: one bank-select register drives every output through a
 register pipeline of equal depth, so all eight outputs change map in the same
 frame. Map writes that arrive while a swap is armed are refused and recorded
-as dropped. A clear command removes the dropped record, so a host that saw a
+as dropped. SWAP_ARMED stays set for 20 core cycles after the strobe that
+swaps, until the read sections have finished with the old bank, so no write
+reaches the bank that the last frame is still reading. A clear command removes the dropped record, so a host that saw a
 refusal clears it, rewrites the whole shadow bank and swaps again. After core
 reset both banks hold the identity map (output o, slot k from beam o,
 channel k) and bank 0 is active.
@@ -312,8 +347,10 @@ Configuration ring
 
 The ring is 16 bits wide on ``ring_clk`` at 100 MHz. It runs from the top's
 node through ``u_port_0`` to ``u_port_3``, then ``u_port_7`` to ``u_port_4``,
-and back to the top. Each node adds one register stage. Nodes are addressed
-by a hop count that each node decrements, so all partitions are identical.
+and back to the top. A partition node adds two register stages (the input capture at the
+partition edge and the node's output register) and the top's node one. Nodes
+are addressed by a hop count that each node decrements, so all partitions are
+identical.
 ``doc/interface.rst`` gives the packets and registers.
 
 Clocks, resets and crossings

@@ -29,6 +29,7 @@ module read_section (
 
   logic        entry_valid;
   logic        entry_first;
+  logic        entry_slot_odd;
   logic [7:0]  entry;
   logic [7:0]  entry_next;
 
@@ -115,6 +116,7 @@ module read_section (
 
   always_ff @(posedge clk) begin
     entry_first <= select_bank0[0] || select_bank1[0];
+    entry_slot_odd <= |((select_bank0 | select_bank1) & 20'haaaaa);
     entry <= entry_next;
   end
 
@@ -133,7 +135,8 @@ module read_section (
     lookup_first <= entry_first;
     lookup_parity <= output_parity;
     lookup_zero <= !source_valid[entry_beam] || entry_channel >= 5'd20;
-    lookup_negate <= entry_channel[0] && source_parity[entry_beam] != output_parity;
+    // odd output slots of an odd output frame carry the rotation by ten
+    lookup_negate <= (entry_channel[0] && source_parity[entry_beam] != output_parity) != (entry_slot_odd && output_parity);
     lookup_row <= entry_beam[2];
     lookup_half <= entry_channel[0];
     lookup_position <= entry_beam[1:0];

@@ -313,7 +313,7 @@ module band_switch_tb;
   endfunction
 
   // expected sample of one map entry at strobe index i
-  function automatic bit sample_matches(input int i, input logic [7:0] entry, input logic [31:0] sample, input bit q, input bit record);
+  function automatic bit sample_matches(input int i, input int slot, input logic [7:0] entry, input logic [31:0] sample, input bit q, input bit record);
     int beam;
     int channel;
     int strobe;
@@ -361,7 +361,8 @@ module band_switch_tb;
       return 1'b0;
     for (int f = (newest_sure >= oldest ? newest_sure : oldest); f <= newest && f >= 0; f++) begin
       expected = pattern(beam, channel, f);
-      if (channel % 2 == 1 && frame_parity(beam, f) != q)
+      // odd slots of an odd output frame carry the rotation by ten as well
+      if ((channel % 2 == 1 && frame_parity(beam, f) != q) != (slot % 2 == 1 && q))
         expected = {negate_saturate(expected[31:16]), negate_saturate(expected[15:0])};
       if (inject_fault && channel == 3)
         expected = ~expected;
@@ -373,11 +374,11 @@ module band_switch_tb;
             latched_frame[8 * i + beam] = f;
           if (latched_frame.exists(8 * (i - 1) + beam))
             check(current_item, latched_frame[8 * (i - 1) + beam] != f, $sformatf("beam %0d frame %0d sent at two strobes", beam, f));
-          if (channel % 2 == 1 && frame_parity(beam, f) != q)
+          if ((channel % 2 == 1 && frame_parity(beam, f) != q) != (slot % 2 == 1 && q))
             negated_samples++;
           else if (channel % 2 == 1)
             plain_odd_samples++;
-          if (channel == 1 && frame_parity(beam, f) != q)
+          if (channel == 1 && ((frame_parity(beam, f) != q) != (slot % 2 == 1 && q)))
             saturated_samples++;
         end
         return 1'b1;
@@ -390,7 +391,7 @@ module band_switch_tb;
     bit ok;
     ok = 1'b1;
     for (int k = 0; k < 20; k++) begin
-      if (!sample_matches(i, bank_model[bank][20 * out + k], samples[k], q, record))
+      if (!sample_matches(i, k, bank_model[bank][20 * out + k], samples[k], q, record))
         ok = 1'b0;
       else if (record && samples[k] != 32'd0)
         pair_seen[out][bank_model[bank][20 * out + k][7:5]] = 1'b1;
