@@ -1,0 +1,39 @@
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the memories have one Liberty view for every corner, so their arcs get 10% each way instead of 5%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeregfile_64x64}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# subband interface
+set core [at_mean_arrival core_clk]
+set_output_delay {*}$core -max 580.0 [get_ports band_out*]
+set_output_delay {*}$core -min 0.0 [get_ports band_out*]
+set_input_delay {*}$core -max 580.0 [get_ports band_in*]
+set_input_delay {*}$core -min 0.0 [get_ports band_in*]
+
+# ring
+set ring [at_mean_arrival ring_clk]
+set_input_delay {*}$ring -max 7000.0 [get_ports ring_in*]
+set_input_delay {*}$ring -min 0.0 [get_ports ring_in*]
+set_output_delay {*}$ring -max 7000.0 [get_ports ring_out*]
+set_output_delay {*}$ring -min 0.0 [get_ports ring_out*]
+
+# resets
+# each reset is asserted asynchronously at the synchronizer's clear pins and released through its two flops, so the
+# pin is bounded by one period of its own clock and hold is not checked
+set_max_delay 833.3 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay 6666.7 -ignore_clock_latency -from [get_ports {rx_rst_n tx_rst_n}]
+set_false_path -hold -from [get_ports {rx_rst_n tx_rst_n}]
+set_max_delay 10000.0 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]

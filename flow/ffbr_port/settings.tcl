@@ -1,0 +1,16 @@
+# floorplan
+set utilization 54
+set aspect_ratio 1.5
+set core_margin 1.08
+set placement_growth 1.04
+set macro_halo 2.0
+set hold_room_width 4.0
+set macro_band_top 0.75
+set tap_distance 25
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# placement
+set placement_density 0.62

@@ -1,0 +1,48 @@
+source flow/common/libraries.tcl
+read_db $::env(BUILD_DIR)/floorplan.odb
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# band grid
+# the band's rails reach the M8 and M9 mesh through M5 straps. vias above M5 take a cut pitch of 0.114 um,
+# since the default arrays break the V6 and V8 spacing rules
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0 -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# reorder buffers
+define_pdn_grid -name buffers -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 1.08
+add_pdn_connect -grid buffers -layers {M4 M5}
+
+# partitions
+# a partition's supply straps are joined by vias from the crossing mesh layer above them
+set supply_layer ""
+foreach mpin [[[[ord::get_db] findMaster ffbr_port] findMTerm VDD] getMPins] {
+    foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$supply_layer eq "" || [$layer getRoutingLevel] > [$supply_layer getRoutingLevel]} {
+            set supply_layer $layer
+        }
+    }
+}
+set mesh_layer [expr {[$supply_layer getDirection] eq "HORIZONTAL" ? "M9" : "M8"}]
+define_pdn_grid -name partitions -macro -cells ffbr_port -voltage_domains CORE
+add_pdn_connect -grid partitions -layers [list [$supply_layer getName] $mesh_layer] -cut_pitch 0.114
+
+pdngen
+
+source flow/common/check_supplies.tcl
+
+write_db $::env(BUILD_DIR)/pdn.odb
+write_def $::env(BUILD_DIR)/pdn.def
