@@ -81,7 +81,10 @@ Subband interface
 
 ``band_out`` and ``band_in`` connect each partition with the switch on the
 core clock. A partition drives ``band_out_valid`` for one cycle per word, ten
-words per analysis frame, exactly four cycles apart. The last word of the
+words per analysis frame, exactly four cycles apart. ``band_out_data`` holds
+each word until the next word, so for at least four cycles, and the switch may
+take it in any of the four cycles that begin with ``band_out_valid``. The last
+word of the
 frame has ``band_out_last`` set and carries the frame's parity on
 ``band_out_parity``. The switch drives ``band_in_valid`` for one cycle per
 sample, 20 samples per output frame, exactly four cycles apart, channel 0

@@ -26,11 +26,10 @@ module band_switch (
   logic [1:0]        bus_phase;
   logic              load;
 
-  logic [7:0]        hold_valid;
-  logic [7:0][6:0]   hold_address;
-  logic [7:0][63:0]  hold_data;
-  logic [7:0]        hold_complete;
-  logic [7:0]        hold_parity;
+  logic [7:0]        source_valid;
+  logic [7:0][6:0]   source_address;
+  logic [7:0]        source_complete;
+  logic [7:0]        source_parity;
 
   logic [1:0][3:0]        write_enable;
   logic [1:0][3:0][6:0]   write_address;
@@ -106,13 +105,11 @@ module band_switch (
       .band_out_valid  (band_out_valid[s]),
       .band_out_last   (band_out_last[s]),
       .band_out_parity (band_out_parity[s]),
-      .band_out_data   (band_out_data[s]),
       .load            (load),
-      .hold_valid      (hold_valid[s]),
-      .hold_address    (hold_address[s]),
-      .hold_data       (hold_data[s]),
-      .hold_complete   (hold_complete[s]),
-      .hold_parity     (hold_parity[s])
+      .source_valid    (source_valid[s]),
+      .source_address  (source_address[s]),
+      .source_complete (source_complete[s]),
+      .source_parity   (source_parity[s])
     );
   end
 
@@ -122,11 +119,11 @@ module band_switch (
       .clk             (switch_clk),
       .rst_n           (rst_n),
       .load            (load),
-      .hold_valid      (hold_valid[4 * r +: 4]),
-      .hold_address    (hold_address[4 * r +: 4]),
-      .hold_data       (hold_data[4 * r +: 4]),
-      .hold_complete   (hold_complete[4 * r +: 4]),
-      .hold_parity     (hold_parity[4 * r +: 4]),
+      .source_valid    (source_valid[4 * r +: 4]),
+      .source_address  (source_address[4 * r +: 4]),
+      .source_data     (band_out_data[4 * r +: 4]),
+      .source_complete (source_complete[4 * r +: 4]),
+      .source_parity   (source_parity[4 * r +: 4]),
       .write_enable    (write_enable[r]),
       .write_address   (write_address[r]),
       .write_data      (write_data[r]),

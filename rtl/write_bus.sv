@@ -2,11 +2,11 @@ module write_bus (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             load,
-  input  logic [3:0]       hold_valid,
-  input  logic [3:0][6:0]  hold_address,
-  input  logic [3:0][63:0] hold_data,
-  input  logic [3:0]       hold_complete,
-  input  logic [3:0]       hold_parity,
+  input  logic [3:0]       source_valid,
+  input  logic [3:0][6:0]  source_address,
+  input  logic [3:0][63:0] source_data,
+  input  logic [3:0]       source_complete,
+  input  logic [3:0]       source_parity,
   output logic [3:0]       write_enable,
   output logic [3:0][6:0]  write_address,
   output logic [3:0][63:0] write_data,
@@ -33,11 +33,12 @@ module write_bus (
 
   // gather westward
   // every port loads its own column in one cycle, so the four words leave the west end in port order
+  // source_data comes straight from band_out_data, which holds each word until the port's slot
   always_ff @(posedge clk)
     if (!rst_n) begin
       gather_valid <= 4'd0;
     end else if (load) begin
-      gather_valid <= hold_valid;
+      gather_valid <= source_valid;
     end else begin
       gather_valid <= {1'b0, gather_valid[3:1]};
     end
@@ -45,10 +46,10 @@ module write_bus (
   always_ff @(posedge clk)
     for (int c = 0; c < 4; c++) begin
       if (load) begin
-        gather_address[c] <= hold_address[c];
-        gather_data[c] <= hold_data[c];
-        gather_complete[c] <= hold_complete[c];
-        gather_parity[c] <= hold_parity[c];
+        gather_address[c] <= source_address[c];
+        gather_data[c] <= source_data[c];
+        gather_complete[c] <= source_complete[c];
+        gather_parity[c] <= source_parity[c];
       end else if (c < 3) begin
         gather_address[c] <= gather_address[c + 1];
         gather_data[c] <= gather_data[c + 1];

@@ -118,6 +118,7 @@ module band_switch_tb;
   int item_errors [T_COUNT];
   test_item current_item = T_RING;
   bit inject_fault = 1'b0;
+  bit early_data = 1'b0;
 
   function automatic void check(input test_item item, input bit condition, input string message);
     item_checks[item]++;
@@ -155,8 +156,11 @@ module band_switch_tb;
     return value == 16'h8000 ? 16'h7fff : 16'd0 - value;
   endfunction
 
+  // words held until the next one as a partition holds them, or for one cycle only with +early_data
   always @(negedge clk) begin
     for (int s = 0; s < 8; s++) begin
+      if (early_data && band_out_valid[s])
+        band_out_data[s] = ~band_out_data[s];
       band_out_valid[s] = 1'b0;
       band_out_last[s] = 1'b0;
       if (source_word[s] < 0 && source_running[s] && cycle >= source_next[s]) begin
@@ -608,6 +612,7 @@ module band_switch_tb;
     int edges_before;
     short_run = $test$plusargs("short");
     inject_fault = $test$plusargs("inject_fault");
+    early_data = $test$plusargs("early_data");
     for (int s = 0; s < 8; s++)
       source_word[s] = -1;
     reset_model();

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-work=build/top/unit
+work=${UNIT_BUILD:-build/top/unit}
 mkdir -p "$work"
 
 switch_files="rtl/band_switch.sv rtl/source_slot.sv rtl/write_bus.sv rtl/slot_tracker.sv rtl/read_section.sv rtl/map_bank.sv
@@ -56,10 +56,11 @@ expect_failure() {
 }
 
 # simulator runs, four-state
-for run in full short_fault collision; do
+for run in full short_fault early_data collision; do
   case $run in
     full)        top=band_switch_tb; files=$switch_files; args="+seed=1" ;;
     short_fault) top=band_switch_tb; files=$switch_files; args="+short +inject_fault" ;;
+    early_data)  top=band_switch_tb; files=$switch_files; args="+short +early_data" ;;
     collision)   top=reorder_ram_collision_tb; files=$collision_files; args="" ;;
   esac
   log=$work/sim_$run.log
@@ -68,6 +69,7 @@ for run in full short_fault collision; do
   case $run in
     full)        count_items "$log" simulator ;;
     short_fault) expect_bench_failure "simulator: a corrupted expectation is flagged" "$log" ;;
+    early_data)  expect_bench_failure "simulator: band_out_data changed before the next word is flagged" "$log" ;;
     collision)   expect_failure "simulator: the memory model flags a read meeting a write" "$log" $status 'read and write of address 42' ;;
   esac
 done
@@ -87,6 +89,9 @@ for top in band_switch_tb reorder_ram_collision_tb; do
     log=$work/verilator_short_fault.log
     timeout 600 "$work/obj_$top/V$top" +short +inject_fault > "$log" 2>&1
     expect_bench_failure "Verilator: a corrupted expectation is flagged" "$log"
+    log=$work/verilator_early_data.log
+    timeout 600 "$work/obj_$top/V$top" +short +early_data > "$log" 2>&1
+    expect_bench_failure "Verilator: band_out_data changed before the next word is flagged" "$log"
   else
     log=$work/verilator_collision.log
     timeout 600 "$work/obj_$top/V$top" > "$log" 2>&1
