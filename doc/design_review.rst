@@ -10,42 +10,43 @@ handled the same way.
 ====  ========  ==================================================  ==================================================  ========================
 id    severity  failing case                                        fix                                                 covered by
 ====  ========  ==================================================  ==================================================  ========================
-R1    high      The analysis sign on odd channels follows the       The last ``band_out`` word carries the source       bench run ``edge``
-                source frame parity and the synthesis its own, so   frame's parity and the first ``band_in`` sample
-                with the strobe ten cycles earlier every odd        the output frame's. The read path negates odd
-                channel arrived negated and a tone on a channel     source channels where they differ.
-                edge (33.75 MHz) cancelled.
-R2    high      A disabled source stayed latched and was replayed   The switch reads zeros for a source that completed  bench run ``disable``
-                every frame, and a frozen valid could mark a slot   no frame in the last two strobe periods or whose
-                complete with stale words.                          top enable is clear; a partition closes its gates
-                                                                    only at a frame boundary after its last word.
-R3    high      TAPS 7 and 8 exceed the delay lines in depth and    TAPS is limited to 4 to 6 and checked at            ``make taps-check``
+R1    high      The analysis sign on odd channels follows the       The last band_out word carries the source frame's   bench run ``edge_tone``
+                source frame parity and the synthesis its own, so   parity P and the first band_in sample the output
+                with the strobe ten cycles earlier every odd        frame's parity Q. The read path negates odd source
+                channel arrived negated and a tone on a channel     channels where P and Q differ, and odd slots of
+                edge (33.75 MHz) cancelled.                         odd output frames.
+R2    high      A disabled source stayed latched and was replayed   The switch reads zeros for a source that completed  bench run ``disable_mapped``
+                every frame, and a frozen valid could mark a slot   no frame since the previous strobe or whose top
+                complete with stale words.                          enable is clear. A disable takes effect at a frame
+                                                                    boundary after the last band_out word.
+R3    high      TAPS 7 and 8 exceed the delay lines in depth and    TAPS is limited to 4 to 6 and checked at            ``tb/unit/run_banks.sh``
                 accesses per frame.                                 elaboration.
-R4    high      With all ports disabled the top still clocked both  Map bank gates open only for a ring write to that   idle bench run and the
-                map banks, the write buses, the strobe pipeline     bank; buses, strobe pipeline and buffer clocks      idle-ratio script
-                and 16 buffer clock pins: idle ratio 30 to 45%.     sit behind a gate opened by any enabled beam.
-R5    medium    A source's words spread over 72 cycles let the      Words exactly four cycles apart (W = 36) and a      memory model assertion in
-                last read of a latched slot meet its rewrite.       read delay of at most 20 cycles after the strobe.   every bench run
-R6    medium    A gathering bus flowing east never brought port     Each bus gathers to the west end and broadcasts     bench run ``all_pairs``
+R4    high      With all ports disabled the top still clocked both  Map bank gates open only for a ring write to that   idle bench run and the idle-ratio script
+                map banks, the write buses, the strobe pipeline     bank; buses, strobe pipeline and buffer clocks sit
+                and 16 buffer clock pins: idle ratio 30 to 45%.     behind a gate opened by any enabled beam.
+R5    medium    A source's words spread over 72 cycles let the      Words exactly four cycles apart (W = 36) and a      memory model assertion in every bench run
+                last read of a latched slot meet its rewrite.       read delay of at most 20 cycles after the strobe.
+R6    medium    A gathering bus flowing east never brought port     Each bus gathers to the west end and broadcasts     bench run ``workload``
                 3's words to columns 0 to 2.                        back east past every column.
-R7    medium    Transforms dividing by 20 each left a one-channel   The inverse transform divides by 4 and saturates,   model tests and bench run
-                route at -20 dBFS.                                  the synthesis has a gain of 2.                      ``gain``
+R7    medium    Transforms dividing by 20 each left a one-channel   The inverse transform divides by 4 and saturates,   model tests and bench run ``gain``
+                route at -20 dBFS.                                  the synthesis has a gain of 2.
 R8    medium    Root gates closing in different cycles moved the    Both FIFOs are held in reset while the port is      bench run ``enable_toggle``
                 FIFO levels at every disable and enable.            disabled; the core side starts at four entries.
-R9    medium    A ring write to the coefficient store met a bank's  Coefficient writes wait for the write window of     bench run ``coef_load``
+R9    medium    A ring write to the coefficient store met a bank's  Coefficient writes wait for the write window of     bench run ``enable_toggle``
                 read of the same word.                              the frame schedule, in which no bank reads.
 R10   medium    160 back-to-back map writes overran the queue and   A swap arms only if no map write was dropped since  bench run ``map_overrun``
                 the swap behind them switched to a partly stale     the last swap; otherwise it sets an error bit.
                 map.
-R11   medium    The latency budget counted the block wait twice     Budget recomputed: 952 cycles of prototype and      ``FIGURE latency_cycles`` of
-                and gave the rx crossing too little.                block delay, 540 of processing, 108 margin.         the workload run
+R11   medium    The latency budget counted the block wait twice     Budget recomputed with the prototype delay of 110   ``FIGURE latency_cycles`` of the workload run
+                and gave the rx crossing too little.                samples (880 cycles) and the processing stages
+                                                                    measured in the RTL.
 S1    medium    After one dropped map write every later swap was    A CLEAR_DROP command removes the dropped record.    bench run ``map_overrun``
                 refused until a core reset.
 S2    medium    A map write between the swap command and the        Map writes are refused while a swap is armed and    bench run ``map_overrun``
                 strobe changed the map that was about to become     recorded as dropped; SWAP_ARMED is in STATUS; the
                 active.                                             strobe pipeline is clocked while a swap is armed.
-S3    medium    Old delay-line contents were sent after a           Both banks count frames since the start and read    bench run ``enable_toggle``
-                re-enable or core reset.                            older history as zero.
+S3    medium    Old delay-line contents were sent after a re-       Both banks count frames since the start and read    bench run ``disable_mapped``
+                enable or core reset.                               older history as zero.
 S4    medium    Synchronous resets did not reach flops behind       Each root gate opens as its branch's reset asserts  bench runs ``reset_*``
                 closed root gates, so a FIFO restarted with stale   and stays open four cycles after it is released;
                 pointers.                                           the top's map gates open during core reset.
@@ -72,26 +73,27 @@ F3    high      After a ring reset the nodes left reset on          The host wai
                 different edges and lost packet framing.            reset before the first word.
 F4    medium    The first cycle that accepts a transfer after a     A domain accepts a transfer from the third edge     bench runs ``reset_*``
                 reset was not stated.                               after its reset pin rises.
-F5    medium    A drop seen in the ring node could be erased by an  The drop record travels in queue order.            bench run ``map_overrun``
+F5    medium    A drop seen in the ring node could be erased by an  The drop record travels in queue order.             ench run ``map_overrun``
                 earlier CLEAR_DROP still waiting in the queue.
-F6    medium    The staged coefficient word could change before     COEF_WRITE copies the word and address into the     bench run ``coef_load``
+F6    medium    The staged coefficient word could change before     COEF_WRITE copies the word and address into the     bench run ``enable_toggle``
                 the store took it.                                  pending write.
-F7    medium    At TAPS 5 the coefficient reads did not fit the     TAPS 5 runs the TAPS 6 schedule with a zero tap.    ``make taps-check``
+F7    medium    At TAPS 5 the coefficient reads did not fit the     TAPS 5 runs the TAPS 6 schedule with a zero tap.    ``tb/unit/run_banks.sh``
                 alternate-cycle schedule.
-F8    medium    The two-strobe zero rule sent a stopped source's    A source must complete a frame since the previous   bench run ``disable``
+F8    medium    The two-strobe zero rule sent a stopped source's    A source must complete a frame since the previous   bench run ``disable_mapped``
                 last frame twice.                                   strobe, else it reads as zero.
 F9    medium    A completion in the strobe cycle had no stated      It belongs to that strobe.                          unit test of the switch
                 strobe.
 F10   medium    The strobe period was not stated.                   Every 80 core cycles; a missing strobe gives a      bench, every run
                                                                     zero frame, an early one cuts the frame short.
-F11   medium    A disable with the counter stopped never reached    The counter runs to the boundary after the last     bench run ``enable_toggle``
-                a frame boundary, so the gates stayed open.         word, then stops, then the gates close.
+F11   medium    A disable with the counter stopped never reached a  The counter runs to the boundary after the last     bench run ``enable_toggle``
+                frame boundary, so the gates stayed open.           word, then stops, then the gates close.
 F12   medium    The idle state was ambiguous at the top.            Idle means both enables of every beam clear.        idle bench run
 F13   medium    The retiring map bank could be written while the    SWAP_ARMED stays set 20 cycles after the swap.      bench run ``map_overrun``
                 last frame still read it.
-F14   medium    Status copies sat behind the closed core gate and   Copies are refreshed on the ungated core clock;     bench run ``idle``
-                the read-after-write bound was not derived.         a read 16 ring cycles after a write is current.
-F15   medium    Floorplan, latency and window budgets were missing. Added to the specification.                         this document
+F14   medium    Status copies sat behind the closed core gate and   Copies are refreshed on the ungated core clock; a   bench run ``idle``
+                the read-after-write bound was not derived.         read 16 ring cycles after a write is current.
+F15   medium    Floorplan, latency and window budgets were missing  Floorplan, sizes and budgets, and the frame         this document
+                from the specification.                             schedule are now in the specification.
 F16   low       The ring return latency ignored the partition's     Corrected to 18 ring cycles.                        bench, every run
                 edge registers.
 F17   low       The slot-rewrite margin is 26 cycles, not 29.       The margin stays positive.                          memory model assertion

@@ -400,3 +400,71 @@ The modes are ``func`` and ``shift``. In shift mode ``scan_en`` and
 Each partition has 12 chains and the top 8, none over 700 flops. A chain
 passes from one clock domain to the next through a lockup latch. The top
 brings every chain to the west edge.
+
+Floorplan
+---------
+
+The partition is a rectangle of 153.2 x 102.6 um (1.49:1), 372 rows high, with
+its core at 54% utilization and routing on M1 to M6. Analysis runs down the
+west half, from the rx pins through the analysis delay line and the forward
+transform to ``band_out``. Synthesis runs up the east half, from ``band_in``
+through the inverse transform and the synthesis delay line to the tx pins. The
+two delay lines sit against the west and east edges with their pins facing
+inward (the west one mirrored), and the coefficient store sits on the centre
+line between the banks. Each memory has a 2 um halo and a 4 um strip beside
+its pin edge that is kept for hold buffers.
+
+============  ===================================================================
+edge          pins
+============  ===================================================================
+north         ``rx_*`` in the west half, ``tx_*`` in the east half, each with its clock and reset
+south         ``band_out_*`` west, ``band_in_*`` east, core clock and reset, ring clock and reset, scan and test in the centre
+west          ``ring_in_*``
+east          ``ring_out_*``
+============  ===================================================================
+
+The top places ports 0 to 3 in the north row in R0 and ports 4 to 7 in the
+south row in R180, west to east, so that every partition's rx and tx edge
+faces its converter links and the ring runs between neighbours. Channels
+between partitions are 2.16 um and hold no logic. The switch band between the
+rows holds each output's two reorder buffers in that output's column, with
+their pins facing each other, and the frame-strobe register and the ring node
+at its west end. The map banks are placed by the placer in the middle of the
+band, because each read section takes all 20 entries of its map slice in
+parallel. The core clock, frame strobe, ring, scan and test pins enter on the
+west edge, and each beam's rx and tx pins on the outer edge next to its
+partition. The top routes signals on M1 to M7 and power on M8 and M9.
+
+Sizes and budgets
+-----------------
+
+The first synthesis of the partition at TAPS = 6 gave 43,319 cells with 9,226
+registers (``make synth-port``), and the top's own logic about 20,000 cells.
+The planned 28,000 and 14,000 cells are therefore corrected to 44,000 and
+21,000. TAPS moves the count only through the schedule counters, since the
+lane count is fixed. The partition outline above is sized from the placed
+cell area at 54%.
+
+======================================  ==================================================
+item                                    budget
+======================================  ==================================================
+core insertion (limit 590 ps)           top trunk 300 ps, partition tree 250 ps, margin 40 ps
+core skew (limits 80 and 100 ps)        60 ps in a partition, 20 ps between partition pins
+static IR drop (limit 2.5%)             1.0% in a partition, 1.5% at the top, SRAMs at 2 mW each
+scan                                    12 chains a partition and 8 at the top, at most 700 flops each
+latency at TAPS = 6 (limit 1,600)       prototype delay 880 cycles (110 samples), processing at most 620
+======================================  ==================================================
+
+The prototype's impulse response peaks at 110 samples (model run
+``python3 model/test_model.py``). The processing latency is the rx crossing
+(input register, synchronizer and four entries, about 43 cycles), the analysis
+MAC and transform (the last ``band_out`` word about 160 cycles after the
+frame's last sample), the switch (first ``band_in`` sample 10 cycles after the
+strobe, the last at 86) and the wait for the synthesis period, the synthesis
+MAC and the tx crossing with its four-entry start. The bench's workload run
+measured 1,472 cycles from an rx pin to a tx pin with the strobe placed for no
+alignment wait (``signoff run signoff/ffbr_top.toml --only bench``).
+
+Each partition has 236 signal pins: 70 on the north edge, 130 on the south
+edge, 17 on the west and 17 on the east, so the south edge, the longest list,
+has a pin pitch of about 1.1 um.
