@@ -149,7 +149,7 @@ addr     name             access  bits
 0x05     COEF_DATA1       W       bits 31:16
 0x06     COEF_DATA2       W       bits 47:32
 0x07     COEF_DATA3       W       bits 63:48
-0x08     COEF_WRITE       W       5:0 word address; writes the staged word to the store
+0x08     COEF_WRITE       W       5:0 word address; writes the staged word to the store (0 to 31)
 0x0F     ID               R       0x4642
 =======  ===============  ======  =====================================================
 
@@ -221,8 +221,10 @@ Where requests meet
 ===========================  ====================================================================
 resource                     outcome
 ===========================  ====================================================================
-coefficient store            A ring write waits for the next write window, where no bank reads.
-                             A second COEF_WRITE before the first is taken replaces it.
+coefficient store            A ring write waits for a cycle of the write window without a staging
+                             write; staging writes of the inverse transform go first. A second
+                             COEF_WRITE before the first is taken replaces it. A COEF_WRITE to
+                             words 32 to 63 is accepted and dropped, since those hold staging.
 reorder buffers              Writes and reads use different slots by construction; the bench
                              asserts that no read meets a write on one address.
 map banks                    Ring writes go to the shadow bank only; the swap changes the select

@@ -202,7 +202,9 @@ The windows sit in the frame cycles below, counted for the frame m whose
 samples were read in that period. The analysis MAC of frame m runs from cycle
 76 of period m into period m + 1, so its window straddles the period
 boundary. A transform frame counts for the synthesis period that starts after
-cycle 65 if its last word came at cycle 64 or earlier.
+cycle 65 if its done pulse came at cycle 64 or earlier. Its ten words wait in
+spare words of the coefficient store, written as they arrive, and are read
+back in the write window into the synthesis delay line.
 
 ==================================  ==============================================
 step                                frame cycles
@@ -211,9 +213,11 @@ analysis line writes                61 to 64 and 75 (words 5m to 5m + 4)
 analysis line reads                 76 + 6q + t, that is 76 to 79 and 0 to 55
 analysis coefficient reads          odd cycles 75 to 53
 synthesis coefficient reads         even cycles 76 to 54
-coefficient store write             one cycle in 55 to 74
+staging writes                      store word 32 + 16a + j a cycle after word j arrives (a alternates by frame)
+staging reads                       65 + j for word j of the newest frame done by cycle 64
+coefficient store write             one cycle in 55 to 74 without a staging write
 transform input v                   u[2q] at 8 + 6q, u[2q + 1] at 9 + 6q; done at 63
-synthesis line writes               67 to 76 (ten words of z)
+synthesis line writes               67 to 76, word j two cycles after its staging read (or zeros)
 synthesis line reads                77 + 12q + 6o + t (o = 0 even, 1 odd lags)
 output samples y[10m + r]           16 + 8r of period m + 1 for r = 0 to 7, then 0 and 8 of m + 2
 ==================================  ==============================================
@@ -230,21 +234,23 @@ q (0 to 9) has K = ceil(TAPS / 2) words, at addresses
 K q + c for c = 0 to K - 1. Word K q + c holds h[2q + 40c], h[2q + 1 + 40c],
 h[2q + 20 + 40c] and h[2q + 21 + 40c] in bits 15:0, 31:16, 47:32 and 63:48,
 that is taps 2c and 2c + 1 of branches 2q and 2q + 1. A tap number of TAPS or
-more holds zero. The synthesis uses, for outputs r = 2q and 2q + 1, the words
+more holds zero. Words 32 to 41 and 48 to 57 are the two staging areas of the
+inverse transform's output, used in turn by successive frames, so
+coefficients use words below 32 only. The synthesis uses, for outputs r = 2q and 2q + 1, the words
 of pair q for its even lags and those of pair q + 5 for its odd lags, so both
 banks read whole words in one layout.
 
 Memories
 --------
 
-=========================================  ==================================  ===================
-memory                                     accesses per frame (TAPS = 6)       words used
-=========================================  ==================================  ===================
-analysis delay line, 128x64 single-port    60 reads, 5 writes                  65 of 128
-synthesis delay line, 128x64 single-port   60 reads, 10 writes                 125 of 128
-coefficient store, 64x64 two-port          30 reads per bank, 60 in all        30 of 64
-reorder buffer, 128x64 two-port, each      at most 40 writes, 20 reads         120 of 128
-=========================================  ==================================  ===================
+=========================================  ===============================================  ===================
+memory                                     accesses per frame (TAPS = 6)                    words used
+=========================================  ===============================================  ===================
+analysis delay line, 128x64 single-port    60 reads, 5 writes                               65 of 128
+synthesis delay line, 128x64 single-port   60 reads, 10 writes                              125 of 128
+coefficient store, 64x64 two-port          30 reads per bank, 10 staging writes and reads   50 of 64 (30 coefficients, 20 staging)
+reorder buffer, 128x64 two-port, each      at most 40 writes, 20 reads                      120 of 128
+=========================================  ===============================================  ===================
 
 The analysis line is a circular buffer of sample pairs, word j at address
 j mod 128. It holds the 60 words of the window and the five words being
@@ -439,9 +445,12 @@ Sizes and budgets
 -----------------
 
 The first synthesis of the partition at TAPS = 6 gave 43,319 cells with 9,226
-registers (``make synth-port``), and the top's own logic about 20,000 cells.
-The planned 28,000 and 14,000 cells are therefore corrected to 44,000 and
-21,000. TAPS moves the count only through the schedule counters, since the
+registers (``make synth-port``), more flops than 12 chains of 700 hold. With
+the inverse transform's output staged in the coefficient store instead of two
+flop buffers, it gives 38,966 cells with 8,005 registers. The top's own logic
+has about 20,000 cells and 5,431 registers once the switch takes each word
+straight from the partition's held output. The planned 28,000 and 14,000 cells
+are therefore corrected to 39,000 and 20,000. TAPS moves the count only through the schedule counters, since the
 lane count is fixed. The partition outline above is sized from the placed
 cell area at 54%.
 

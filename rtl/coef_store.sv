@@ -11,17 +11,25 @@ module coef_store (
   input  logic [5:0]  analysis_coef_address,
   input  logic        synthesis_coef_read,
   input  logic [5:0]  synthesis_coef_address,
-  output logic [63:0] coef_data
+  input  logic        stage_write,
+  input  logic [5:0]  stage_write_address,
+  input  logic [63:0] stage_write_data,
+  output logic [63:0] coef_data,
+  output logic [63:0] stage_read_data
 );
 
-  // the banks read the memory at frame cycles 75 to 54, so writes go to cycles 55 to 74
+  // the banks read coefficients at frame cycles 75 to 54, so ring writes go to cycles 55 to 74
   localparam logic [6:0] WRITE_FIRST_CYCLE = 7'd55;
   localparam logic [6:0] WRITE_LAST_CYCLE = 7'd74;
 
   logic        write_allowed;
-  logic        write_fire;
+  logic        coef_issue;
+  logic        coef_issued;
   logic [5:0]  pending_address;
   logic [63:0] pending_data;
+  logic        write_enable;
+  logic [5:0]  write_address;
+  logic [63:0] write_data;
   logic        read_enable;
   logic [5:0]  read_address;
   logic        read_done;
@@ -35,24 +43,40 @@ module coef_store (
     end
   end
 
-  // allowed two cycles ahead of the write, which also keeps it clear of the last read after run falls
+  // staging words take the write port first, and a frame's ten words leave ten cycles of the window to a ring write
+  assign coef_issue = coef_pending && write_allowed && !coef_issued && !coef_wr_req && !stage_write;
+
+  // allowed two cycles ahead of the pins, which also keeps a write clear of the last read after run falls
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_allowed <= 1'b0;
-      write_fire <= 1'b0;
+      coef_issued <= 1'b0;
       coef_pending <= 1'b0;
+      write_enable <= 1'b0;
     end else begin
       write_allowed <= !run || (frame_cycle >= WRITE_FIRST_CYCLE - 7'd2 && frame_cycle <= WRITE_LAST_CYCLE - 7'd2);
-      write_fire <= coef_pending && write_allowed && !write_fire && !coef_wr_req;
+      coef_issued <= coef_issue;
+      // words 32 to 63 hold the synthesis staging areas, so a ring write there is taken and dropped
+      write_enable <= stage_write || coef_issue && !pending_address[5];
       if (coef_wr_req) begin
         coef_pending <= 1'b1;
-      end else if (write_fire) begin
+      end else if (coef_issued) begin
         coef_pending <= 1'b0;
       end
     end
   end
 
-  // one read port, which the two banks take on alternate cycles of the window
+  always_ff @(posedge clk) begin
+    if (stage_write) begin
+      write_address <= stage_write_address;
+      write_data <= stage_write_data;
+    end else if (coef_issue) begin
+      write_address <= pending_address;
+      write_data <= pending_data;
+    end
+  end
+
+  // one read port, for the banks' coefficients and the synthesis staging words
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
@@ -72,9 +96,9 @@ module coef_store (
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data),
-    .write_enable  (write_fire),
-    .write_address (pending_address),
-    .write_data    (pending_data)
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data)
   );
 
   always_ff @(posedge clk) begin
@@ -82,5 +106,7 @@ module coef_store (
       coef_data <= read_data;
     end
   end
+
+  assign stage_read_data = read_data;
 
 endmodule

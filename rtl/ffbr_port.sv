@@ -61,6 +61,10 @@ module ffbr_port #(
   logic        synthesis_coef_read;
   logic [5:0]  synthesis_coef_address;
   logic [63:0] coef_data;
+  logic        stage_write;
+  logic [5:0]  stage_write_address;
+  logic [63:0] stage_write_data;
+  logic [63:0] stage_read_data;
   logic        fft_in_valid;
   logic [4:0]  fft_in_index;
   logic [31:0] fft_in_data;
@@ -183,7 +187,11 @@ module ffbr_port #(
     .analysis_coef_address  (analysis_coef_address),
     .synthesis_coef_read    (synthesis_coef_read),
     .synthesis_coef_address (synthesis_coef_address),
-    .coef_data              (coef_data)
+    .stage_write            (stage_write),
+    .stage_write_address    (stage_write_address),
+    .stage_write_data       (stage_write_data),
+    .coef_data              (coef_data),
+    .stage_read_data        (stage_read_data)
   );
 
   fft20 u_fft20 (
@@ -236,20 +244,24 @@ module ffbr_port #(
   synthesis_bank #(
     .TAPS (TAPS)
   ) u_synthesis_bank (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .run             (run),
-    .frame_cycle     (frame_cycle),
-    .ifft_out_valid  (ifft_out_valid),
-    .ifft_out_index  (ifft_out_index),
-    .ifft_out_data   (ifft_out_data),
-    .ifft_out_done   (ifft_out_done),
-    .ifft_out_parity (ifft_out_parity),
-    .coef_read       (synthesis_coef_read),
-    .coef_address    (synthesis_coef_address),
-    .coef_data       (coef_data),
-    .y_valid         (y_valid),
-    .y_data          (y_data)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .run                 (run),
+    .frame_cycle         (frame_cycle),
+    .ifft_out_valid      (ifft_out_valid),
+    .ifft_out_index      (ifft_out_index),
+    .ifft_out_data       (ifft_out_data),
+    .ifft_out_done       (ifft_out_done),
+    .ifft_out_parity     (ifft_out_parity),
+    .coef_read           (synthesis_coef_read),
+    .coef_address        (synthesis_coef_address),
+    .coef_data           (coef_data),
+    .stage_write         (stage_write),
+    .stage_write_address (stage_write_address),
+    .stage_write_data    (stage_write_data),
+    .stage_read_data     (stage_read_data),
+    .y_valid             (y_valid),
+    .y_data              (y_data)
   );
 
   tx_link u_tx_link (

@@ -13,6 +13,10 @@ module synthesis_bank #(
   output logic        coef_read,
   output logic [5:0]  coef_address,
   input  logic [63:0] coef_data,
+  output logic        stage_write,
+  output logic [5:0]  stage_write_address,
+  output logic [63:0] stage_write_data,
+  input  logic [63:0] stage_read_data,
   output logic        y_valid,
   output logic [31:0] y_data
 );
@@ -26,13 +30,22 @@ module synthesis_bank #(
   localparam logic [5:0] COEF_HIGH = 6'(5 * ((TAPS + 1) / 2));
 
   // frame cycles at which the decoded registers are seen
-  localparam logic [6:0] TAKE_CYCLE = 7'd66;
+  localparam logic [6:0] STAGE_CYCLE = 7'd64;
+  localparam logic [6:0] WRITE_CYCLE = 7'd66;
   localparam logic [6:0] SEQUENCE_CYCLE = 7'd75;
 
-  // two staging buffers, so that a frame can arrive while the previous one waits for its write
-  logic [1:0][9:0][63:0] staged;
-  logic                  fill;
-  logic                  ready;
+  // two staging areas in the coefficient store, so that a frame can arrive while the previous one waits
+  logic        fill;
+  logic        ready;
+  logic        stage_active;
+  logic        stage_first;
+  logic [3:0]  stage_word;
+  logic        stage_take;
+  logic        stage_area;
+  logic        take_now;
+  logic        area_now;
+  logic        read_area;
+  logic        stage_read;
 
   // period state
   logic [3:0]  periods;
@@ -43,8 +56,6 @@ module synthesis_bank #(
   logic        write_active;
   logic        write_first;
   logic [3:0]  write_count;
-  logic [1:0][9:0] write_select;
-  logic [63:0]     selected_word;
 
   // sequencer, two cycles ahead of the delay line
   logic        slot_active;
@@ -52,6 +63,7 @@ module synthesis_bank #(
   logic [3:0]  slot_group;
   logic [3:0]  slot_lag;
   logic        slot_read;
+  logic        slot_coef_read;
   logic [5:0]  coef_low;
   logic [5:0]  coef_high;
 
@@ -102,26 +114,58 @@ module synthesis_bank #(
   logic                  output_started;
   logic [3:0]            output_index;
 
-  // transform words
-  always_ff @(posedge clk) begin
-    if (run && ifft_out_valid && ifft_out_index < 4'd10) begin
-      staged[fill][ifft_out_index] <= ifft_out_data;
-    end
-  end
+  // word j of a frame goes to store word 32 + 16 area + j as it comes
+  assign stage_write = run && ifft_out_valid && ifft_out_index < 4'd10;
+  assign stage_write_address = {1'b1, fill, ifft_out_index};
+  assign stage_write_data = ifft_out_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       fill <= 1'b0;
       ready <= 1'b0;
-    end else if (ifft_out_done) begin
-      fill <= !fill;
-      ready <= 1'b1;
-    end else if (frame_cycle == TAKE_CYCLE - 7'd1) begin
-      ready <= 1'b0;
+    end else begin
+      if (ifft_out_done) begin
+        fill <= !fill;
+      end
+      if (stage_first) begin
+        ready <= 1'b0;
+      end else if (ifft_out_done) begin
+        ready <= 1'b1;
+      end
     end
   end
 
-  // take the newest complete frame, or zeros, and move the history on by one frame
+  // ten staging reads in the write window, of the newest frame done by cycle 64
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run) begin
+      stage_active <= 1'b0;
+      stage_first <= 1'b0;
+      stage_word <= 4'd0;
+    end else if (frame_cycle == STAGE_CYCLE - 7'd1) begin
+      stage_active <= 1'b1;
+      stage_first <= 1'b1;
+      stage_word <= 4'd0;
+    end else if (stage_active) begin
+      stage_active <= stage_word != 4'd9;
+      stage_first <= 1'b0;
+      stage_word <= stage_word + 4'd1;
+    end
+  end
+
+  // a frame done in the first read cycle is still taken, from the area that it filled
+  assign take_now = ready || ifft_out_done;
+  assign area_now = ifft_out_done ? fill : !fill;
+  assign read_area = stage_first ? area_now : stage_area;
+  assign stage_read = stage_active && (stage_first ? take_now : stage_take);
+
+  always_ff @(posedge clk) begin
+    if (stage_first) begin
+      stage_take <= take_now;
+      stage_area <= area_now;
+    end
+  end
+
+  // move the history on by one frame and write the staged frame into it
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       periods <= 4'd0;
@@ -130,31 +174,17 @@ module synthesis_bank #(
       write_active <= 1'b0;
       write_first <= 1'b0;
       write_count <= 4'd0;
-    end else if (frame_cycle == TAKE_CYCLE - 7'd1) begin
+    end else if (frame_cycle == WRITE_CYCLE - 7'd1) begin
       periods <= periods == 4'd15 ? periods : periods + 4'd1;
       period_base <= period_base >= LINE_WORDS - 7'd10 ? period_base + 7'd10 - LINE_WORDS : period_base + 7'd10;
       previous_base <= period_base >= LINE_WORDS - 7'd5 ? period_base + 7'd5 - LINE_WORDS : period_base + 7'd5;
       write_active <= 1'b1;
       write_first <= 1'b1;
       write_count <= 4'd0;
-      write_select[fill] <= 10'd0;
-      write_select[!fill] <= {9'd0, ready};
     end else if (write_active) begin
       write_active <= write_count != 4'd9;
       write_first <= 1'b0;
       write_count <= write_count + 4'd1;
-      write_select[0] <= {write_select[0][8:0], write_select[0][9]};
-      write_select[1] <= {write_select[1][8:0], write_select[1][9]};
-    end
-  end
-
-  // an empty select writes zeros
-  always_comb begin
-    selected_word = 64'd0;
-    for (int b = 0; b < 2; b++) begin
-      for (int i = 0; i < 10; i++) begin
-        selected_word = selected_word | (staged[b][i] & {64{write_select[b][i]}});
-      end
     end
   end
 
@@ -184,10 +214,10 @@ module synthesis_bank #(
         slot_tap <= slot_tap + 3'd1;
         slot_lag <= slot_lag + 4'd2;
       end
-      if (coef_read && slot_group[0]) begin
+      if (slot_coef_read && slot_group[0]) begin
         coef_high <= coef_high + 6'd1;
       end
-      if (coef_read && !slot_group[0]) begin
+      if (slot_coef_read && !slot_group[0]) begin
         coef_low <= coef_low + 6'd1;
       end
     end
@@ -195,8 +225,11 @@ module synthesis_bank #(
 
   // frames older than the start read as zero
   assign slot_read = slot_active && slot_tap < 3'(TAPS) && slot_lag < periods;
-  assign coef_read = slot_active && !slot_tap[0] && slot_tap < 3'(TAPS);
-  assign coef_address = slot_group[0] ? coef_high : coef_low;
+  assign slot_coef_read = slot_active && !slot_tap[0] && slot_tap < 3'(TAPS);
+
+  // staging reads share the store's read port
+  assign coef_read = slot_coef_read || stage_read;
+  assign coef_address = stage_active ? {1'b1, read_area, stage_word} : (slot_group[0] ? coef_high : coef_low);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
@@ -250,9 +283,10 @@ module synthesis_bank #(
     end
   end
 
+  // the store's output goes straight to this register, and a period without a frame writes zeros
   always_ff @(posedge clk) begin
     if (write_active) begin
-      ram_write_data <= selected_word;
+      ram_write_data <= stage_take ? stage_read_data : 64'd0;
     end
   end
 
@@ -375,6 +409,14 @@ module synthesis_bank #(
         y_data <= held[output_index[0]][output_index[1]];
         output_index <= output_index == 4'd9 ? 4'd0 : output_index + 4'd1;
       end
+    end
+  end
+
+  // a word of the next frame must never land in the area that is being read
+  always_ff @(posedge clk) begin
+    if (rst_n && stage_write && stage_read) begin
+      assert (stage_write_address[4] != read_area)
+        else $error("synthesis_bank: transform word %0d written to staging area %0d while it is read", ifft_out_index, read_area);
     end
   end
 

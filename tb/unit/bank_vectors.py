@@ -2,8 +2,10 @@
 """Write the vectors of the bank unit tests from the reference model.
 
 Usage: bank_vectors.py TAPS OUTDIR [SEED]
+       bank_vectors.py --crowd OUTDIR
 
-The files in OUTDIR are generated and are not edited by hand.
+The files in OUTDIR are generated and are not edited by hand. --crowd rewrites the synthesis frames of
+OUTDIR into a bad input, on which the synthesis bank must report a staging hazard.
 """
 
 import math
@@ -20,6 +22,9 @@ ANALYSIS_FRAMES = (30, 14)
 SYNTHESIS_PERIODS = (30, 16)
 WORD_SPAN = 10
 TAKE_LAST_DONE = 64
+BUSY_PERIOD = 12
+DROP_PERIOD = 14
+DROP_DONE = 40
 
 
 def full_range(generator):
@@ -115,11 +120,16 @@ def analysis_vectors(taps, directory, generator):
     write_hex(directory / "analysis_events.hex", event_lines(coefficient_events(generator, words, ANALYSIS_FRAMES[0])), 16)
 
 
-def done_times(generator, periods):
+def done_times(generator, periods, fixed):
     """Cycle of each frame's done pulse, or None; period m takes frames done by cycle 80 m + 64."""
     times = []
     previous = None
     for m in range(periods):
+        if m in fixed:
+            times.append(fixed[m])
+            if fixed[m] is not None:
+                previous = fixed[m]
+            continue
         if m >= periods - 2 or generator.random() < 0.2:
             times.append(None)
             continue
@@ -139,18 +149,46 @@ def done_times(generator, periods):
     return times
 
 
+def staging_events(times, words):
+    """A ring write that waits behind a burst of transform words, and one aimed at a staged word.
+
+    In period BUSY_PERIOD the frame's words reach the store in cycles 55 to 64, the whole first half of the
+    write window, so the pending coefficient write must go in a later cycle of that window. In DROP_PERIOD
+    the write targets word 9 of the staging area that is read at cycle 74 and must be dropped, or the
+    output of that period changes.
+    """
+    area = sum(1 for time in times[:DROP_PERIOD] if time is not None) % 2
+    busy_address = len(words) - 1
+    return [
+        (BUSY_PERIOD * FRAME + TAKE_LAST_DONE - WORD_SPAN - 2, busy_address, words[busy_address]),
+        (DROP_PERIOD * FRAME + 50, 32 + 16 * area + 9, 0x7FFF7FFF7FFF7FFF),
+    ]
+
+
 def synthesis_vectors(taps, directory, generator):
     prototype = model.read_prototype(ROOT / "tests" / "cases" / ("prototype_taps%d.hex" % taps))
     stress = random_prototype(generator, taps)
+    words = model.coefficient_words(prototype, taps)
 
     coefficients = []
     frame_lines = []
     expected = []
+    events = []
     for run, h in enumerate((prototype, stress)):
         periods = SYNTHESIS_PERIODS[run]
         coefficients += model.coefficient_words(h, taps)
+        fixed = {}
+        if run == 0:
+            fixed = {
+                BUSY_PERIOD: BUSY_PERIOD * FRAME + TAKE_LAST_DONE,
+                DROP_PERIOD - 1: None,
+                DROP_PERIOD: DROP_PERIOD * FRAME + DROP_DONE,
+            }
+        times = done_times(generator, periods, fixed)
+        if run == 0:
+            events = staging_events(times, words)
         spectra = []
-        for m, time in enumerate(done_times(generator, periods)):
+        for m, time in enumerate(times):
             if time is None:
                 spectra.append([(0, 0)] * model.POINTS)
                 frame_lines += [0] * 12
@@ -174,15 +212,35 @@ def synthesis_vectors(taps, directory, generator):
         y = model.synthesis(spectra, h, taps)
         expected += [model.pack_sample(value) for value in y]
 
-    words = model.coefficient_words(prototype, taps)
+    events = sorted(events + coefficient_events(generator, words, SYNTHESIS_PERIODS[0]))
     write_hex(directory / "synthesis_plan.hex", [SYNTHESIS_PERIODS[0], SYNTHESIS_PERIODS[1], len(words)], 8)
     write_hex(directory / "synthesis_coef.hex", coefficients, 16)
     write_hex(directory / "synthesis_frames.hex", frame_lines, 16)
     write_hex(directory / "synthesis_out.hex", expected, 8)
-    write_hex(directory / "synthesis_events.hex", event_lines(coefficient_events(generator, words, SYNTHESIS_PERIODS[0])), 16)
+    write_hex(directory / "synthesis_events.hex", event_lines(events), 16)
+
+
+def crowd_frames(directory):
+    """Three frames in run 0 whose last one comes 11 cycles after the one before, against one per 80 cycles.
+
+    The frame done at cycle 65 of period 19 is read from its staging area in cycles 65 to 74 of period 20.
+    The next frame is done at cycle 65 of period 20, so the third one's words land in the area being read.
+    """
+    path = directory / "synthesis_frames.hex"
+    lines = path.read_text().split()
+    times = {19: None, 20: 19 * FRAME + 65, 21: 20 * FRAME + 65, 22: 20 * FRAME + 76}
+    for period, time in times.items():
+        header = 12 * period
+        lines[header] = "%016x" % (0 if time is None else (1 << 63) | time)
+        lines[header + 1] = "%016x" % 0x9876543210
+    path.write_text("\n".join(lines) + "\n")
 
 
 def main(arguments):
+    if len(arguments) == 2 and arguments[0] == "--crowd":
+        crowd_frames(Path(arguments[1]))
+        print("frames in %s rewritten to crowd the staging areas" % arguments[1])
+        return 0
     if len(arguments) not in (2, 3):
         print(__doc__.strip(), file=sys.stderr)
         return 2

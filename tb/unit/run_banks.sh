@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 work=build/banks
-mkdir -p "$work"
+mkdir -p "$work/verilator"
 passed=0
 failed=0
 failed_names=()
@@ -97,6 +97,24 @@ for bench in analysis_bank synthesis_bank; do
   ! passes $status "$log" && [ "$status" -ne 124 ] && grep -q "_tb: FAIL" "$log"
   record "verilator $bench catches a wrong word" $? "$log"
 done
+
+# a frame that lands in the staging area being read must trip the bank's assertion
+rm -rf "$work/crowd"
+cp -r "$work/taps6" "$work/crowd"
+log="$work/vectors_crowd.log"
+python3 tb/unit/bank_vectors.py --crowd "$work/crowd" >"$log" 2>&1
+record "vectors crowd" $? "$log"
+log="$work/simulator_synthesis_bank_crowd.log"
+simulate synthesis_bank 6 "$log" "+vectors=$work/crowd"
+status=$?
+! passes $status "$log" && [ "$status" -ne 124 ] && grep -q "written to staging area" "$log"
+record "simulator synthesis_bank flags a crowded staging area" $? "$log"
+
+log="$work/verilator_synthesis_bank_crowd.log"
+timeout 300 "$work/verilator/synthesis_bank_taps6/synthesis_bank_tb" "+vectors=$work/crowd" >"$log" 2>&1
+status=$?
+! passes $status "$log" && [ "$status" -ne 124 ] && grep -q "written to staging area" "$log"
+record "verilator synthesis_bank flags a crowded staging area" $? "$log"
 
 # TAPS = 7 must not elaborate
 for bench in analysis_bank synthesis_bank; do

@@ -28,6 +28,10 @@ module synthesis_bank_tb;
   logic        synthesis_coef_read;
   logic [5:0]  synthesis_coef_address;
   logic [63:0] coef_data;
+  logic        stage_write;
+  logic [5:0]  stage_write_address;
+  logic [63:0] stage_write_data;
+  logic [63:0] stage_read_data;
   logic        fft_in_valid;
   logic [4:0]  fft_in_index;
   logic [31:0] fft_in_data;
@@ -53,26 +57,33 @@ module synthesis_bank_tb;
   int          outputs_due = 0;
   int          errors = 0;
   logic        pending_before = 1'b0;
+  logic [5:0]  request_address = 6'd0;
+  logic [63:0] request_data = 64'd0;
+  logic        request_landed = 1'b0;
 
   always #0.4165 clk = !clk;
 
   synthesis_bank #(
     .TAPS (TAPS)
   ) dut (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .run             (run),
-    .frame_cycle     (frame_cycle),
-    .ifft_out_valid  (ifft_out_valid),
-    .ifft_out_index  (ifft_out_index),
-    .ifft_out_data   (ifft_out_data),
-    .ifft_out_done   (ifft_out_done),
-    .ifft_out_parity (ifft_out_parity),
-    .coef_read       (synthesis_coef_read),
-    .coef_address    (synthesis_coef_address),
-    .coef_data       (coef_data),
-    .y_valid         (y_valid),
-    .y_data          (y_data)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .run                 (run),
+    .frame_cycle         (frame_cycle),
+    .ifft_out_valid      (ifft_out_valid),
+    .ifft_out_index      (ifft_out_index),
+    .ifft_out_data       (ifft_out_data),
+    .ifft_out_done       (ifft_out_done),
+    .ifft_out_parity     (ifft_out_parity),
+    .coef_read           (synthesis_coef_read),
+    .coef_address        (synthesis_coef_address),
+    .coef_data           (coef_data),
+    .stage_write         (stage_write),
+    .stage_write_address (stage_write_address),
+    .stage_write_data    (stage_write_data),
+    .stage_read_data     (stage_read_data),
+    .y_valid             (y_valid),
+    .y_data              (y_data)
   );
 
   // the other bank shares the coefficient port, with zero samples
@@ -108,7 +119,11 @@ module synthesis_bank_tb;
     .analysis_coef_address  (analysis_coef_address),
     .synthesis_coef_read    (synthesis_coef_read),
     .synthesis_coef_address (synthesis_coef_address),
-    .coef_data              (coef_data)
+    .stage_write            (stage_write),
+    .stage_write_address    (stage_write_address),
+    .stage_write_data       (stage_write_data),
+    .coef_data              (coef_data),
+    .stage_read_data        (stage_read_data)
   );
 
   function automatic void fail(input string text);
@@ -240,6 +255,20 @@ module synthesis_bank_tb;
       if (frame_cycle < PENDING_FIRST || frame_cycle > PENDING_LAST) begin
         fail($sformatf("coefficient write taken outside the write window, pending fell at frame cycle %0d", frame_cycle));
       end
+    end
+
+    // a taken ring write reaches the memory with its word, unless it aims at the staging half
+    if (pending_before && !coef_pending && request_landed !== !request_address[5]) begin
+      fail($sformatf("coefficient write to word %0d: landed %b", request_address, request_landed));
+    end
+    if (u_coef_store.u_coef_ram.write_enable === 1'b1 && u_coef_store.u_coef_ram.write_address === request_address
+        && u_coef_store.u_coef_ram.write_data === request_data) begin
+      request_landed = 1'b1;
+    end
+    if (coef_wr_req) begin
+      request_address = coef_wr_addr;
+      request_data = coef_wr_data;
+      request_landed = 1'b0;
     end
     pending_before = coef_pending;
   end
