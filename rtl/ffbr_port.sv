@@ -41,6 +41,7 @@ module ffbr_port #(
   logic        tx_read_rst_n;
   logic        enable;
   logic        run;
+  logic        ifft_rst_n;
   logic [6:0]  frame_cycle;
   logic        rx_ready;
   logic        sample_valid;
@@ -227,9 +228,12 @@ module ffbr_port #(
     band_data <= band_in_data;
   end
 
+  // a frame half collected when the port stops must not survive into the next start
+  assign ifft_rst_n = rst_n && run;
+
   ifft20 u_ifft20 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (ifft_rst_n),
     .band_in_valid   (band_valid),
     .band_in_first   (band_first),
     .band_in_parity  (band_parity),

@@ -262,7 +262,9 @@ module port_ctrl (
     end
   end
 
-  assign tx_read_rst_n = tx_side_run;
+  // the pin's asynchronous assert clears tx_valid at the first tx edge, one
+  // edge ahead of the registered tx_side_run
+  assign tx_read_rst_n = tx_side_run && tx_rst_sync_n;
 
   clock_gate u_tx_gate (
     .clk_in      (tx_clk),
