@@ -31,11 +31,16 @@ set_design_rules -same_polarity
 set_design_rules -needed_arms
 
 # sources
-set boxes {}
+set options {}
 foreach box $::env(BLACKBOXES) {
-    lappend boxes -blackbox $box
+    lappend options -blackbox $box
 }
-read_rtl -top $design {*}$boxes {*}$::env(RTL)
+if {[info exists ::env(PARAMETERS)]} {
+    foreach parameter $::env(PARAMETERS) {
+        lappend options -parameter $parameter
+    }
+}
+read_rtl -top $design {*}$options {*}$::env(RTL)
 link_design
 
 # the root clock gates are instantiated by hand and one of them may be enabled for good, so each is pinned
