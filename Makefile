@@ -6,6 +6,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM)/lib/NLDM
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 PYTHON_EXE ?= python3
+comma := ,
 
 SLOW_CELL_LIBS := $(foreach flavour,RVT LVT SLVT, \
 	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
@@ -33,8 +34,8 @@ define run_logged
 @$(1) > $(abspath $(2)) 2>&1 || { tail -30 $(abspath $(2)); exit 1; }
 endef
 
-.PHONY: FORCE synth-port floorplan-port place-port equivalence-port check-floorplan test-floorplan-check pictures \
-	synth-top test clean-port
+.PHONY: FORCE synth-port floorplan-port place-port abstract-port equivalence-port check-floorplan \
+	test-floorplan-check pictures test clean-port
 FORCE:
 
 # partition
@@ -48,6 +49,9 @@ PORT_LAYOUT := flow/common/libraries.tcl flow/ffbr_port/settings.tcl
 PORT_ENV := BUILD_DIR=$(PORT) MACROS="$(PORT_MACROS)" THREADS=$(THREADS)
 PORT_CLOCKS := core_clk rx_clk tx_clk ring_clk
 
+# polyphase taps per branch, given to synthesis as the partition's parameter
+TAPS ?= 6
+
 synth-port: $(PORT)/synth.done
 floorplan-port: $(PORT)/pdn.done
 place-port: $(PORT)/place.done
@@ -55,12 +59,12 @@ equivalence-port: $(PORT)/equivalence.done
 
 $(PORT)/synth.inputs: FORCE
 	@test -n "$(PORT_RTL)" || { echo "designs/ffbr_port.json lists no RTL for ffbr_port"; exit 1; }
-	$(call hash_inputs,$(PORT_RTL) $(PORT_SDC) tools/synth.tcl /opt/signoff/sdc.tcl,$(PORT_MACROS) $(TOOL_VERSIONS))
+	$(call hash_inputs,$(PORT_RTL) $(PORT_SDC) tools/synth.tcl /opt/signoff/sdc.tcl,$(PORT_MACROS) TAPS=$(TAPS) $(TOOL_VERSIONS))
 
 $(PORT)/synth.done: $(PORT)/synth.inputs
 	@rm -rf $(PORT)/synth && mkdir -p $(PORT)/synth
-	$(call run_logged,DESIGN=ffbr_port OUT_DIR=$(PORT)/synth RTL="$(PORT_RTL)" BLACKBOXES= MACROS="$(PORT_MACROS)" \
-		SDC=constraints/ffbr_port_func.sdc SLVT_LIMIT=28 THREADS=$(THREADS) $(SYNTHESIS),$(PORT)/logs/synth.log)
+	$(call run_logged,DESIGN=ffbr_port OUT_DIR=$(PORT)/synth RTL="$(PORT_RTL)" PARAMETERS=TAPS=$(TAPS) BLACKBOXES= \
+		MACROS="$(PORT_MACROS)" SDC=constraints/ffbr_port_func.sdc SLVT_LIMIT=28 THREADS=$(THREADS) $(SYNTHESIS),$(PORT)/logs/synth.log)
 	@$(SYNTHESIS_SUMMARY) $(PORT)/logs/synth.log
 	@touch $@
 
@@ -96,6 +100,31 @@ $(PORT)/place.done: $(PORT)/place.inputs
 	@mkdir -p $(PORT)/reports
 	$(call run_logged,$(PORT_ENV) $(LAYOUT) flow/ffbr_port/place.tcl,$(PORT)/logs/place.log)
 	@grep -h '^worst slack\|^tns\|^Design area' $(PORT)/logs/place.log
+	@touch $@
+
+# the partition's abstract for the top: its LEF, and a timing view for each corner, each in a session with that
+# corner alone. The views are written without the port driver, which the model would add to every arc of the
+# clock ports.
+abstract-port: $(PORT)/abstract.done
+
+PORT_VIEWS := $(PORT)/views
+
+$(PORT)/abstract.inputs: $(PORT)/place.done FORCE
+	$(call hash_inputs,$(PORT)/place.odb flow/ffbr_port/abstract.tcl flow/ffbr_port/timing_view.tcl $(PORT_LAYOUT) \
+		$(PORT_SDC),$(TOOL_VERSIONS))
+
+$(PORT)/abstract.done: $(PORT)/abstract.inputs
+	@rm -rf $(PORT_VIEWS) && mkdir -p $(PORT_VIEWS)
+	@cp constraints/ffbr_port_func.sdc $(PORT_VIEWS)/
+	@sed '/^set_driving_cell/d' constraints/ffbr_port_common.sdc > $(PORT_VIEWS)/ffbr_port_common.sdc
+	@if grep -n set_driving_cell $(PORT_VIEWS)/*.sdc; then echo "the view constraints still set a driver"; exit 1; fi
+	$(call run_logged,$(PORT_ENV) $(LAYOUT) flow/ffbr_port/abstract.tcl,$(PORT)/logs/abstract.log)
+	$(call run_logged,$(PORT_ENV) CORNER=SS VIEW=slow SDC=$(PORT_VIEWS)/ffbr_port_func.sdc $(LAYOUT) \
+		flow/ffbr_port/timing_view.tcl,$(PORT)/logs/view_slow.log)
+	$(call run_logged,$(PORT_ENV) CORNER=TT VIEW=typical SDC=$(PORT_VIEWS)/ffbr_port_func.sdc $(LAYOUT) \
+		flow/ffbr_port/timing_view.tcl,$(PORT)/logs/view_typical.log)
+	$(call run_logged,$(PORT_ENV) CORNER=FF VIEW=fast SDC=$(PORT_VIEWS)/ffbr_port_func.sdc $(LAYOUT) \
+		flow/ffbr_port/timing_view.tcl,$(PORT)/logs/view_fast.log)
 	@touch $@
 
 # the checker refuses inputs behind a symbolic link or in its own folder, so it runs in the real build folder
@@ -139,29 +168,76 @@ runs/ffbr_port_place.png: $(PORT)/place.done scripts/picture.tcl scripts/shrink_
 	$(call run_logged,DEF=$(PORT)/place.def IMAGE=$(PORT)/place.png MACROS="$(PORT_MACROS)" $(VIEWER) scripts/picture.tcl,$(PORT)/logs/picture.log)
 	$(PYTHON_EXE) scripts/shrink_png.py $(PORT)/place.png $@
 
-test: place-port check-floorplan test-floorplan-check equivalence-port
-
 clean-port:
 	rm -rf $(PORT)
 
-# top
-TOP := build/ffbr_top
-ifndef TOP_RTL
-TOP_RTL := $(call rtl_of,design.json)
-endif
-TOP_MACROS := fakeregfile_128x64
-TOP_SDC := constraints/ffbr_top_func.sdc constraints/ffbr_top_shift.sdc constraints/ffbr_top_common.sdc
+include flow/ffbr_top/stages.mk
 
-synth-top: $(TOP)/synth.done
+# continuous integration
+# every step runs, past a failure too, and the last line counts the steps that passed and failed; a step left out
+# because one that it needs failed counts as failed
+CI := build/ci
+PORT_SIGNOFF ?= signoff/ffbr_port.toml
+TOP_SIGNOFF ?= signoff/ffbr_top.toml
+SIGNOFF_JOBS := 4
+BENCH_CHECKS := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
+TEST_STEPS := model unit-port unit-banks unit-fft unit-top bench-port bench-top flow-port check-floorplan \
+	test-floorplan-check equivalence-port early-port early-top
 
-$(TOP)/synth.inputs: FORCE
-	@test -n "$(TOP_RTL)" || { echo "design.json lists no RTL for ffbr_top"; exit 1; }
-	$(call hash_inputs,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl /opt/signoff/sdc.tcl,$(TOP_MACROS) $(TOOL_VERSIONS))
+.PHONY: $(TEST_STEPS:%=ci-%)
 
-# the partitions stay boxes here; their timing comes from their own layout
-$(TOP)/synth.done: $(TOP)/synth.inputs
-	@rm -rf $(TOP)/synth && mkdir -p $(TOP)/synth
-	$(call run_logged,DESIGN=ffbr_top OUT_DIR=$(TOP)/synth RTL="$(TOP_RTL)" BLACKBOXES=ffbr_port MACROS="$(TOP_MACROS)" \
-		SDC=constraints/ffbr_top_func.sdc SLVT_LIMIT=28 THREADS=$(THREADS) $(SYNTHESIS),$(TOP)/logs/synth.log)
-	@$(SYNTHESIS_SUMMARY) $(TOP)/logs/synth.log
-	@touch $@
+test:
+	@rm -rf $(CI)/results
+	@$(MAKE) --no-print-directory -k -j 3 $(TEST_STEPS:%=ci-%) || true
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+		if grep -qs '^passed' $(CI)/results/$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+		test -f $(CI)/results/$$step || printf '%-22s not run\n' $$step; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+define ci_step
+@mkdir -p $(CI)/logs $(CI)/results
+@start=$$(date +%s); \
+	if ( $(2) ) > $(CI)/logs/$(1).log 2>&1; then verdict=passed; else verdict=failed; fi; \
+	echo "$$verdict in $$(( $$(date +%s) - start )) s, log $(CI)/logs/$(1).log" > $(CI)/results/$(1); \
+	printf '%-22s %s\n' $(1) "$$(cat $(CI)/results/$(1))"; \
+	test $$verdict = passed
+endef
+
+# a sign-off run passes with the verdict PARTIAL or OPEN; FAIL, ERROR or a run that ends without a verdict fails
+signoff_run = signoff run $(1) -j $(SIGNOFF_JOBS) --out $(2) $(3) 2>&1 | tee $(2).log && \
+	tail -n 1 $(2).log | grep -q '^SIGNOFF \(PARTIAL\|OPEN\) '
+
+ci-model:
+	$(call ci_step,model,python3 model/test_model.py)
+
+ci-unit-port ci-unit-banks ci-unit-fft ci-unit-top: ci-unit-%:
+	$(call ci_step,unit-$*,tb/unit/run_$*.sh)
+
+ci-bench-port:
+	$(call ci_step,bench-port,$(call signoff_run,$(PORT_SIGNOFF),$(CI)/bench_port,--only $(BENCH_CHECKS)))
+
+ci-bench-top:
+	$(call ci_step,bench-top,$(call signoff_run,$(TOP_SIGNOFF),$(CI)/bench_top,--only $(BENCH_CHECKS)))
+
+ci-flow-port:
+	$(call ci_step,flow-port,$(MAKE) --no-print-directory place-port)
+
+ci-check-floorplan: ci-flow-port
+	$(call ci_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan)
+
+ci-test-floorplan-check:
+	$(call ci_step,test-floorplan-check,$(MAKE) --no-print-directory test-floorplan-check)
+
+ci-equivalence-port: ci-flow-port
+	$(call ci_step,equivalence-port,$(MAKE) --no-print-directory equivalence-port)
+
+ci-early-port: ci-flow-port
+	$(call ci_step,early-port,$(call signoff_run,$(PORT_SIGNOFF),$(CI)/early_port,--early $(PORT)/place.def))
+
+# the top is placed on the partition's abstract, so that taps and the paths into the partitions are judged too
+ci-early-top: ci-flow-port
+	$(call ci_step,early-top,$(MAKE) --no-print-directory place-top && \
+		$(call signoff_run,$(TOP_SIGNOFF),$(CI)/early_top,--early $(TOP)/place.def))

@@ -24,10 +24,3 @@ set_input_delay {*}$rx -min 0.0 [get_ports {rx_valid rx_data*}]
 set tx [at_mean_arrival tx_clk]
 set_output_delay {*}$tx -max 3000.0 [get_ports {tx_valid tx_data*}]
 set_output_delay {*}$tx -min 0.0 [get_ports {tx_valid tx_data*}]
-
-# scan chains
-set tester [at_mean_arrival core_clk]
-set_input_delay {*}$tester -max 3000.0 [get_ports scan_in*]
-set_input_delay {*}$tester -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$tester -max 3000.0 [get_ports scan_out*]
-set_output_delay {*}$tester -min 0.0 [get_ports scan_out*]

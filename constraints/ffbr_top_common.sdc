@@ -26,6 +26,15 @@ set_input_delay {*}$ring -min 0.0 [get_ports ring_in*]
 set_output_delay {*}$ring -max 4000.0 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0.0 [get_ports ring_out*]
 
+# scan chains
+# the chains shift only while scan_en is high, so in the functional mode these budgets time no path and only keep
+# the ports constrained
+set tester [at_mean_arrival core_clk]
+set_input_delay {*}$tester -max 3000.0 [get_ports scan_in*]
+set_input_delay {*}$tester -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$tester -max 3000.0 [get_ports scan_out*]
+set_output_delay {*}$tester -min 0.0 [get_ports scan_out*]
+
 # resets
 # each reset is asserted asynchronously at the synchronizers' clear pins, in the top and in every partition, and
 # released through their flops, so the pin is bounded by one period of its own clock and hold is not checked

@@ -28,10 +28,3 @@ for {set beam 0} {$beam < 8} {incr beam} {
     set_output_delay {*}$tx -max 3000.0 [get_ports "tx_valid_$beam tx_data_$beam*"]
     set_output_delay {*}$tx -min 0.0 [get_ports "tx_valid_$beam tx_data_$beam*"]
 }
-
-# scan chains
-set tester [at_mean_arrival core_clk]
-set_input_delay {*}$tester -max 3000.0 [get_ports scan_in*]
-set_input_delay {*}$tester -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$tester -max 3000.0 [get_ports scan_out*]
-set_output_delay {*}$tester -min 0.0 [get_ports scan_out*]

@@ -9,11 +9,11 @@ picoseconds and loads in femtofarads, the units of the ASAP7 libraries.
 file                       content
 =========================  ==================================================================
 ``ffbr_port_func.sdc``     partition clocks, test pins at 0, link ports, crossings
-``ffbr_port_shift.sdc``    partition clocks at 100 MHz, test pins at 1, link and scan ports
-``ffbr_port_common.sdc``   partition derates, drivers, loads, other port budgets, resets
+``ffbr_port_shift.sdc``    partition clocks at 100 MHz, test pins at 1, link ports
+``ffbr_port_common.sdc``   partition derates, drivers, loads, other port budgets, scan, resets
 ``ffbr_top_func.sdc``      top clocks, test pins at 0, link ports, crossings
-``ffbr_top_shift.sdc``     top clocks at 100 MHz, test pins at 1, link and scan ports
-``ffbr_top_common.sdc``    top derates, drivers, loads, other port budgets, resets
+``ffbr_top_shift.sdc``     top clocks at 100 MHz, test pins at 1, link ports
+``ffbr_top_common.sdc``    top derates, drivers, loads, other port budgets, scan, resets
 =========================  ==================================================================
 
 Clocks
@@ -61,8 +61,8 @@ band_in_*              core_clk    580                 mean arrival
 band_out_*             core_clk              580       mean arrival
 ring_in_*              ring_clk    7000                mean arrival
 ring_out_*             ring_clk              7000      mean arrival
-scan_in (shift)        core_clk    3000                mean arrival
-scan_out (shift)       core_clk              3000      mean arrival
+scan_in                core_clk    3000                mean arrival
+scan_out               core_clk              3000      mean arrival
 =====================  ==========  ========  ========  ====================
 
 The top's budgets are those of the specification: 3000 on each beam's rx and tx
@@ -103,7 +103,12 @@ Scan ports
 
 In shift mode the scan inputs and outputs get 3000 ps each way, 30% of the
 shift period, for the tester and the top's wiring to the west edge. The rest of
-the period is the partition's, for the first and last flop of each chain.
+the period is the partition's, for the first and last flop of each chain. The
+same budgets stand in the common file, so the functional mode has them too. There
+``scan_en`` is 0, which turns off the scan input's checks at every scan flop, so
+the budgets time no path and only keep the ports constrained. At the top the
+scan inputs reach the partitions' pins, where the sign-off constraint check
+wants an input delay in every mode.
 
 Test pins
 ---------
@@ -142,6 +147,15 @@ reset pin
 The partition's crossing pairs are rx to core and back, core to tx and back,
 and ring to core and back. The top has only ring to core and back, in its own
 ring node; its rx and tx clocks reach registers only inside the partitions.
+
+Timing views
+------------
+
+The partition's timing views for the top are written from a copy of
+``ffbr_port_func.sdc`` and ``ffbr_port_common.sdc`` without the
+``set_driving_cell`` line, which the timing model would otherwise add to every
+arc of the clock ports. The copy is made in the build folder at each abstract
+run, and the run fails if a driver is still set in it.
 
 Checks
 ------

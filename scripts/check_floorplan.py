@@ -19,8 +19,8 @@ PIN_SIDES = [
     ("ring_rst_n", "south", 0.0, 1.0),
     ("scan_*", "south", 0.0, 1.0),
     ("test_mode", "south", 0.0, 1.0),
-    ("ring_in_*", "west", 0.0, 1.0),
-    ("ring_out_*", "east", 0.0, 1.0),
+    ("ring_in_*", "west", 0.0, 0.15),
+    ("ring_out_*", "east", 0.0, 0.15),
 ]
 
 # memory by instance name: master, orientation, and the core edge it must stand against

@@ -116,8 +116,13 @@ set_io_pin_constraint -pin_names [get_ports tx_*] -region top:[span 0.55 0.95] -
 set_io_pin_constraint -pin_names [get_ports band_out_*] -region bottom:[span 0.03 0.43] -group -order
 set_io_pin_constraint -pin_names [get_ports band_in_*] -region bottom:[span 0.60 0.95] -group -order
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode core_* ring_clk ring_rst_n}] -region bottom:[span 0.45 0.58]
-set_io_pin_constraint -pin_names [get_ports ring_in_*] -region left:* -group -order
-set_io_pin_constraint -pin_names [get_ports ring_out_*] -region right:* -group -order
+
+# the ring pins keep to the band end of the west and east edges. A hop between neighbours then crosses the channel
+# straight, and the hops from the north row to the south row and back to the top's node run through the band, where
+# the top can buffer them; the side strips of the top hold no cells.
+set ring_top [format %.3f [expr {$core_bottom + $ring_pin_share * $core_height}]]
+set_io_pin_constraint -pin_names [get_ports ring_in_*] -region left:$core_bottom-$ring_top -group -order
+set_io_pin_constraint -pin_names [get_ports ring_out_*] -region right:$core_bottom-$ring_top -group -order
 place_pins -hor_layers M4 -ver_layers M5
 
 # scan flops

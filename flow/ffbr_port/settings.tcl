@@ -7,6 +7,7 @@ set macro_halo 2.0
 set hold_room_width 4.0
 set macro_band_top 0.75
 set tap_distance 25
+set ring_pin_share 0.125
 
 # routing
 set min_routing_layer M2

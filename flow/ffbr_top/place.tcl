@@ -12,6 +12,11 @@ global_placement -timing_driven -density 0.6
 estimate_parasitics -placement
 repair_design
 
+# long wires
+# the core reset runs from the west edge to every partition, and the repair for slew alone left it 195 ps over its
+# bound as a chain of small buffers, so a repair for setup sizes and spaces them for delay
+repair_timing -setup
+
 # legal placement
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,95 @@
+Runs
+====
+
+Each row is one run of the flow, named by its make target and the commit of
+the RTL that it built. Timing is at the slow corner (SS, 0.63 V, 100 C) with
+5% derates and 3% setup uncertainty, on wires estimated from the placement.
+No run has a clock tree yet, so clocks are ideal and hold is not timed, and no
+run is routed, so overflow and DRC have not been measured. The top's figures
+rest on the partition's abstract from its placed layout, without a clock tree
+inside it, and are estimates.
+
+=====  ==========================  =========  ========  ========  =========  ========  =====  =====================
+run    target, RTL                 stage      WNS (ps)  TNS (ps)  hold       overflow  DRC    area (um2)
+=====  ==========================  =========  ========  ========  =========  ========  =====  =====================
+A      ``place-top``, 9f8d45c      placement  -195.3    -322.5    not timed  not run   not    134,155 (84%) on a
+                                                                                       run    628.6 x 257.0 die
+B      ``place-top``, 9f8d45c      placement  +42.7     0.0       not timed  not run   not    134,167 (84%) on a
+                                                                                       run    628.6 x 257.0 die
+C      ``place-port``, 991bdae     placement  +20.9     0.0       not timed  not run   not    7,348 (54%) on a
+                                                                                       run    146.6 x 97.2 die
+D      ``place-top``, 991bdae      placement  +78.6     0.0       not timed  not run   not    122,453 (84%) on a
+                                                                                       run    602.6 x 246.2 die
+=====  ==========================  =========  ========  ========  =========  ========  =====  =====================
+
+The area is that of all instances, macros and partitions included, over the
+die, as the placer reports it. Runs A and B used the same synthesized
+netlists (43,319 cells in the partition, 19,901 at the top); run C has 38,966
+cells after synthesis and 24,913 placed cells at the top in run D. The
+partition runs on 8 threads and the top on 4.
+
+Polyphase taps
+--------------
+
+The partition was synthesized alone at each number of taps per branch, with
+``make synth-port TAPS=N`` into a build folder of its own (``PORT=``), on the
+RTL of 991bdae. The delay lines and the coefficients lie in the memories, so
+the taps change only the depth of the lines and the limits of the counters
+that walk them, and the register count stays the same.
+
+====  ======  =========  ==========  ==========  ==========================
+taps  cells   registers  area (um2)  SLVT cells  clock at synthesis
+====  ======  =========  ==========  ==========  ==========================
+4     38,972  8,005      6,545.9     7.6%        met, 0 ps to spare
+5     38,779  8,005      6,538.5     7.3%        missed by 8 ps
+6     38,966  8,005      6,542.1     7.3%        missed by 13 ps
+====  ======  =========  ==========  ==========  ==========================
+
+The clock column is synthesis's own estimate of the layout. At 6 taps the
+placed partition meets the clock with 20.9 ps to spare (run C). The RTL takes
+4 to 6 taps, since a delay line of 128 words holds at most six frames of 20.
+
+Top placement on the real abstract
+----------------------------------
+
+Run A was the first placement of the top on the partition's own abstract. Two
+endpoints missed, both the core reset into the far partitions, and 67 pins
+broke the 320 ps slew limit, all on the ring:
+
+.. code-block:: text
+
+   u_port_7/core_rst_n (ffbr_port)       681.7  876.9 -195.3 (VIOLATED)
+   u_port_3/core_rst_n (ffbr_port)       676.9  804.2 -127.3 (VIOLATED)
+   u_port_3/ring_out_data[3]             320.00  353.92  -33.92 (VIOLATED)
+   u_port_4/ring_out_data[15]            320.00  353.17  -33.17 (VIOLATED)
+
+The reset path ran from the west edge to the east end of the band through 20
+buffers of 17 to 90 ps each, placed by the repair for slew and length, which does not size or
+space them for delay. The partition's own path from its pin to the reset
+synchronizer takes a further 152 ps of the 833.3 ps bound. The fix was a
+repair for setup after the repair for slew in ``flow/ffbr_top/place.tcl``.
+Tried on run A's placed database, it brought the worst slack to +124.2 ps and
+left 65 slew misses.
+
+The ring pins stood 80 um from the partition's band edge, on its west and east
+sides, and the strips beside the outer partitions hold no cells, so the hops
+from partition 3 down to partition 7 and from partition 4 back to the top's
+ring node ran up to 210 um before the first buffer. The partition floorplan
+now puts ``ring_in_*`` and ``ring_out_*`` in the eighth of the west and east
+edges next to the band (``ring_pin_share`` in ``flow/ffbr_port/settings.tcl``,
+held by the floorplan check), so the hops between neighbours cross the channel
+straight and the others run through the band. Run B has both fixes.
+
+================================================  ========  ========  ===========
+state                                             WNS (ps)  TNS (ps)  slew misses
+================================================  ========  ========  ===========
+run A: repair for slew only, ring pins mid-edge   -195.3    -322.5    67
+run A's database with the repair for setup        +124.2    0.0       65
+run B: ring pins at the band, repair for setup    +42.7     0.0       0
+================================================  ========  ========  ===========
+
+Run B's worst path then ran from the switch's write bus into the frame slot
+tracker (13 gates, 732 ps), which is logic, not wire. Hold, the partition's
+clock tree and routing were not run. The partition's timing views carry no
+insertion delay yet, so the reset and band paths into the partitions will move
+once the partition has its tree.
