@@ -1,8 +1,6 @@
 include = "signoff/ffbr_port.limits.toml"
 design = "designs/ffbr_port.json"
 
-# layout views: [files] comes with the flow
-
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/wrap/models/fakeram7_128x64.sv"]
@@ -23,3 +21,84 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; the RTL ties the scan outputs low"
+
+[files]
+synth = "build/ffbr_port/synth/ffbr_port.v"
+def = "build/ffbr_port/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ffbr_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ffbr_port_shift.sdc"]
+
+[[timing.port]]
+name = "band_in*"
+input_ns = [0.0, 0.58]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "band_out*"
+output_ns = [0.0, 0.58]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ring_in*"
+input_ns = [0.0, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ring_out*"
+output_ns = [0.0, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rx_data*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rx_valid"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "tx_data*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "tx_valid"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

@@ -11,7 +11,7 @@ vectors=$work/vectors
 random_frames=100
 frames=$((random_frames + 12))
 simulator=tools/simulate.sh
-mkdir -p "$work"
+mkdir -p "$work" "$work/verilator"
 passed=0
 failed=0
 failed_names=()
