@@ -410,7 +410,7 @@ brings every chain to the west edge.
 Floorplan
 ---------
 
-The partition is a rectangle of 153.2 x 102.6 um (1.49:1), 372 rows high, with
+The partition is a rectangle of 146.6 x 97.2 um (1.51:1), 360 rows high, with
 its core at 54% utilization and routing on M1 to M6. Analysis runs down the
 west half, from the rx pins through the analysis delay line and the forward
 transform to ``band_out``. Synthesis runs up the east half, from ``band_in``
@@ -425,15 +425,15 @@ edge          pins
 ============  ===================================================================
 north         ``rx_*`` in the west half, ``tx_*`` in the east half, each with its clock and reset
 south         ``band_out_*`` west, ``band_in_*`` east, core clock and reset, ring clock and reset, scan and test in the centre
-west          ``ring_in_*``
-east          ``ring_out_*``
+west          ``ring_in_*``, in the eighth of the edge next to the band
+east          ``ring_out_*``, in the eighth of the edge next to the band
 ============  ===================================================================
 
-The top places ports 0 to 3 in the north row in R0 and ports 4 to 7 in the
-south row in R180, west to east, so that every partition's rx and tx edge
+The top is 602.6 x 246.2 um. It places ports 0 to 3 in the north row in R0
+and ports 4 to 7 in the south row in R180, west to east, so that every partition's rx and tx edge
 faces its converter links and the ring runs between neighbours. Channels
 between partitions are 2.16 um and hold no logic. The switch band between the
-rows holds each output's two reorder buffers in that output's column, with
+rows, 47.5 um high, holds each output's two reorder buffers in that output's column, with
 their pins facing each other, and the frame-strobe register and the ring node
 at its west end. The map banks are placed by the placer in the middle of the
 band, because each read section takes all 20 entries of its map slice in
@@ -451,7 +451,11 @@ flop buffers, it gives 38,966 cells with 8,005 registers. The top's own logic
 has about 20,000 cells and 5,431 registers once the switch takes each word
 straight from the partition's held output. The planned 28,000 and 14,000 cells
 are therefore corrected to 39,000 and 20,000. TAPS moves the count only through the schedule counters, since the
-lane count is fixed. The partition outline above is sized from the placed
+lane count is fixed and the taps lie in the memories: at 4, 5 and 6 taps the
+partition synthesizes to 38,972, 38,779 and 38,966 cells (``make synth-port
+TAPS=N``). No choice of TAPS comes near 28,000, and the three counts lie
+within 0.5% of each other, so TAPS stays at the planned 6, which gives the
+prototype its best stopband, and the planned size is corrected instead. The partition outline above is sized from the placed
 cell area at 54%.
 
 ======================================  ==================================================
