@@ -100,3 +100,29 @@ F17   low       The slot-rewrite margin is 26 cycles, not 29.       The margin s
 F18   low       A history slot is rewritten two periods after its   Wording corrected.                                  unit test of the banks
                 last read, not at once.
 ====  ========  ==================================================  ==================================================  ========================
+
+Two later changes were reviewed the same way: the inverse transform's output
+staged in the coefficient store instead of flop buffers, and the switch
+taking each word from the partition's held output instead of a holding
+register. Both were made to fit the scan target of 700 flops a chain. The
+review worked every arrival phase against the write window, back-to-back
+frames, coefficient writes during staging bursts, TAPS 4 and 5, and a port
+disabled with a word waiting for its slot; the read and write ports, the
+staging areas and the bus slots held.
+
+====  ========  ==================================================  ==================================================  ========================
+id    severity  failing case                                        fix                                                 covered by
+====  ========  ==================================================  ==================================================  ========================
+V1    medium    A staged transform frame could be read back again   The read-back clears a frame's record, a stop of    bench runs ``enable_toggle`` and ``disable_mapped``; no directed case of a frame done at cycles 65 to 72 yet
+                after a stop and start, or after a missing strobe,  the frame counter clears it too, and the inverse
+                since nothing said a frame is used once.            transform is held in reset while the counter is
+                                                                    stopped.
+V2    low       The outcome of a COEF_WRITE to the staging words    Such a write replaces a pending one like any        ``tb/unit/run_banks.sh``
+                32 to 63 was open, and a drop at the store could    other, is dropped by the store and clears
+                have left COEF_PENDING set for good.                COEF_PENDING in the next write window.
+V3    low       Only band_out_data was said to hold, so a switch    Last and parity are one-cycle pulses with valid,    ``tb/unit/run_top.sh``
+                taking last and parity in its slot would miss them  and the switch captures them in the valid cycle.
+                in three phases of four.
+V4    low       The south edge of the partition was counted as 130  Corrected in the specification.                     this document
+                pins; it carries 132.
+====  ========  ==================================================  ==================================================  ========================

@@ -84,9 +84,9 @@ core clock. A partition drives ``band_out_valid`` for one cycle per word, ten
 words per analysis frame, exactly four cycles apart. ``band_out_data`` holds
 each word until the next word, so for at least four cycles, and the switch may
 take it in any of the four cycles that begin with ``band_out_valid``. The last
-word of the
-frame has ``band_out_last`` set and carries the frame's parity on
-``band_out_parity``. The switch drives ``band_in_valid`` for one cycle per
+word of the frame has ``band_out_last`` set and carries the frame's parity on
+``band_out_parity``. Both are one-cycle pulses with ``band_out_valid``, so the
+switch captures them in the valid cycle. The switch drives ``band_in_valid`` for one cycle per
 sample, 20 samples per output frame, exactly four cycles apart, channel 0
 first with ``band_in_first`` and the output frame's parity on
 ``band_in_parity``. The first sample follows the strobe by at most 20 cycles.
@@ -224,7 +224,9 @@ resource                     outcome
 coefficient store            A ring write waits for a cycle of the write window without a staging
                              write; staging writes of the inverse transform go first. A second
                              COEF_WRITE before the first is taken replaces it. A COEF_WRITE to
-                             words 32 to 63 is accepted and dropped, since those hold staging.
+                             words 32 to 63 replaces a pending write like any other, is then
+                             dropped by the store, since those words hold staging, and clears
+                             COEF_PENDING in the next write window.
 reorder buffers              Writes and reads use different slots by construction; the bench
                              asserts that no read meets a write on one address.
 map banks                    Ring writes go to the shadow bank only; the swap changes the select

@@ -204,7 +204,10 @@ samples were read in that period. The analysis MAC of frame m runs from cycle
 boundary. A transform frame counts for the synthesis period that starts after
 cycle 65 if its done pulse came at cycle 64 or earlier. Its ten words wait in
 spare words of the coefficient store, written as they arrive, and are read
-back in the write window into the synthesis delay line.
+back in the write window into the synthesis delay line. A staged frame is used
+once: the read-back clears its record, and so does a stop of the frame
+counter, while the inverse transform is held in reset until the counter
+runs, so nothing from before a start is staged.
 
 ==================================  ==============================================
 step                                frame cycles
@@ -478,6 +481,6 @@ MAC and the tx crossing with its four-entry start. The bench's workload run
 measured 1,472 cycles from an rx pin to a tx pin with the strobe placed for no
 alignment wait (``signoff run signoff/ffbr_top.toml --only bench``).
 
-Each partition has 236 signal pins: 70 on the north edge, 130 on the south
+Each partition has 236 signal pins: 70 on the north edge, 132 on the south
 edge, 17 on the west and 17 on the east, so the south edge, the longest list,
 has a pin pitch of about 1.1 um.
