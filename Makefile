@@ -127,6 +127,45 @@ $(PORT)/abstract.done: $(PORT)/abstract.inputs
 		flow/ffbr_port/timing_view.tcl,$(PORT)/logs/view_fast.log)
 	@touch $@
 
+# scan chains, clock trees and routing of the partition, each stage on the database of the one before it
+.PHONY: scan-port cts-port route-port
+scan-port: $(PORT)/scan.done
+cts-port: $(PORT)/cts.done
+route-port: $(PORT)/route.done
+
+$(PORT)/scan.inputs: $(PORT)/place.done FORCE
+	$(call hash_inputs,$(PORT)/place.odb flow/ffbr_port/scan.tcl flow/common/check_scan.tcl flow/common/clock_source.tcl \
+		$(PORT_LAYOUT) $(PORT_SDC),$(TOOL_VERSIONS))
+
+$(PORT)/scan.done: $(PORT)/scan.inputs
+	@mkdir -p $(PORT)/reports
+	$(call run_logged,$(PORT_ENV) $(LAYOUT) flow/ffbr_port/scan.tcl,$(PORT)/logs/scan.log)
+	@grep -h '^scan chains\|^worst slack\|^tns' $(PORT)/logs/scan.log
+	@touch $@
+
+PORT_CORNERS := flow/common/corners.tcl flow/ffbr_port/settings.tcl
+
+$(PORT)/cts.inputs: $(PORT)/scan.done FORCE
+	$(call hash_inputs,$(PORT)/scan.odb flow/ffbr_port/cts.tcl flow/common/check_supplies.tcl $(PORT_CORNERS) \
+		$(PORT_SDC),$(TOOL_VERSIONS))
+
+$(PORT)/cts.done: $(PORT)/cts.inputs
+	$(call run_logged,$(PORT_ENV) $(LAYOUT) flow/ffbr_port/cts.tcl,$(PORT)/logs/cts.log)
+	@grep -h '^worst slack\|^tns\|^Design area' $(PORT)/logs/cts.log
+	@touch $@
+
+# the router's database goes to GDS by KLayout, with the platform's layer map and the memories as black boxes
+$(PORT)/route.inputs: $(PORT)/cts.done FORCE
+	$(call hash_inputs,$(PORT)/cts.odb flow/ffbr_port/route.tcl flow/common/check_supplies.tcl flow/common/merge_gds.py \
+		$(PORT_CORNERS) $(PORT_SDC),$(TOOL_VERSIONS))
+
+$(PORT)/route.done: $(PORT)/route.inputs
+	$(call run_logged,$(PORT_ENV) $(LAYOUT) flow/ffbr_port/route.tcl,$(PORT)/logs/route.log)
+	@grep -h '^global route\|^router violations\|^worst slack\|^tns\|^Design area' $(PORT)/logs/route.log
+	$(call run_logged,$(PYTHON_EXE) flow/common/merge_gds.py --def $(PORT)/route.def --platform $(PLATFORM) \
+		$(PORT_MACROS:%=--black-box %) --output $(PORT)/ffbr_port.gds,$(PORT)/logs/gds.log)
+	@touch $@
+
 # the checker refuses inputs behind a symbolic link or in its own folder, so it runs in the real build folder
 # with its inputs one level down
 PORT_PROOF = $(shell realpath -m $(PORT))/equivalence

@@ -2,12 +2,14 @@ Runs
 ====
 
 Each row is one run of the flow, named by its make target and the commit of
-the RTL that it built. Timing is at the slow corner (SS, 0.63 V, 100 C) with
-5% derates and 3% setup uncertainty, on wires estimated from the placement.
-No run has a clock tree yet, so clocks are ideal and hold is not timed, and no
-run is routed, so overflow and DRC have not been measured. The top's figures
-rest on the partition's abstract from its placed layout, without a clock tree
-inside it, and are estimates.
+the RTL that it built. Setup is timed at the slow corner (SS, 0.63 V, 100 C)
+and hold at the fast corner, with 5% derates and 3% setup uncertainty. Runs A
+to E are placements, with ideal clocks and wires estimated from the
+placement, so hold is not timed and overflow and DRC are not measured there.
+Runs G and H have the partition's clock trees, and run H is routed and
+extracted by the flow (``runs/port_route.rst``). The top's figures rest on
+the partition's abstract from its placed layout, without a clock tree inside
+it, and are estimates.
 
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 run    target, RTL                 stage      WNS (ps)  TNS (ps)  hold       overflow  DRC    area (um2)
@@ -20,6 +22,14 @@ C      ``place-port``, 991bdae     placement  +20.9     0.0       not timed  not
                                                                                        run    146.6 x 97.2 die
 D      ``place-top``, 991bdae      placement  +78.6     0.0       not timed  not run   not    122,453 (84%) on a
                                                                                        run    602.6 x 246.2 die
+E      ``place-port``, 83c5fdb     placement  +17.5     0.0       not timed  not run   not    7,354 (54%) on a
+                                                                                       run    146.6 x 97.2 die
+F      ``scan-port``, 83c5fdb      scan       +21.1     0.0       not timed  not run   not    7,359 (54%)
+                                                                                       run
+G      ``cts-port``, 83c5fdb       clock      +15.5     0.0       +10.0 at   not run   not    7,494 (55%)
+                                   tree                           FF                   run
+H      ``route-port``, 83c5fdb     routed     +15.0     0.0       +10.0 at   0         0      7,509 (55%)
+                                                                  FF
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
 The area is that of all instances, macros and partitions included, over the
@@ -27,6 +37,12 @@ die, as the placer reports it. Runs A and B used the same synthesized
 netlists (43,319 cells in the partition, 19,901 at the top); run C has 38,966
 cells after synthesis and 24,913 placed cells at the top in run D. The
 partition runs on 8 threads and the top on 4.
+
+Runs E to H are one pass of the partition through ``make route-port`` on the
+RTL of 83c5fdb. From run G on, clocks are propagated, setup is taken at the
+slow corner and hold at the fast one (FF) with both corners loaded, and run H
+is timed on extracted wires. Its DRC column is the router's own count; the
+sign-off decks were not run. ``runs/port_route.rst`` has the record.
 
 Polyphase taps
 --------------

@@ -1,0 +1,29 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
+
+# slow and fast corners in one session, for repair of setup and hold together; the memories have one view for both
+define_corners slow fast
+foreach {corner library} {slow SS fast FF} {
+    foreach flavour {RVT LVT SLVT} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${library}_nldm_220122.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${library}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}_${library}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}_${library}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${library}_nldm_220123.lib
+    }
+    foreach macro $::env(MACROS) {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+}
+
+set_thread_count $::env(THREADS)
+
+# cells
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL*}
