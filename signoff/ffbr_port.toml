@@ -22,9 +22,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; the RTL ties the scan outputs low"
 
+# the flow's build folder and its last stage; a whole run takes the routed
+# database: -D stage=route
+[vars]
+layout = "build/ffbr_port"
+stage = "place"
+
 [files]
-synth = "build/ffbr_port/synth/ffbr_port.v"
-def = "build/ffbr_port/place.def"
+synth = "$layout/synth/ffbr_port.v"
+def = "$layout/$stage.def"
+gds = "$layout/ffbr_port.gds"
 
 [[mode]]
 name = "func"
