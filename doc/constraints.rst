@@ -104,9 +104,11 @@ Scan ports
 In shift mode the scan inputs and outputs get 3000 ps each way, 30% of the
 shift period, for the tester and the top's wiring to the west edge. The rest of
 the period is the partition's, for the first and last flop of each chain. The
-same budgets stand in the common file, so the functional mode has them too. There
-``scan_en`` is 0, which turns off the scan input's checks at every scan flop, so
-the budgets time no path and only keep the ports constrained. At the top the
+same budgets stand in the common file, so the functional mode has them too.
+The timer still times a scan flop's scan input with ``scan_en`` at 0, so each
+chain enters and leaves the partition through an AND gate with ``scan_en``.
+With ``scan_en`` at 0 the gates hold both chain ends at 0, the budgets time no
+path in the functional mode, and ``scan_out`` reads 0 there as in the RTL. At the top the
 scan inputs reach the partitions' pins, where the sign-off constraint check
 wants an input delay in every mode.
 
