@@ -200,6 +200,43 @@ test-floorplan-check:
 		done < tests/cases/floorplan_bad/expected_failures.txt
 	@echo "the floorplan check refused the bad floorplan for every planted fault"
 
+# four-state run of the top from power-up, and a shift through every chain of the stitched partition
+CHECKS ?= build/checks
+
+.PHONY: check-unknown check-scan-shift test-check-unknown test-check-scan-shift
+
+check-unknown:
+	UNKNOWN_BUILD=$(CHECKS)/unknown scripts/check_unknown.sh
+
+check-scan-shift: $(PORT)/scan.done
+	SCAN_SHIFT_BUILD=$(CHECKS)/scan_shift scripts/check_scan_shift.sh $(PORT)/scan.v $(PORT)/reports/scan_chains.txt
+
+# each check must refuse a copy with a planted fault: tx_valid without its reset, and chain 5 cut at its input
+# with chain 7 listed one flop longer than it is
+test-check-unknown:
+	@rm -rf $(CHECKS)/lost_reset && mkdir -p $(CHECKS) && cp -r rtl $(CHECKS)/lost_reset
+	@sed -i '/tx_valid <= 1.b0;/d' $(CHECKS)/lost_reset/tx_link.sv
+	@if cmp -s rtl/tx_link.sv $(CHECKS)/lost_reset/tx_link.sv; then echo "no reset was taken out of tx_link"; exit 1; fi
+	@if UNKNOWN_BUILD=$(CHECKS)/unknown_lost_reset scripts/check_unknown.sh $(CHECKS)/lost_reset \
+		> $(CHECKS)/lost_reset.log 2>&1; then echo "the unknown check passed tx_valid without its reset"; exit 1; fi
+	@for port in 0 1 2 3 4 5 6 7; do grep -q "^CHECK failed: tx_valid_$$port unknown" $(CHECKS)/lost_reset.log || \
+		{ echo "the unknown check missed tx_valid_$$port, see $(CHECKS)/lost_reset.log"; exit 1; }; done
+	@tail -n 1 $(CHECKS)/lost_reset.log
+	@echo "the unknown check reported every tx_valid unknown without its reset"
+
+test-check-scan-shift: $(PORT)/scan.done
+	@rm -rf $(CHECKS)/cut_chain && mkdir -p $(CHECKS)/cut_chain/reports
+	@sed 's/\.SI(scan_in_gated_5)/.SI(scan_en)/' $(PORT)/scan.v > $(CHECKS)/cut_chain/scan.v
+	@awk '$$1 == 7 { $$2 = $$2 + 1 } { print }' $(PORT)/reports/scan_chains.txt > $(CHECKS)/cut_chain/reports/scan_chains.txt
+	@if cmp -s $(PORT)/scan.v $(CHECKS)/cut_chain/scan.v; then echo "chain 5 was not cut"; exit 1; fi
+	@if SCAN_SHIFT_BUILD=$(CHECKS)/scan_shift_cut_chain scripts/check_scan_shift.sh $(CHECKS)/cut_chain/scan.v \
+		> $(CHECKS)/cut_chain.log 2>&1; then echo "the scan shift check passed a cut chain"; exit 1; fi
+	@grep -q '^CHAIN 5 failed' $(CHECKS)/cut_chain.log && grep -q '^CHAIN 7 failed' $(CHECKS)/cut_chain.log && \
+		grep -qx '10 passed, 2 failed' $(CHECKS)/cut_chain.log || \
+		{ echo "the scan shift check did not fail chains 5 and 7 alone, see $(CHECKS)/cut_chain.log"; exit 1; }
+	@grep '^CHAIN [57] failed' $(CHECKS)/cut_chain.log
+	@echo "the scan shift check refused the cut chain and the wrong length"
+
 pictures: runs/ffbr_port_place.png
 
 # the picture is drawn in full colour and then stored with a palette of 256, to stay small
@@ -221,7 +258,8 @@ TOP_SIGNOFF ?= signoff/ffbr_top.toml
 SIGNOFF_JOBS := 4
 BENCH_CHECKS := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 TEST_STEPS := model unit-port unit-banks unit-fft unit-top bench-port bench-top flow-port check-floorplan \
-	test-floorplan-check equivalence-port early-port early-top
+	test-floorplan-check equivalence-port early-port early-top check-unknown test-check-unknown check-scan-shift \
+	test-check-scan-shift
 
 .PHONY: $(TEST_STEPS:%=ci-%)
 
@@ -269,6 +307,18 @@ ci-check-floorplan: ci-flow-port
 
 ci-test-floorplan-check:
 	$(call ci_step,test-floorplan-check,$(MAKE) --no-print-directory test-floorplan-check)
+
+ci-check-unknown:
+	$(call ci_step,check-unknown,$(MAKE) --no-print-directory check-unknown)
+
+ci-test-check-unknown:
+	$(call ci_step,test-check-unknown,$(MAKE) --no-print-directory test-check-unknown)
+
+ci-check-scan-shift: ci-flow-port
+	$(call ci_step,check-scan-shift,$(MAKE) --no-print-directory check-scan-shift)
+
+ci-test-check-scan-shift: ci-check-scan-shift
+	$(call ci_step,test-check-scan-shift,$(MAKE) --no-print-directory test-check-scan-shift)
 
 ci-equivalence-port: ci-flow-port
 	$(call ci_step,equivalence-port,$(MAKE) --no-print-directory equivalence-port)
