@@ -30,6 +30,12 @@ G      ``cts-port``, 83c5fdb       clock      +15.5     0.0       +10.0 at   not
                                    tree                           FF                   run
 H      ``route-port``, 83c5fdb     routed     +15.0     0.0       +10.0 at   0         0      7,509 (55%)
                                                                   FF
+I      ``place-top``, 05a791a      placement  +113.2    0.0       not timed  not run   not    122,438 (84%) on a
+                                                                                       run    602.6 x 246.2 die
+J      ``cts-top``, 05a791a        clock      +73.2     0.0       +10.2 at   not run   not    122,632 (84%)
+                                   tree                           FF                   run
+K      ``route-top``, 05a791a      routed     +63.6     0.0       +4.8 at    0         1,995  123,192 (84%)
+                                                                  FF
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
 The area is that of all instances, macros and partitions included, over the
@@ -43,6 +49,14 @@ RTL of 83c5fdb. From run G on, clocks are propagated, setup is taken at the
 slow corner and hold at the fast one (FF) with both corners loaded, and run H
 is timed on extracted wires. Its DRC column is the router's own count; the
 sign-off decks were not run. ``runs/port_route.rst`` has the record.
+
+Runs I to K take the top from synthesis to GDS on the abstract of run H's
+routed partition, whose timing views carry the insertion of its clock trees
+(``make place-top cts-top route-top PORT=build/flow3 PORT_ABSTRACT=route``).
+Run K is timed on extracted wires. Its overflow is that of the first global
+route, since the incremental route after repair did not print its own, and its
+DRC column is the router's count after its last round, which did not close. ``runs/top_route.rst`` has the
+record.
 
 Polyphase taps
 --------------

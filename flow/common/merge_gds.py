@@ -9,6 +9,8 @@ parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with th
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--platform", required=True)
 parser.add_argument("--black-box", action="append", default=[], help="macro without a layout, kept as an empty cell")
+parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block placed in the DEF")
+parser.add_argument("--gds", action="append", default=[], help="layout of a hardened block placed in the DEF")
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 
@@ -20,6 +22,7 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lef_files += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
 lef_files += [os.path.join(platform, "lef", name + ".lef") for name in arguments.black_box]
+lef_files += [os.path.abspath(name) for name in arguments.lef]
 
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
@@ -33,6 +36,13 @@ top = layout.top_cell()
 
 for gds in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))):
     layout.read(gds)
+
+# a block's layout brings its own copies of the library cells, which are skipped so that no cell gets its shapes
+# twice; the block's own ghost cell is filled all the same
+blocks = db.LoadLayoutOptions()
+blocks.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+for gds in arguments.gds:
+    layout.read(gds, blocks)
 
 missing = []
 for cell in layout.each_cell():

@@ -6,9 +6,16 @@ TOP_MACROS := fakeregfile_128x64
 TOP_SDC := constraints/ffbr_top_func.sdc constraints/ffbr_top_shift.sdc constraints/ffbr_top_common.sdc
 TOP_THREADS := 4
 
-# the partition's abstract from its own placed layout
-PORT_LEF := $(PORT)/ffbr_port.lef
-PORT_LIB := $(PORT)/ffbr_port_slow.lib
+# the partition's abstract, from its placed layout unless PORT_ABSTRACT=route asks for the routed one, which the
+# top keeps in its own build folder
+PORT_ABSTRACT ?= place
+ifeq ($(PORT_ABSTRACT),route)
+PORT_ABSTRACT_DIR := $(TOP)/partition
+else
+PORT_ABSTRACT_DIR := $(PORT)
+endif
+PORT_LEF := $(PORT_ABSTRACT_DIR)/ffbr_port.lef
+PORT_LIB := $(PORT_ABSTRACT_DIR)/ffbr_port_slow.lib
 
 TOP_LAYOUT := flow/common/libraries.tcl flow/common/check_supplies.tcl
 TOP_ENV := BUILD_DIR=$(TOP) MACROS="$(TOP_MACROS)" THREADS=$(TOP_THREADS) PORT_LEF=$(PORT_LEF) PORT_LIB=$(PORT_LIB)
@@ -32,7 +39,7 @@ $(TOP)/synth.done: $(TOP)/synth.inputs
 	@$(SYNTHESIS_SUMMARY) $(TOP)/logs/synth.log
 	@touch $@
 
-$(TOP)/floorplan.inputs: $(TOP)/synth.done $(PORT)/abstract.done FORCE
+$(TOP)/floorplan.inputs: $(TOP)/synth.done $(PORT_ABSTRACT_DIR)/abstract.done FORCE
 	$(call hash_inputs,$(TOP)/synth/ffbr_top.v $(PORT_LEF) flow/ffbr_top/floorplan.tcl flow/common/scan_swap.tcl \
 		$(TOP_LAYOUT),$(TOOL_VERSIONS))
 
@@ -62,3 +69,59 @@ runs/ffbr_top_place.png: $(TOP)/place.done flow/ffbr_top/picture.tcl scripts/shr
 
 clean-top:
 	rm -rf $(TOP)
+
+# routed partition's abstract
+# taken from $(PORT)/route.odb as it stands, without a rule that could rebuild the partition; the views are
+# written from copies of its constraints without the port driver, one corner a session, as for the placed abstract
+.PHONY: abstract-routed-port cts-top route-top
+abstract-routed-port: $(TOP)/partition/abstract.done
+
+PARTITION_ENV := PORT_DIR=$(PORT) VIEW_DIR=$(TOP)/partition MACROS="$(PORT_MACROS)" THREADS=$(TOP_THREADS)
+
+$(TOP)/partition/abstract.inputs: FORCE
+	$(call hash_inputs,$(PORT)/route.odb flow/ffbr_top/partition_abstract.tcl flow/ffbr_top/partition_view.tcl \
+		flow/common/libraries.tcl $(PORT_SDC),$(TOOL_VERSIONS))
+
+$(TOP)/partition/abstract.done: $(TOP)/partition/abstract.inputs
+	@cp constraints/ffbr_port_func.sdc $(@D)/
+	@sed '/^set_driving_cell/d' constraints/ffbr_port_common.sdc > $(@D)/ffbr_port_common.sdc
+	@if grep -n set_driving_cell $(@D)/*.sdc; then echo "the view constraints still set a driver"; exit 1; fi
+	$(call run_logged,$(PARTITION_ENV) $(LAYOUT) flow/ffbr_top/partition_abstract.tcl,$(TOP)/logs/partition_abstract.log)
+	$(call run_logged,$(PARTITION_ENV) CORNER=SS VIEW=slow SDC=$(@D)/ffbr_port_func.sdc $(LAYOUT) \
+		flow/ffbr_top/partition_view.tcl,$(TOP)/logs/partition_view_slow.log)
+	$(call run_logged,$(PARTITION_ENV) CORNER=TT VIEW=typical SDC=$(@D)/ffbr_port_func.sdc $(LAYOUT) \
+		flow/ffbr_top/partition_view.tcl,$(TOP)/logs/partition_view_typical.log)
+	$(call run_logged,$(PARTITION_ENV) CORNER=FF VIEW=fast SDC=$(@D)/ffbr_port_func.sdc $(LAYOUT) \
+		flow/ffbr_top/partition_view.tcl,$(TOP)/logs/partition_view_fast.log)
+	@touch $@
+
+# clock trees and routing of the top, each stage on the database of the one before it, with both corners of the
+# partition's timing views
+cts-top: $(TOP)/cts.done
+route-top: $(TOP)/route.done
+
+PORT_FAST_LIB := $(PORT_ABSTRACT_DIR)/ffbr_port_fast.lib
+TOP_CORNERS_ENV := $(TOP_ENV) PORT_FAST_LIB=$(PORT_FAST_LIB)
+
+$(TOP)/cts.inputs: $(TOP)/place.done FORCE
+	$(call hash_inputs,$(TOP)/place.odb $(PORT_LIB) $(PORT_FAST_LIB) flow/ffbr_top/cts.tcl flow/ffbr_top/clock_report.tcl \
+		flow/common/corners.tcl flow/common/check_supplies.tcl $(TOP_SDC),$(TOOL_VERSIONS))
+
+$(TOP)/cts.done: $(TOP)/cts.inputs
+	$(call run_logged,$(TOP_CORNERS_ENV) $(LAYOUT) flow/ffbr_top/cts.tcl,$(TOP)/logs/cts.log)
+	@grep -h 'at the partition pins\|reorder buffer clock pins\|^worst slack\|^tns\|^Design area' $(TOP)/logs/cts.log
+	@touch $@
+
+# the top's GDS takes the partition's own GDS for each copy, and keeps the reorder buffers as black boxes
+$(TOP)/route.inputs: $(TOP)/cts.done FORCE
+	$(call hash_inputs,$(TOP)/cts.odb $(PORT_LIB) $(PORT_FAST_LIB) $(PORT_LEF) $(PORT)/ffbr_port.gds flow/ffbr_top/route.tcl \
+		flow/ffbr_top/clock_report.tcl flow/common/corners.tcl flow/common/check_supplies.tcl flow/common/merge_gds.py \
+		$(TOP_SDC),$(TOOL_VERSIONS))
+
+$(TOP)/route.done: $(TOP)/route.inputs
+	$(call run_logged,$(TOP_CORNERS_ENV) $(LAYOUT) flow/ffbr_top/route.tcl,$(TOP)/logs/route.log)
+	@grep -h '^global route\|^router violations\|at the partition pins\|reorder buffer clock pins\|^tns\|^Design area' \
+		$(TOP)/logs/route.log
+	$(call run_logged,$(PYTHON_EXE) flow/common/merge_gds.py --def $(TOP)/route.def --platform $(PLATFORM) \
+		--lef $(PORT_LEF) --gds $(PORT)/ffbr_port.gds $(TOP_MACROS:%=--black-box %) --output $(TOP)/ffbr_top.gds,$(TOP)/logs/gds.log)
+	@touch $@
