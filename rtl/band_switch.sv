@@ -237,22 +237,24 @@ module band_switch (
       .band_in_data   (band_in_data[o])
     );
 
+    // the enable registers hold power-up values until the first edge in reset, so the
+    // reset keeps the buffers idle from the start
     reorder_ram u_buffer_a (
       .clk           (switch_clk),
-      .read_enable   (read_enable_a),
+      .read_enable   (read_enable_a && rst_n),
       .read_address  (read_address),
       .read_data     (read_data_a),
-      .write_enable  (write_enable[0][o % 4]),
+      .write_enable  (write_enable[0][o % 4] && rst_n),
       .write_address (write_address[0][o % 4]),
       .write_data    (write_data[0][o % 4])
     );
 
     reorder_ram u_buffer_b (
       .clk           (switch_clk),
-      .read_enable   (read_enable_b),
+      .read_enable   (read_enable_b && rst_n),
       .read_address  (read_address),
       .read_data     (read_data_b),
-      .write_enable  (write_enable[1][o % 4]),
+      .write_enable  (write_enable[1][o % 4] && rst_n),
       .write_address (write_address[1][o % 4]),
       .write_data    (write_data[1][o % 4])
     );

@@ -91,12 +91,14 @@ module coef_store (
     read_address <= analysis_coef_read ? analysis_coef_address : synthesis_coef_address;
   end
 
+  // the enable registers hold power-up values until the first edge in reset, so the
+  // reset keeps the store idle from the start
   coef_ram u_coef_ram (
     .clk           (clk),
-    .read_enable   (read_enable),
+    .read_enable   (read_enable && rst_n),
     .read_address  (read_address),
     .read_data     (read_data),
-    .write_enable  (write_enable),
+    .write_enable  (write_enable && rst_n),
     .write_address (write_address),
     .write_data    (write_data)
   );
