@@ -14,7 +14,7 @@ name = "fakeregfile_128x64"
 model = ["rtl/wrap/models/fakeregfile_128x64.sv"]
 
 [power]
-workload = "test=workload"
+workload = "$power_run"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -27,6 +27,7 @@ reason = "the scan chains are stitched after placement; the RTL ties the scan ou
 [vars]
 layout = "build/ffbr_port"
 stage = "place"
+power_run = "test=workload"
 
 [files]
 synth = "$layout/synth/ffbr_port.v"
