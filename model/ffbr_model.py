@@ -37,7 +37,7 @@ def quantize(value, fraction_bits):
     return math.floor(value * (1 << fraction_bits) + 0.5)
 
 
-# complex helpers
+# complex arithmetic
 
 def multiply(a, b):
     return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])

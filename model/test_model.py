@@ -25,7 +25,7 @@ VECTOR_FRAMES = 64
 VECTOR_SEED = 7
 
 
-# signal helpers
+# test signals
 
 def tone(frequency, amplitude=AMPLITUDE, length=LENGTH, phase=0.0):
     samples = []
