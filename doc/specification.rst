@@ -397,6 +397,8 @@ crossing                             scheme
 rx to core, core to tx               asynchronous FIFO, Gray pointers through two-flop synchronizers, data qualified
 ring to core, core to ring           request and acknowledge toggles through synchronizers, data qualified
 enable to root gates                 two-flop synchronizer on the branch's ungated clock
+status to the ring                   two-flop synchronizer per quasi-static status bit
+ring reset to the queue's core side  two-flop synchronizer on the ungated core clock
 resets                               reset synchronizer per domain, partition and top
 ===================================  ==================================================
 
