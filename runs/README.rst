@@ -36,6 +36,8 @@ J      ``cts-top``, 05a791a        clock      +73.2     0.0       +10.2 at   not
                                    tree                           FF                   run
 K      ``route-top``, 05a791a      routed     +63.6     0.0       +4.8 at    0         1,995  123,192 (84%)
                                                                   FF
+L      ``route-port``, b569f15     routed     +13.2     0.0       +8.9 at    0         0      7,540 (55%)
+                                                                  FF
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
 The area is that of all instances, macros and partitions included, over the
@@ -49,6 +51,11 @@ RTL of 83c5fdb. From run G on, clocks are propagated, setup is taken at the
 slow corner and hold at the fast one (FF) with both corners loaded, and run H
 is timed on extracted wires. Its DRC column is the router's own count; the
 sign-off decks were not run. ``runs/port_route.rst`` has the record.
+
+Run L is the partition again through ``make route-port``, with port buffers,
+hold repair in the shift mode too and a denser grid over the memories. Its
+figures are the flow's own after extraction; sign-off's are in
+``runs/port_route.rst``.
 
 Runs I to K take the top from synthesis to GDS on the abstract of run H's
 routed partition, whose timing views carry the insertion of its clock trees

@@ -94,6 +94,65 @@ holds the tx, ring and rx domains and 164 core flops, in that order, with
 three DLLx1 lockup latches. Chains 1 to 11 are core flops alone, 660 to 667
 each.
 
+Port buffers, shift hold and the store's grid
+---------------------------------------------
+
+The first whole sign-off run of run H failed three layout checks. Run L is
+``make PORT=build/flowfix route-port`` on the RTL of b569f15 with the three
+fixes below, checked alone with ``signoff run signoff/ffbr_port.toml -D
+layout=build/flowfix -D stage=route --only electrical,slack,ir,power -j 8``.
+
+Seventeen inputs met gates with no buffer. Synthesis had buffered some
+inputs and not others, and the repair after the clock tree took buffers out
+again, among them the 12 that scan stitching puts on ``scan_in``. The
+placement now runs ``buffer_ports -inputs`` after global placement, which
+added 85 buffers, and marks every buffer on an input as untouchable, the 12
+scan input buffers too.
+
+The shift hold misses ran from core registers into the first stage of the tx
+synchronizers. The functional constraints cut hold between the clocks, and the
+shift mode, where all four clocks share one waveform, was never loaded in the
+flow. The clock tree and route stages now load the shift constraints as a
+second mode with a slow and a fast scene, so that the one hold repair sees both
+modes. Before repair at the clock tree the shift mode's worst hold was -72.0
+ps. Repair then placed 1,269 hold buffers there and 322 more on global routes,
+where run H's record counts 1,061.
+
+The drop peaked at the coefficient store, which is 8.4 um wide, so that one
+M5 strap of each supply crossed it at the core's 5.4 um pitch and carried the
+store's current from 23 vias. The memory grid now has M5 straps of its own at
+1.08 um (``memory_strap_pitch``), tied to M6, which gives the store 8 straps
+of each supply and 184 to 192 vias. pdngen leaves out 28 M4 to M5 vias at
+the west delay line's outer edge, as before, and now 28 more at the east
+one's (PDN-0110).
+
+.. code-block:: text
+
+   electrical port_buffers  0 ports meet logic with no buffer or pad between
+   hold/shift/FF            0.008445 ns (at least 0), u_synthesis_bank.odd_coefficient[6]$_DFF_P_/QN to
+                            u_synthesis_bank.u_lane_odd.accumulator_real[26]$_DFF_P_/SI
+   drop/VSS                 0.63543 % (at most 1), 4.45 mV at clock_buffer_u_coef_store_u_coef_ram_u_ram_rclk
+
+=========================  ===========================  ==========================
+sign-off figure            run H, first whole run       run L
+=========================  ===========================  ==========================
+inputs without a buffer    17                           0
+setup, func, SS            +18.2 ps                     +17.0 ps
+hold, func, FF             +9.8 ps                      +8.4 ps
+hold, shift, FF            -49.4 ps, 83 endpoints       +8.4 ps
+IR drop, VSS               1.045%, 7.32 mV              0.635%, 4.45 mV
+IR drop, VDD               0.989%, 6.92 mV              0.335%, 2.34 mV
+power, workload            26.4 mW                      26.5 mW
+router violations          0                            0
+cell area                  7,509 um2                    7,540 um2
+=========================  ===========================  ==========================
+
+Each of the three checks now passes, and fails only on its row in the pending
+list, which names a miss that is gone. The other sign-off checks, the DRC and
+LVS decks among them, were not run on run L. ``make place-port``, the
+floorplan check, the equivalence of the placed netlist and the early sign-off
+passed on a fresh build in ``build/flowfix_ci``.
+
 Open points
 -----------
 
@@ -102,9 +161,7 @@ Open points
   routing, against the earliest gated register at 189.6 ps. The rising spread
   of 59.9 ps sits at the 60 ps skew budget, and the falling edge, which only the
   lockup latches and the root gates use, is over both budgets.
-- Hold was repaired in the functional mode only. The shift mode, where all
-  clocks share one waveform, was not timed, and no shift simulation through the
-  chains was run.
+- No shift simulation through the chains was run.
 - The GDS (``build/flow3/ffbr_port.gds``) was merged by KLayout with the memories
   as empty cells. The sign-off DRC and LVS, equivalence of the stitched netlist
   and the partition's timing views from the routed database were not run.

@@ -27,3 +27,18 @@ set_thread_count $::env(THREADS)
 
 # cells
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL*}
+
+# shift mode
+# the tester runs every clock from one source, so the crossings and the chains' hops between domains have hold checks
+# in the shift mode that the functional mode cuts. Its scenes sit beside the functional ones, so that one hold repair
+# sees both modes.
+proc add_shift_mode {sdc} {
+    read_sdc -mode shift $sdc
+    set_mode shift
+    set_propagated_clock [all_clocks]
+    foreach {scene library} {slow SS fast FF} {
+        set cells [lmap cell_library [get_libs *_${library}_*] {get_name $cell_library}]
+        define_scene shift_$scene -mode shift -liberty [concat $cells $::env(MACROS)]
+    }
+    set_mode func
+}

@@ -1,7 +1,7 @@
 source flow/ffbr_port/settings.tcl
 source flow/common/corners.tcl
 read_db $::env(BUILD_DIR)/scan.odb
-read_sdc constraints/ffbr_port_func.sdc
+read_sdc -mode func constraints/ffbr_port_func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
@@ -89,8 +89,9 @@ detailed_placement
 # port budgets behind the tree
 # the budgets count from the mean arrival at the registers, which the constraints can only find once the tree stands
 set ::clock_tree_built 1
-read_sdc constraints/ffbr_port_func.sdc
+read_sdc -mode func constraints/ffbr_port_func.sdc
 set_propagated_clock [all_clocks]
+add_shift_mode constraints/ffbr_port_shift.sdc
 estimate_parasitics -placement
 
 report_clock_latency -clock core_clk -scenes slow -digits 1 > $reports/cts_latency.rpt
@@ -99,6 +100,7 @@ report_clock_skew -clock core_clk -digits 1 >> $reports/cts_latency.rpt
 report_checks -path_delay max -corner slow -format slack_only -digits 1
 report_tns -digits 1
 report_checks -path_delay min -corner fast -format slack_only -digits 1
+report_checks -path_delay min -scenes shift_fast -format slack_only -digits 1
 
 # timing repair
 repair_design
@@ -118,9 +120,11 @@ report_clock_latency -clock core_clk -scenes fast -digits 1 >> $reports/cts_late
 report_clock_skew -clock core_clk -digits 1 >> $reports/cts_latency.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/cts_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/cts_hold.rpt
+report_checks -path_delay min -scenes shift_fast -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/cts_hold_shift.rpt
 report_checks -path_delay max -corner slow -format slack_only -digits 1
 report_tns -digits 1
 report_checks -path_delay min -corner fast -format slack_only -digits 1
+report_checks -path_delay min -scenes shift_fast -format slack_only -digits 1
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/cts_limits.rpt
 

@@ -21,11 +21,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # memory grid
-# the memories bring VDD and VSS as M4 rails across their whole width; the M5 straps that pass over them drop vias
-# onto every rail they cross
+# the memories bring VDD and VSS as M4 rails across their whole width. The coefficient store is 8.4 um wide, so at
+# the core pitch one M5 strap of each supply crossed it and carried its whole current; the memories get M5 straps
+# of their own at a fifth of that pitch, tied to the M6 straps above them.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeregfile_64x64} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $memory_strap_pitch -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 

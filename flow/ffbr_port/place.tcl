@@ -8,6 +8,22 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # global placement
 global_placement -timing_driven -density $placement_density
 
+# port buffers
+# each input that reaches logic gets a buffer of its own at its pin, where synthesis gave it none. Repair is kept off
+# every buffer on an input, since after the clock tree it took some out and left the ports on gates.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            [$iterm getInst] setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "port buffers: $port_buffers"
+
 # electrical repair
 estimate_parasitics -placement
 repair_design

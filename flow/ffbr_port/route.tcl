@@ -2,8 +2,9 @@ source flow/ffbr_port/settings.tcl
 source flow/common/corners.tcl
 read_db $::env(BUILD_DIR)/cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/ffbr_port_func.sdc
+read_sdc -mode func constraints/ffbr_port_func.sdc
 set_propagated_clock [all_clocks]
+add_shift_mode constraints/ffbr_port_shift.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set reports $::env(BUILD_DIR)/reports
@@ -17,6 +18,7 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -format slack_only -digits 1
 report_tns -digits 1
 report_checks -path_delay min -corner fast -format slack_only -digits 1
+report_checks -path_delay min -scenes shift_fast -format slack_only -digits 1
 
 # repair on global routes
 global_route -start_incremental
@@ -30,9 +32,11 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/groute_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/groute_hold.rpt
+report_checks -path_delay min -scenes shift_fast -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/groute_hold_shift.rpt
 report_checks -path_delay max -corner slow -format slack_only -digits 1
 report_tns -digits 1
 report_checks -path_delay min -corner fast -format slack_only -digits 1
+report_checks -path_delay min -scenes shift_fast -format slack_only -digits 1
 
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
@@ -63,8 +67,10 @@ report_clock_latency -clock core_clk -scenes slow -digits 1 > $reports/route_lat
 report_clock_latency -clock core_clk -scenes fast -digits 1 >> $reports/route_latency.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/route_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/route_hold.rpt
+report_checks -path_delay min -scenes shift_fast -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/route_hold_shift.rpt
 report_checks -path_delay max -corner slow -format slack_only -digits 1
 report_tns -digits 1
 report_checks -path_delay min -corner fast -format slack_only -digits 1
+report_checks -path_delay min -scenes shift_fast -format slack_only -digits 1
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/route_limits.rpt

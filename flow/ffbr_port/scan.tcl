@@ -140,7 +140,8 @@ set chains $fixed_chains
 # stitching
 # SI of every flop takes the previous flop's QN, so the chains invert. A DLLx1 clocked by the launching domain
 # follows the last flop of each domain, since it holds the data for the low half of the shift clock against skew
-# between the trees. The output buffers from synthesis lose their tie cell.
+# between the trees. The output buffers from synthesis lose their tie cell, and the input buffers are kept from repair
+# like the other port buffers.
 # Each chain's ends pass an AND with scan_en: the SI pins are timed whatever scan_en holds, so without the gates the
 # tester's 3000 ps budgets would be timed against the 833 ps core period in functional use. With them scan_out stays
 # at 0 there, as in the RTL.
@@ -159,6 +160,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set buffered [odb::dbNet_create $block scan_in_buffered_$chain]
     [$input_buffer findITerm A] connect $scan_in
     [$input_buffer findITerm Y] connect $buffered
+    $input_buffer setDoNotTouch 1
     set input_gate [odb::dbInst_create $block $gate_master scan_in_gate_$chain]
     set previous [odb::dbNet_create $block scan_in_gated_$chain]
     [$input_gate findITerm A] connect $buffered

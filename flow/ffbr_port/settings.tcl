@@ -9,6 +9,9 @@ set macro_band_top 0.75
 set tap_distance 25
 set ring_pin_share 0.125
 
+# power grid
+set memory_strap_pitch 1.08
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M6
