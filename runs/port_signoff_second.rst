@@ -49,3 +49,18 @@ power under the workload     26.4 mW              26.5 mW              none
 
 The memories have typical views only, so their paths, power and drop are
 estimates.
+
+The repeated run, with no pending row and the recorded figures, took 22
+minutes and ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ffbr_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+All 29 applicable checks passed: lock, design, size, structure, placement,
+bench, crossings, grid, coverage, parasitics, electrical, slack, corners,
+LVS, equivalence, exceptions, constraints, clocks, SDC, macros, the RTL check,
+DRC, gate-level runs, power, IR drop, mutants, goals and the record. ASAP7 has
+no antenna rules, and nothing is frozen, rebuilt or faulted at this level.
+The partition is therefore signed off on the layout of run L. Flat timing
+across the hierarchy, which the command does not judge, waits for the top's
+routed layout.
