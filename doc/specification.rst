@@ -483,6 +483,20 @@ MAC and the tx crossing with its four-entry start. The bench's workload run
 measured 1,472 cycles from an rx pin to a tx pin with the strobe placed for no
 alignment wait (``signoff run signoff/ffbr_top.toml --only bench``).
 
+The partition's port budgets follow from the top's and from the floorplan.
+A ``band_out`` word and a ``band_in`` sample each cross between a register in
+the partition and a register in the switch band in one core cycle of
+833.3 ps less 25 ps of uncertainty. The partition keeps 253 ps (an external
+delay of 580 ps) for its edge register, an output buffer, up to 60 um of wire
+and half its skew budget, and the top the rest, for the channel, the wire into
+the band and the register's setup. A ring word crosses between neighbouring
+nodes in one ring period of 10 ns: each partition keeps 3 ns on either side
+of its pin, leaving 4 ns for the top's wire, the same 4 ns that the
+specification gives the host at the top's pins, so the partition's ring
+budgets are 7 ns each way. The rx and tx budgets are the specification's
+3.0 ns, since those pins face the converter links directly.
+``doc/constraints.rst`` gives each budget with its reason.
+
 Each partition has 236 signal pins: 70 on the north edge, 132 on the south
 edge, 17 on the west and 17 on the east, so the south edge, the longest list,
 has a pin pitch of about 1.1 um.
