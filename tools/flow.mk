@@ -10,7 +10,8 @@ EQUIVALENCE = eqcheck --config
 EQUIVALENCE_SUMMARY = grep -h Verdict
 
 # layout
-LAYOUT = laypnr -exit
+LAYOUT = LAYOUT_HOOKS=tools/hooks laypnr -exit
+LAYOUT_HOOK_FILES = $(wildcard tools/hooks/*.tcl)
 
 # a new version of any of them runs every stage again
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr -version; eqcheck --version)
