@@ -161,7 +161,7 @@ puts [format "floorplan: %d registers at the west end, %.2f um wide" [llength $w
 # each output's pair sits under the band_in pins of its partition, buffer a mirrored so that both face the gap
 # between them, which holds the write and read logic and the hold buffers on the memory pins. inside the halos
 # the gap keeps a 16.2 um row piece, over the 14 um below which tapcell drops it
-set halo 1.08
+set halo 2.16
 set pair_gap 18.36
 set pair_width [expr {2 * $buffer_width + $pair_gap}]
 set centres [dict create]
@@ -203,11 +203,32 @@ foreach column {0 1 2 3} {
     dict set lefts [lindex $east 0] $east_left
 }
 
+# pin access
+# the memories' M4 supply rails start 48 nm inside their pin edge. Where an M5 track crossed the pins within 10 nm
+# of that edge, the router dropped its vias there, against the rails, and left over 300 spacing faults at each of
+# three buffers. Each buffer is moved east by less than a track, so that the nearest M5 track passes 8 nm outside
+# its pin edge, as at the partition's memories, which routed clean.
+proc pin_edge_shift {left width side} {
+    set tech_layer [[[ord::get_db] getTech] findLayer M5]
+    lassign [[[ord::get_db_block] findTrackGrid $tech_layer] getGridPatternX 0] origin count pitch
+    set clearance 8
+    if {$side < 0} {
+        set edge [ord::microns_to_dbu [expr {$left + $width}]]
+        set shift [expr {($origin - $clearance - $edge) % $pitch}]
+    } else {
+        set edge [ord::microns_to_dbu $left]
+        set shift [expr {($origin + $clearance - $edge) % $pitch}]
+    }
+    return [microns $shift]
+}
+
 set buffer_y [expr {$band_bottom + floor(($band_height - $buffer_height) / 2 / $step) * $step}]
 foreach output [lsort -integer [dict keys $buffers]] {
     set left [expr {round([dict get $lefts $output] / 0.054) * 0.054}]
     set right [expr {$left + $buffer_width + $pair_gap}]
     lassign [lsort [dict get $buffers $output]] buffer_a buffer_b
+    set left [expr {$left + [pin_edge_shift $left $buffer_width -1]}]
+    set right [expr {$right + [pin_edge_shift $right $buffer_width 1]}]
     place_macro -macro_name [$buffer_a getName] -location [list $left $buffer_y] -orientation MY -exact
     place_macro -macro_name [$buffer_b getName] -location [list $right $buffer_y] -orientation R0 -exact
     $buffer_a setPlacementStatus FIRM

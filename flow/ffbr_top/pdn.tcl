@@ -22,7 +22,7 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # reorder buffers
-define_pdn_grid -name buffers -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 1.08
+define_pdn_grid -name buffers -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 2.16
 add_pdn_connect -grid buffers -layers {M4 M5}
 
 # partitions

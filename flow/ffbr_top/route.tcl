@@ -10,6 +10,8 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7
 set reports $::env(BUILD_DIR)/reports
 source flow/ffbr_top/clock_report.tcl
+source flow/common/hooks.tcl
+layout_hook top_route
 
 # global route
 # without -allow_congestion an overflow stops the run here, with the congestion report written for the cause

@@ -116,7 +116,7 @@ $(TOP)/cts.done: $(TOP)/cts.inputs
 $(TOP)/route.inputs: $(TOP)/cts.done FORCE
 	$(call hash_inputs,$(TOP)/cts.odb $(PORT_LIB) $(PORT_FAST_LIB) $(PORT_LEF) $(PORT)/ffbr_port.gds flow/ffbr_top/route.tcl \
 		flow/ffbr_top/clock_report.tcl flow/common/corners.tcl flow/common/check_supplies.tcl flow/common/merge_gds.py \
-		$(TOP_SDC),$(TOOL_VERSIONS))
+		flow/common/hooks.tcl $(LAYOUT_HOOK_FILES) $(TOP_SDC),$(TOOL_VERSIONS))
 
 $(TOP)/route.done: $(TOP)/route.inputs
 	$(call run_logged,$(TOP_CORNERS_ENV) $(LAYOUT) flow/ffbr_top/route.tcl,$(TOP)/logs/route.log)
