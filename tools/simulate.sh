@@ -10,6 +10,30 @@ while [ $# -gt 0 ]; do
       arguments+=(-G "$2")
       shift 2
       ;;
+    --library)
+      arguments+=(-work "$2")
+      shift 2
+      ;;
+    --zero-delay)
+      arguments+=(-nospecify)
+      shift
+      ;;
+    --random-start)
+      arguments+=(-initreg "random:$2")
+      shift 2
+      ;;
+    --saif)
+      arguments+=(--activity "$2")
+      shift 2
+      ;;
+    --saif-scope)
+      arguments+=(--activity-scope "$2")
+      shift 2
+      ;;
+    --saif-from-ps)
+      arguments+=(--activity-from "$2")
+      shift 2
+      ;;
     *)
       arguments+=("$1")
       shift

@@ -16,7 +16,9 @@ proc chain_loads {net} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
-        if {[string match SDF* $master] && $pin eq "SI"} {
+        if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[\d+\]$} $pin]} {
+            lappend found [list block $iterm]
+        } elseif {[string match SDF* $master] && $pin eq "SI"} {
             lappend found [list flop $inst]
         } elseif {[string match DLL* $master] && $pin eq "D"} {
             lappend found [list latch $inst]
@@ -53,6 +55,15 @@ foreach chain [lsort -integer $chains] {
                 lappend faults "chain $chain ends on the synchronizer stage [$last getName]"
             }
             break
+        }
+        # a partition's chain is checked with the partition, so the trace goes on from its scan output
+        if {$kind eq "block"} {
+            set inst [$item getInst]
+            set output [string map {scan_in scan_out} [[$item getMTerm] getName]]
+            set net [[$inst findITerm $output] getNet]
+            lappend domains "[$inst getName] $output"
+            set last ""
+            continue
         }
         if {$kind eq "latch"} {
             set latch_clock [clock_source [[$item findITerm CLK] getNet]]

@@ -32,13 +32,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL*}
 # the tester runs every clock from one source, so the crossings and the chains' hops between domains have hold checks
 # in the shift mode that the functional mode cuts. Its scenes sit beside the functional ones, so that one hold repair
 # sees both modes.
-proc add_shift_mode {sdc} {
+# At the top, blocks gives each scene the timing views of the hardened blocks.
+proc add_shift_mode {sdc {blocks {}}} {
     read_sdc -mode shift $sdc
     set_mode shift
     set_propagated_clock [all_clocks]
     foreach {scene library} {slow SS fast FF} {
         set cells [lmap cell_library [get_libs *_${library}_*] {get_name $cell_library}]
-        define_scene shift_$scene -mode shift -liberty [concat $cells $::env(MACROS)]
+        set views [expr {[dict exists $blocks $scene] ? [dict get $blocks $scene] : {}}]
+        define_scene shift_$scene -mode shift -liberty [concat $cells $::env(MACROS) $views]
     }
     set_mode func
 }

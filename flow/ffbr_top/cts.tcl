@@ -1,7 +1,7 @@
 source flow/common/corners.tcl
 read_liberty -corner slow $::env(PORT_LIB)
 read_liberty -corner fast $::env(PORT_FAST_LIB)
-read_db $::env(BUILD_DIR)/place.odb
+read_db $::env(BUILD_DIR)/scan.odb
 read_sdc constraints/ffbr_top_func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7
@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
 # routed timing views give, so the top's registers are balanced against the partition's registers and not against
 # its pins. SLVT buffers, as in the partition, to keep the trunk short.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-    -max_skew 50
+    -max_skew 25 -useful_skew 0
 
 foreach {iterm net} $link_clocks {
     $iterm connect $net
@@ -101,13 +101,14 @@ foreach {iterm root} $memory_clocks {
         [[$leaf_buffer getMaster] getName] [$leaf_buffer getName] [expr {$nearest_distance / double($dbu)}]]
 }
 estimate_parasitics -placement
-repair_clock_tree -max_skew 50
+repair_clock_tree -max_skew 25 -useful_skew 0
 detailed_placement
 
 # port budgets behind the tree
 set ::clock_tree_built 1
-read_sdc constraints/ffbr_top_func.sdc
+read_sdc -mode func constraints/ffbr_top_func.sdc
 set_propagated_clock [all_clocks]
+add_shift_mode constraints/ffbr_top_shift.sdc [dict create slow ffbr_port_slow fast ffbr_port_fast]
 estimate_parasitics -placement
 
 source flow/ffbr_top/clock_report.tcl
@@ -115,6 +116,7 @@ report_clock_arrivals $reports/cts_clock_before_repair.rpt
 report_checks -path_delay max -corner slow -format slack_only -digits 1
 report_tns -digits 1
 report_checks -path_delay min -corner fast -format slack_only -digits 1
+report_checks -path_delay min -scenes shift_fast -format slack_only -digits 1
 
 # timing repair
 repair_design
@@ -132,9 +134,11 @@ estimate_parasitics -placement
 report_clock_arrivals $reports/cts_clock.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/cts_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/cts_hold.rpt
+report_checks -path_delay min -scenes shift_fast -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/cts_hold_shift.rpt
 report_checks -path_delay max -corner slow -format slack_only -digits 1
 report_tns -digits 1
 report_checks -path_delay min -corner fast -format slack_only -digits 1
+report_checks -path_delay min -scenes shift_fast -format slack_only -digits 1
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/cts_limits.rpt
 

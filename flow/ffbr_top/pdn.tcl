@@ -22,8 +22,12 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # reorder buffers
+# the memories' M4 rails get M5 straps of their own, kept 1.7 um or more from either edge: band straps across the
+# pin edge put M4 to M5 vias on the rails beside the pins, where the router could not reach them
 define_pdn_grid -name buffers -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 2.16
+add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 2.0
 add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M8} -cut_pitch 0.114
 
 # partitions
 # a partition's supply straps are joined by vias from the crossing mesh layer above them

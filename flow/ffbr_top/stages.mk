@@ -103,8 +103,21 @@ route-top: $(TOP)/route.done
 PORT_FAST_LIB := $(PORT_ABSTRACT_DIR)/ffbr_port_fast.lib
 TOP_CORNERS_ENV := $(TOP_ENV) PORT_FAST_LIB=$(PORT_FAST_LIB)
 
-$(TOP)/cts.inputs: $(TOP)/place.done FORCE
-	$(call hash_inputs,$(TOP)/place.odb $(PORT_LIB) $(PORT_FAST_LIB) flow/ffbr_top/cts.tcl flow/ffbr_top/clock_report.tcl \
+# the top's own scan chains, stitched by location on the placement
+.PHONY: scan-top
+scan-top: $(TOP)/scan.done
+
+$(TOP)/scan.inputs: $(TOP)/place.done FORCE
+	$(call hash_inputs,$(TOP)/place.odb $(PORT_LIB) flow/ffbr_top/scan.tcl flow/common/scan_stitch.tcl \
+		flow/common/check_scan.tcl flow/common/clock_source.tcl $(TOP_LAYOUT) $(TOP_SDC),$(TOOL_VERSIONS))
+
+$(TOP)/scan.done: $(TOP)/scan.inputs
+	$(call run_logged,$(TOP_ENV) $(LAYOUT) flow/ffbr_top/scan.tcl,$(TOP)/logs/scan.log)
+	@grep -h '^scan chains\|^worst slack\|^tns' $(TOP)/logs/scan.log
+	@touch $@
+
+$(TOP)/cts.inputs: $(TOP)/scan.done FORCE
+	$(call hash_inputs,$(TOP)/scan.odb $(PORT_LIB) $(PORT_FAST_LIB) flow/ffbr_top/cts.tcl flow/ffbr_top/clock_report.tcl \
 		flow/common/corners.tcl flow/common/check_supplies.tcl $(TOP_SDC),$(TOOL_VERSIONS))
 
 $(TOP)/cts.done: $(TOP)/cts.inputs
@@ -112,16 +125,29 @@ $(TOP)/cts.done: $(TOP)/cts.inputs
 	@grep -h 'at the partition pins\|reorder buffer clock pins\|^worst slack\|^tns\|^Design area' $(TOP)/logs/cts.log
 	@touch $@
 
-# the top's GDS takes the partition's own GDS for each copy, and keeps the reorder buffers as black boxes
 $(TOP)/route.inputs: $(TOP)/cts.done FORCE
-	$(call hash_inputs,$(TOP)/cts.odb $(PORT_LIB) $(PORT_FAST_LIB) $(PORT_LEF) $(PORT)/ffbr_port.gds flow/ffbr_top/route.tcl \
-		flow/ffbr_top/clock_report.tcl flow/common/corners.tcl flow/common/check_supplies.tcl flow/common/merge_gds.py \
+	$(call hash_inputs,$(TOP)/cts.odb $(PORT_LIB) $(PORT_FAST_LIB) flow/ffbr_top/route.tcl \
+		flow/ffbr_top/clock_report.tcl flow/common/corners.tcl flow/common/check_supplies.tcl \
 		flow/common/hooks.tcl $(LAYOUT_HOOK_FILES) $(TOP_SDC),$(TOOL_VERSIONS))
 
 $(TOP)/route.done: $(TOP)/route.inputs
 	$(call run_logged,$(TOP_CORNERS_ENV) $(LAYOUT) flow/ffbr_top/route.tcl,$(TOP)/logs/route.log)
 	@grep -h '^global route\|^router violations\|at the partition pins\|reorder buffer clock pins\|^tns\|^Design area' \
 		$(TOP)/logs/route.log
-	$(call run_logged,$(PYTHON_EXE) flow/common/merge_gds.py --def $(TOP)/route.def --platform $(PLATFORM) \
+	@touch $@
+
+# hold repair on the extracted routed database, then routing of the changed nets and the GDS
+.PHONY: eco-top
+eco-top: $(TOP)/eco.done
+
+$(TOP)/eco.inputs: $(TOP)/route.done FORCE
+	$(call hash_inputs,$(TOP)/route.odb $(PORT_LIB) $(PORT_FAST_LIB) $(PORT_LEF) $(PORT)/ffbr_port.gds flow/ffbr_top/eco.tcl \
+		flow/ffbr_top/clock_report.tcl flow/common/corners.tcl flow/common/check_supplies.tcl flow/common/merge_gds.py \
+		flow/common/hooks.tcl $(LAYOUT_HOOK_FILES) $(TOP_SDC),$(TOOL_VERSIONS))
+
+$(TOP)/eco.done: $(TOP)/eco.inputs
+	$(call run_logged,$(TOP_CORNERS_ENV) $(LAYOUT) flow/ffbr_top/eco.tcl,$(TOP)/logs/eco.log)
+	@grep -h '^router violations\|at the partition pins\|reorder buffer clock pins\|^tns\|^Design area' $(TOP)/logs/eco.log
+	$(call run_logged,$(PYTHON_EXE) flow/common/merge_gds.py --def $(TOP)/eco.def --platform $(PLATFORM) \
 		--lef $(PORT_LEF) --gds $(PORT)/ffbr_port.gds $(TOP_MACROS:%=--black-box %) --output $(TOP)/ffbr_top.gds,$(TOP)/logs/gds.log)
 	@touch $@

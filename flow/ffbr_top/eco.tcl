@@ -1,0 +1,63 @@
+source flow/common/corners.tcl
+read_liberty -corner slow $::env(PORT_LIB)
+read_liberty -corner fast $::env(PORT_FAST_LIB)
+read_db $::env(BUILD_DIR)/route.odb
+set ::clock_tree_built 1
+read_sdc -mode func constraints/ffbr_top_func.sdc
+set_propagated_clock [all_clocks]
+add_shift_mode constraints/ffbr_top_shift.sdc [dict create slow ffbr_port_slow fast ffbr_port_fast]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7
+set reports $::env(BUILD_DIR)/reports
+source flow/ffbr_top/clock_report.tcl
+source flow/common/hooks.tcl
+layout_hook top_route
+
+# hold on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_checks -path_delay max -corner slow -format slack_only -digits 1
+report_checks -path_delay min -corner fast -format slack_only -digits 1
+report_checks -path_delay min -scenes shift_fast -format slack_only -digits 1
+report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/eco_hold_before.rpt
+report_checks -path_delay min -scenes shift_fast -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/eco_hold_shift_before.rpt
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# detailed route of the changed nets
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set violations 0
+if {[file exists $reports/eco_drc.rpt]} {
+    set file [open $reports/eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+puts "router violations: $violations"
+
+# fill
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+source flow/common/check_supplies.tcl
+
+write_db $::env(BUILD_DIR)/eco.odb
+write_def $::env(BUILD_DIR)/eco.def
+write_verilog $::env(BUILD_DIR)/eco.v
+
+# timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_clock_arrivals $reports/eco_clock.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/eco_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/eco_hold.rpt
+report_checks -path_delay min -scenes shift_fast -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/eco_hold_shift.rpt
+report_checks -path_delay max -corner slow -format slack_only -digits 1
+report_tns -digits 1
+report_checks -path_delay min -corner fast -format slack_only -digits 1
+report_checks -path_delay min -scenes shift_fast -format slack_only -digits 1
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/eco_limits.rpt
