@@ -8,10 +8,12 @@ module ffbr_tb;
   localparam int TAPS = 6;
   localparam int COEF_WORDS = 10 * ((TAPS + 1) / 2);
   localparam int IMPULSE = 16384;
-  localparam longint END_CYCLE = 18000;
+  localparam longint END_CYCLE = 22600;
   localparam real WATCHDOG_NS = 50000.0;
   localparam int CORE_RESET_CYCLES = 600;
   localparam int RX_STOP_SETTLE = 32;
+  localparam int OVERFLOW_RUN = 1600;
+  localparam int OVERFLOW_PERIODS = 40;
 
   // partition registers
   localparam logic [7:0] CTRL = 8'h00;
@@ -169,6 +171,8 @@ module ffbr_tb;
   logic        arm [PORTS];
   logic [1:0]  tx_region [PORTS];
   logic [1:0]  other_region [PORTS];
+  logic [3:0]  candidates [PORTS];
+  int          align_after [PORTS];
   logic        compare [PORTS];
   logic        count_gaps [PORTS];
   logic        follow [PORTS];
@@ -181,6 +185,7 @@ module ffbr_tb;
   int          compared [PORTS];
   int          mismatches [PORTS];
   int          other_mismatches [PORTS];
+  int          candidate_mismatches [PORTS][4];
   int          gaps [PORTS];
   int          zero_errors [PORTS];
   int          invalid_errors [PORTS];
@@ -226,6 +231,8 @@ module ffbr_tb;
       .arm             (arm[b]),
       .region          (tx_region[b]),
       .other_region    (other_region[b]),
+      .candidates      (candidates[b]),
+      .align_after     (align_after[b]),
       .compare         (compare[b]),
       .count_gaps      (count_gaps[b]),
       .follow          (follow[b]),
@@ -238,6 +245,7 @@ module ffbr_tb;
       .compared        (compared[b]),
       .errors          (mismatches[b]),
       .other_errors    (other_mismatches[b]),
+      .candidate_errors (candidate_mismatches[b]),
       .gaps            (gaps[b]),
       .zero_errors     (zero_errors[b]),
       .invalid_errors  (invalid_errors[b]),
@@ -309,9 +317,13 @@ module ffbr_tb;
   int rx_quick [PORTS];
   int tx_quick [PORTS];
   int tx_stopped [PORTS];
+  int slip_at [PORTS];
+  int slip_periods [PORTS];
 
   initial
     for (int b = 0; b < PORTS; b++) begin
+      slip_at[b] = -1;
+      slip_periods[b] = 0;
       rx_quick[b] = 0;
       tx_quick[b] = 0;
       tx_stopped[b] = 0;
@@ -325,6 +337,10 @@ module ffbr_tb;
       wait (clocks_ready);
       #(rx_first_ps[b] / 1000.0);
       forever begin
+        if (slip_at[b] >= 0 && sent[b] == slip_at[b]) begin
+          rx_quick[b] = slip_periods[b];
+          slip_at[b] = -1;
+        end
         half_ps = (rx_quick[b] > 0) ? 2 * core_ps : 4 * core_ps;
         if (rx_quick[b] > 0)
           rx_quick[b]--;
@@ -809,6 +825,8 @@ module ffbr_tb;
       arm[b] = 1'b0;
       tx_region[b] = 2'd0;
       other_region[b] = 2'd0;
+      candidates[b] = 4'd0;
+      align_after[b] = -1;
       compare[b] = 1'b0;
       count_gaps[b] = 1'b0;
       follow[b] = 1'b0;
@@ -846,7 +864,111 @@ module ffbr_tb;
     enable_ports(8'hFF);
   endtask
 
-  // workload: latency at staggered starts, then the mixing map on all beams
+  // phase of the strobe after a start, in core cycles modulo a frame
+  function automatic real strobe_phase(input longint ps);
+    real phase;
+    phase = real'(strobe_next) - to_cycles(ps);
+    return phase - FRAME * $floor(phase / FRAME);
+  endfunction
+
+  // restarts every port so that the strobe phases sit two core cycles apart around the cycle at
+  // which the transform's done pulse passes cycle 64, and names the ports whose done pulse then
+  // falls at cycles 65 to 71
+  task automatic calibrate_staging(input real boundary_low, input real lowest);
+    longint play_cycle [PORTS];
+    longint first_ps [PORTS];
+    real    latency [PORTS];
+    real    phase [PORTS];
+    int     order [PORTS];
+    bit     found;
+
+    ring_broadcast(CTRL, 16'h0000);
+    ring_settle();
+    wait_cycles(10 * FRAME);
+    stop_streams(8'hFF);
+    for (int b = 0; b < PORTS; b++)
+      arm[b] = 1'b0;
+    ring_broadcast(CTRL, 16'h0001);
+    ring_settle();
+    wait_rx(40);
+
+    // ports b and b + 4 share an rx phase, so each half of the window takes one port of each phase
+    for (int b = 0; b < PORTS; b++) begin
+      real low_end;
+      low_end = boundary_low - 3.0 + 8.0 * (b / 4);
+      first_ps[b] = rx_first_ps[b];
+      while (to_cycles(first_ps[b]) < real'(cycle + 24))
+        first_ps[b] += 8 * core_ps;
+      for (int n = 0; n < 10; n++) begin
+        real offset;
+        offset = strobe_phase(first_ps[b]) - low_end;
+        offset = offset - FRAME * $floor(offset / FRAME);
+        if (offset < 8.0)
+          break;
+        first_ps[b] += 8 * core_ps;
+      end
+      play_cycle[b] = longint'($floor(to_cycles(first_ps[b]))) - 6;
+      rx_region[b] = 2'd0;
+      peak_threshold[b] = IMPULSE / 2;
+    end
+    // start in order of the planned cycles
+    for (int started = 0; started < PORTS; started++) begin
+      int first;
+      first = -1;
+      for (int b = 0; b < PORTS; b++)
+        if (!play[b] && (first < 0 || play_cycle[b] < play_cycle[first]))
+          first = b;
+      wait_cycle(play_cycle[first]);
+      play[first] = 1'b1;
+    end
+    arm_checkers(8'hFF, 2'd0, 2'd0);
+    wait_cycles(25 * 8 + 2600);
+    judge_ports(8'hFF, 100, "staging calibration");
+
+    for (int b = 0; b < PORTS; b++) begin
+      // the recorded start keeps whole nanoseconds, so it only has to name the planned rx edge
+      if (start_ps[b] < first_ps[b] - 1000 || start_ps[b] > first_ps[b] + 1000)
+        fail($sformatf("staging calibration: port %0d started at %0d ps, planned %0d ps", b, start_ps[b], first_ps[b]));
+      phase[b] = strobe_phase(first_ps[b]) - (boundary_low - 3.0);
+      phase[b] = phase[b] - FRAME * $floor(phase[b] / FRAME);
+      latency[b] = -1.0;
+      if (peaks[b] != 1)
+        fail($sformatf("staging calibration: port %0d gave %0d samples above half the impulse", b, peaks[b]));
+      else
+        latency[b] = real'(peak_ps[b][0] - (first_ps[b] + 25 * 8 * core_ps)) / core_ps;
+      $display("staging calibration: port %0d latency %0.2f core cycles, strobe %0.1f cycles after its start", b, latency[b],
+               strobe_phase(first_ps[b]));
+      order[b] = b;
+    end
+    for (int i = 0; i < PORTS; i++)
+      for (int j = 0; j + 1 < PORTS - i; j++)
+        if (phase[order[j]] > phase[order[j + 1]]) begin
+          int swap;
+          swap = order[j];
+          order[j] = order[j + 1];
+          order[j + 1] = swap;
+        end
+
+    // a later strobe moves the done pulse later, so the frame waits one period more from the
+    // port whose done pulse passes cycle 64; a port at most seven cycles above one that does not
+    // wait has its done pulse at cycles 65 to 71
+    found = 1'b0;
+    for (int i = 1; i < PORTS; i++) begin
+      int below;
+      below = order[i - 1];
+      if (latency[below] >= 0.0 && latency[below] < lowest + FRAME / 2 && latency[order[i]] >= lowest + FRAME / 2)
+        for (int j = i; j < PORTS; j++)
+          if (latency[order[j]] >= lowest + FRAME / 2 && phase[order[j]] - phase[below] <= 7.0) begin
+            found = 1'b1;
+            $display("staging calibration: port %0d has its frame done pulse at cycles 65 to %0d", order[j],
+                     64 + int'($ceil(phase[order[j]] - phase[below])));
+          end
+    end
+    if (!found)
+      fail("staging calibration: no port waits one period more next to a port within seven cycles that does not");
+  endtask
+
+  // workload: latency at staggered starts, a stop after frames staged late, then the mixing map on all beams
 
   task automatic test_workload();
     longint base;
@@ -857,6 +979,7 @@ module ffbr_tb;
     logic   low [PORTS];
     int     order [PORTS];
     real    completion;
+    real    staging_low;
     real    start_mean;
     bit     placed;
     int     measured;
@@ -917,9 +1040,12 @@ module ffbr_tb;
         end
     placed = 1'b0;
     completion = 0.0;
+    staging_low = -1.0;
     for (int i = 0; i < PORTS; i++) begin
       int previous;
       previous = order[(i + PORTS - 1) % PORTS];
+      if (latency[previous] >= 0.0 && low[previous] && latency[order[i]] > lowest + FRAME / 2)
+        staging_low = phase[previous];
       if (low[order[i]] && latency[previous] > lowest + FRAME / 2) begin
         real gap;
         gap = phase[order[i]] - phase[previous];
@@ -935,6 +1061,13 @@ module ffbr_tb;
       fail("calibration: no port latched its frame one strobe late next to one without a wait, so the frame completion was not located");
     else
       $display("calibration: frame completion about %0.1f cycles after a port's start", completion);
+
+    // the stop after the second calibration meets ports whose last frame was staged for the next
+    // period, and the exact comparison after the restart shows that it is never used
+    if (placed && staging_low >= 0.0)
+      calibrate_staging(staging_low, lowest);
+    else
+      fail("calibration: the frame done boundary was not located");
 
     // restart every port with the workload map active
     ring_broadcast(CTRL, 16'h0000);
@@ -1284,14 +1417,40 @@ module ffbr_tb;
 
   // R1: channel-edge tone, identity and cross-beam routes, both frame parities
 
+  // the two regions hold the two ways in which the groups can meet the strobe, and every output
+  // must follow the same one
+  task automatic judge_phases(input string what);
+    int seen;
+    seen = -1;
+    for (int phase = 1; phase >= 0; phase--) begin
+      bit all;
+      all = 1'b1;
+      for (int b = 0; b < PORTS; b++)
+        if (candidate_mismatches[b][phase] != 0)
+          all = 1'b0;
+      if (all)
+        seen = phase;
+    end
+    for (int b = 0; b < PORTS; b++)
+      $display("%s: port %0d differs from phase 0 in %0d and from phase 1 in %0d samples", what, b,
+               candidate_mismatches[b][0], candidate_mismatches[b][1]);
+    if (seen < 0)
+      fail($sformatf("%s: the outputs follow neither phase of the two beam groups", what));
+    else
+      $display("%s: beams %s meet the strobe at the output frame's parity", what, (seen == 0) ? "0 to 3" : "4 to 7");
+  endtask
+
   task automatic test_edge_tone();
     bring_up(0, 1'b1);
     start_streams(8'h0F, 2'd0);
-    arm_checkers(8'hFF, 2'd0, 2'd0);
+    for (int b = 0; b < PORTS; b++)
+      candidates[b] = 4'b0011;
+    arm_checkers(8'hFF, 2'd0, 2'd1);
     wait_cycles(FRAME);
     start_streams(8'hF0, 2'd0);
     wait_cycles(1600 + 40 * FRAME);
     judge_ports(8'hFF, 300, "edge tone");
+    judge_phases("edge tone");
     for (int b = 0; b < PORTS; b++) begin
       real level;
       level = amplitude_db(b, IMPULSE);
@@ -1345,7 +1504,32 @@ module ffbr_tb;
 
   // R5: the strobe walks through every phase against the sources
 
+  task automatic judge_candidates(input logic [7:0] ports, input int minimum, input string what);
+    for (int b = 0; b < PORTS; b++)
+      if (ports[b]) begin
+        int kept;
+        kept = -1;
+        for (int r = 3; r >= 0; r--)
+          if (candidates[b][r] && candidate_mismatches[b][r] == 0)
+            kept = r;
+        $display("%s: port %0d compared %0d samples, differs from the expectations in %0d, %0d, %0d and %0d, %0d gaps",
+                 what, b, compared[b], candidate_mismatches[b][0], candidate_mismatches[b][1],
+                 candidate_mismatches[b][2], candidate_mismatches[b][3], gaps[b]);
+        if (!aligned[b])
+          fail($sformatf("%s: port %0d sent no non-zero sample to align on", what, b));
+        if (compared[b] < minimum)
+          fail($sformatf("%s: port %0d compared %0d samples, fewer than %0d", what, b, compared[b], minimum));
+        if (kept < 0)
+          fail($sformatf("%s: port %0d output matches none of the expected outcomes", what, b));
+        else
+          $display("%s: port %0d matches expectation %0d", what, b, kept);
+        if (gaps[b] != 0)
+          fail($sformatf("%s: port %0d tx_valid fell %0d times in steady state", what, b, gaps[b]));
+      end
+  endtask
+
   task automatic test_strobe_sweep();
+    longint slipped;
     bring_up(-1, 1'b0);
     start_streams(8'hFF, 2'd0);
     arm_checkers(8'hFF, 2'd0, 2'd0);
@@ -1360,6 +1544,26 @@ module ffbr_tb;
     judge_pins("strobe sweep");
     $display("strobe sweep: %0d strobes, one core cycle later each", FRAME + 1);
     expect_sticky_clear("after the strobe sweep");
+
+    // a link slip at twice the rate fills every rx FIFO during a run of two levels; the full FIFO
+    // drops some samples of the second level, and what it keeps must arrive in order
+    for (int b = 0; b < PORTS; b++) begin
+      slip_periods[b] = OVERFLOW_PERIODS;
+      slip_at[b] = OVERFLOW_RUN;
+    end
+    wait (sent[0] > OVERFLOW_RUN);
+    slipped = cycle;
+    wait_cycle(slipped + 250);
+    for (int b = 0; b < PORTS; b++) begin
+      candidates[b] = 4'b1111;
+      align_after[b] = OVERFLOW_RUN - 40;
+    end
+    arm_checkers(8'hFF, 2'd0, 2'd0);
+    wait_cycle(slipped + 3000);
+    judge_candidates(8'hFF, 200, "rx overflow");
+    expect_sticky(16'h0002, "rx overflow during the constant run");
+    clear_sticky(16'h0002);
+    expect_sticky_clear("after the rx overflow");
   endtask
 
   // R7: single-channel gain, and full-band inputs up to saturation

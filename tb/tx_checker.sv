@@ -10,6 +10,8 @@ module tx_checker (
   input  logic        arm,
   input  logic [1:0]  region,
   input  logic [1:0]  other_region,
+  input  logic [3:0]  candidates,
+  input  int          align_after,
   input  logic        compare,
   input  logic        count_gaps,
   input  logic        follow,
@@ -22,6 +24,7 @@ module tx_checker (
   output int          compared,
   output int          errors,
   output int          other_errors,
+  output int          candidate_errors [4],
   output int          gaps,
   output int          zero_errors,
   output int          invalid_errors,
@@ -44,6 +47,7 @@ module tx_checker (
 
   logic [31:0] expected [REGIONS * 8 * LENGTH];
   int          first_nonzero [REGIONS];
+  int          start [REGIONS];
   string       test;
   string       path;
   int          file;
@@ -58,6 +62,16 @@ module tx_checker (
 
   function automatic int base_of(input logic [1:0] r);
     return (int'(r) * 8 + int'(port)) * LENGTH;
+  endfunction
+
+  // a segment that starts late in the run aligns on its own first non-zero sample
+  function automatic int start_of(input int r);
+    if (align_after < 0)
+      return first_nonzero[r];
+    for (int i = align_after; i < LENGTH; i++)
+      if (expected[(r * 8 + int'(port)) * LENGTH + i] != '0)
+        return i;
+    return -1;
   endfunction
 
   function automatic int magnitude(input logic [15:0] field);
@@ -96,6 +110,8 @@ module tx_checker (
     compared = 0;
     errors = 0;
     other_errors = 0;
+    for (int r = 0; r < REGIONS; r++)
+      candidate_errors[r] = 0;
     gaps = 0;
     zero_errors = 0;
     invalid_errors = 0;
@@ -124,6 +140,8 @@ module tx_checker (
       compared = 0;
       errors = 0;
       other_errors = 0;
+      for (int r = 0; r < REGIONS; r++)
+        candidate_errors[r] = 0;
       gaps = 0;
       valid_count = 0;
       power_sum = 0.0;
@@ -167,7 +185,9 @@ module tx_checker (
       aligned = 1'b1;
       align_tick = tick;
       first_cycle = cycle;
-      if (first_nonzero[region] < 0)
+      for (int r = 0; r < REGIONS; r++)
+        start[r] = start_of(r);
+      if (start[region] < 0)
         $display("ERROR: port %0d: output %08h where the expected stream stays zero", port, tx_data);
     end
 
@@ -175,8 +195,8 @@ module tx_checker (
       // after a slip the samples are compared in order, so a missing one holds the index
       if (follow && tx_valid !== 1'b1)
         align_tick++;
-      index = first_nonzero[region] + int'(tick - align_tick);
-      other_index = first_nonzero[other_region] + int'(tick - align_tick);
+      index = start[region] + int'(tick - align_tick);
+      other_index = start[other_region] + int'(tick - align_tick);
       if (count_gaps && tx_valid !== 1'b1 && index < LENGTH)
         gaps++;
       if (compare && index >= 0 && index < LENGTH) begin
@@ -188,14 +208,21 @@ module tx_checker (
           last_cycle = cycle;
           if (tx_data !== expected[base_of(region) + index]) begin
             errors++;
-            if (shown < SHOWN && region == other_region) begin
+            if (shown < SHOWN && region == other_region && candidates == 4'd0) begin
               shown++;
               $display("ERROR: port %0d: sample %0d is %08h, expected %08h", port, index, tx_data, expected[base_of(region) + index]);
             end
           end
           if (other_index < 0 || other_index >= LENGTH || tx_data !== expected[base_of(other_region) + other_index])
             other_errors++;
-          if (index >= first_nonzero[region] + settle) begin
+          for (int r = 0; r < REGIONS; r++)
+            if (candidates[r]) begin
+              int at;
+              at = start[r] + int'(tick - align_tick);
+              if (start[r] < 0 || at >= LENGTH || tx_data !== expected[base_of(2'(r)) + at])
+                candidate_errors[r]++;
+            end
+          if (index >= start[region] + settle) begin
             power_sum += real'($signed(tx_data[31:16])) ** 2 + real'($signed(tx_data[15:0])) ** 2;
             power_count++;
           end
