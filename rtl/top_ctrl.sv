@@ -48,6 +48,7 @@ module top_ctrl (
   logic        map_dropped;
   logic [4:0]  settle_count;
   logic        swap_busy;
+  logic        status_busy;
   logic        pop_map;
   logic        pop_command;
   logic        dropped_before;
@@ -117,7 +118,7 @@ module top_ctrl (
   ) u_status_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
-    .d     ({active_bank, map_dropped, swap_refused, swap_busy, beam_enable}),
+    .d     ({active_bank, map_dropped, swap_refused, status_busy, beam_enable}),
     .q     (status_ring)
   );
 
@@ -170,6 +171,14 @@ module top_ctrl (
     end else if (settle_count != 5'd0) begin
       settle_count <= settle_count - 5'd1;
     end
+
+  // the status copy of swap_busy is a register of its own, so that the synchronizer never samples the gates
+  // that form it
+  always_ff @(posedge clk)
+    if (!rst_n)
+      status_busy <= 1'b0;
+    else
+      status_busy <= swap_busy;
 
   always_ff @(posedge clk) begin
     map_write_address <= pop_address;

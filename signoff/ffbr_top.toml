@@ -1,10 +1,17 @@
 include = "signoff/ffbr_top.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/ffbr_top"
+stage = "place"
+abstract = "build/ffbr_port"
+partition = "build/ffbr_port"
+
 [[macro]]
 name = "ffbr_port"
-lef = "build/ffbr_port/ffbr_port.lef"
-lib = { slow = "build/ffbr_port/ffbr_port_slow.lib", typical = "build/ffbr_port/ffbr_port_typical.lib", fast = "build/ffbr_port/ffbr_port_fast.lib" }
+lef = "$abstract/ffbr_port.lef"
+gds = "$partition/ffbr_port.gds"
+lib = { slow = "$abstract/ffbr_port_slow.lib", typical = "$abstract/ffbr_port_typical.lib", fast = "$abstract/ffbr_port_fast.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -28,8 +35,9 @@ stage = "layout"
 reason = "the scan chains are stitched after placement; the RTL ties the scan outputs low"
 
 [files]
-synth = "build/ffbr_top/synth/ffbr_top.v"
-def = "build/ffbr_top/place.def"
+synth = "$layout/synth/ffbr_top.v"
+def = "$layout/$stage.def"
+gds = "$layout/ffbr_top.gds"
 
 [[mode]]
 name = "func"
@@ -104,3 +112,59 @@ load_ff = 4
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from one clock domain to the next, so that shifting holds across the skew between the domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_core_reset_sync.stage_1", "u_core_reset_sync.stage_2", "u_ring_reset_sync.stage_1", "u_ring_reset_sync.stage_2"]
+modes = ["func"]
+reason = "the core and ring resets of the switch and the ring hop, each cleared asynchronously at its pin and released through two flops of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "rx_rst_n_*", "tx_rst_n_*"]
+to = ["u_port_*.core_rst_n", "u_port_*.ring_rst_n", "u_port_*.rx_rst_n", "u_port_*.tx_rst_n"]
+modes = ["func"]
+reason = "each partition takes its reset pins straight to reset synchronizers of the pin's own clock, which the partition's own sign-off checks as reset crossings"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset_sync.stage_2"]
+to = ["u_top_ctrl.u_cfg_queue.u_ring_reset_sync.stage_1"]
+reason = "the synchronized ring reset reaches the core side of the configuration queue through a two-flop synchronizer of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_band_switch.u_tracker.bank_select", "u_top_ctrl.map_dropped", "u_top_ctrl.swap_refused", "u_top_ctrl.status_busy", "u_top_ctrl.beam_enable"]
+to = ["u_top_ctrl.u_status_sync.stage_1"]
+reason = "status flags for ring reads, each a core register with a synchronizer bit of its own. The flags are independent, so a read may take them from neighbouring core cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_ctrl.u_cfg_queue.request"]
+to = ["u_top_ctrl.u_cfg_queue.u_request_sync.stage_1"]
+reason = "request toggles of the two queue entries, one per entry, into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_ctrl.u_cfg_queue.acknowledge"]
+to = ["u_top_ctrl.u_cfg_queue.u_acknowledge_sync.stage_1"]
+reason = "acknowledge toggles of the two queue entries, back to the ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_ctrl.u_cfg_queue.entry_address", "u_top_ctrl.u_cfg_queue.entry_data", "u_top_ctrl.u_cfg_queue.entry_after_drop"]
+to = ["u_top_ctrl.u_cfg_queue.pop_address", "u_top_ctrl.u_cfg_queue.pop_data", "u_top_ctrl.u_cfg_queue.pop_after_drop"]
+reason = "queue entries, held from the request toggle until the acknowledge returns, and taken by the core only when the synchronized request shows them"
+
+[[crossing]]
+scheme = "static"
+from = ["u_port_*.scan_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "each partition's chain outputs pass straight to the pins. Outside shifting scan_en holds them at 0 inside the partition"
