@@ -134,7 +134,8 @@ cts-port: $(PORT)/cts.done
 route-port: $(PORT)/route.done
 
 $(PORT)/scan.inputs: $(PORT)/place.done FORCE
-	$(call hash_inputs,$(PORT)/place.odb flow/ffbr_port/scan.tcl flow/common/check_scan.tcl flow/common/clock_source.tcl \
+	$(call hash_inputs,$(PORT)/place.odb flow/ffbr_port/scan.tcl flow/common/scan_stitch.tcl flow/common/check_scan.tcl \
+		flow/common/clock_source.tcl \
 		$(PORT_LAYOUT) $(PORT_SDC),$(TOOL_VERSIONS))
 
 $(PORT)/scan.done: $(PORT)/scan.inputs
@@ -164,6 +165,17 @@ $(PORT)/route.done: $(PORT)/route.inputs
 	@grep -h '^global route\|^router violations\|^worst slack\|^tns\|^Design area' $(PORT)/logs/route.log
 	$(call run_logged,$(PYTHON_EXE) flow/common/merge_gds.py --def $(PORT)/route.def --platform $(PLATFORM) \
 		$(PORT_MACROS:%=--black-box %) --output $(PORT)/ffbr_port.gds,$(PORT)/logs/gds.log)
+	@touch $@
+
+# parasitics of the routed partition
+.PHONY: spef-port
+spef-port: $(PORT)/spef.done
+
+$(PORT)/spef.inputs: $(PORT)/route.done FORCE
+	$(call hash_inputs,$(PORT)/route.odb flow/common/write_spef.tcl flow/common/libraries.tcl,$(TOOL_VERSIONS))
+
+$(PORT)/spef.done: $(PORT)/spef.inputs
+	$(call run_logged,DB=$(PORT)/route.odb SPEF=$(PORT)/route.spef MACROS="$(PORT_MACROS)" THREADS=$(THREADS) $(LAYOUT) flow/common/write_spef.tcl,$(PORT)/logs/spef.log)
 	@touch $@
 
 # the checker refuses inputs behind a symbolic link or in its own folder, so it runs in the real build folder
@@ -200,16 +212,127 @@ test-floorplan-check:
 		done < tests/cases/floorplan_bad/expected_failures.txt
 	@echo "the floorplan check refused the bad floorplan for every planted fault"
 
-# four-state run of the top from power-up, and a shift through every chain of the stitched partition
-CHECKS ?= build/checks
+# flat timing of the top with every copy of the partition, from each level's final netlist and parasitics, one
+# mode and corner a session
+FLAT ?= build/flat
+FLAT_PORT_NETLIST ?= $(PORT)/route.v
+FLAT_PORT_SPEF ?= $(PORT)/route.spef
+FLAT_TOP_NETLIST ?= $(TOP)/eco.v
+FLAT_TOP_SPEF ?= $(TOP)/eco.spef
+FLAT_THREADS := 4
+FLAT_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+FLAT_SUMMARY = python3 scripts/flat_timing_summary.py
+FLAT_BAD := tests/cases/flat_timing_bad
 
-.PHONY: check-unknown check-scan-shift test-check-unknown test-check-scan-shift
+.PHONY: flat-timing test-flat-timing
+
+flat-timing: $(FLAT_SESSIONS:%=$(FLAT)/%.rpt)
+	@sha256sum $(filter-out none,$(FLAT_PORT_NETLIST) $(FLAT_PORT_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)) > $(FLAT)/inputs.sha256
+	@$(FLAT_SUMMARY) $(FLAT) > $(FLAT)/summary.txt; status=$$?; cat $(FLAT)/summary.txt; exit $$status
+
+$(FLAT)/%.rpt: FORCE
+	@rm -f $@
+	$(call run_logged,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		SDC=constraints/ffbr_top_$(word 1,$(subst _, ,$*)).sdc PORT_NETLIST=$(FLAT_PORT_NETLIST) \
+		PORT_SPEF=$(FLAT_PORT_SPEF) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) REPORT=$@ \
+		THREADS=$(FLAT_THREADS) $(LAYOUT) scripts/flat_timing.tcl,$(FLAT)/logs/$*.log)
+	@grep -h '^setup slack\|^hold slack\|^insertion core_clk [0-9]\|^run time' $@
+
+# each set of reports holds one planted fault, and the summary must fail on that fault alone
+test-flat-timing:
+	@mkdir -p $(FLAT)
+	@for case in $$(ls $(FLAT_BAD)); do \
+		if $(FLAT_SUMMARY) $(FLAT_BAD)/$$case > $(FLAT)/bad_$$case.txt; then \
+			echo "the flat timing summary passed $$case"; exit 1; fi; \
+		grep '^FAIL' $(FLAT)/bad_$$case.txt > $(FLAT)/bad_$$case.fail; \
+		if ! diff -q $(FLAT_BAD)/$$case/expected.txt $(FLAT)/bad_$$case.fail > /dev/null; then \
+			echo "the flat timing summary did not fail $$case for its planted fault alone:"; \
+			diff $(FLAT_BAD)/$$case/expected.txt $(FLAT)/bad_$$case.fail; exit 1; fi; \
+		cat $(FLAT)/bad_$$case.fail; \
+	done
+	@echo "the flat timing summary refused every planted fault"
+
+# idle standard-cell power against the workload's at each level, from gate-level runs of the top bench on the
+# level's netlist as it stands, without a rule that could rebuild it. IDLE_NETLIST names another netlist.
+IDLE_BAD := tests/cases/idle_ratio_bad
+IDLE_TEST = $(CHECKS)/idle_ratio_bad
+
+.PHONY: idle-ratio-port idle-ratio-top test-idle-ratio
+
+idle-ratio-port idle-ratio-top: idle-ratio-%:
+	IDLE_RATIO_BUILD=$(CHECKS)/idle_ratio_$* LAYOUT="$(LAYOUT)" scripts/idle_ratio.sh $* $(IDLE_NETLIST)
+
+# the ratio step must refuse idle at 30% of the workload, the two runs swapped, activity from the file on too few
+# pins and a power table without its clock row
+test-idle-ratio:
+	@rm -rf $(IDLE_TEST) && mkdir -p $(IDLE_TEST)/few_pins $(IDLE_TEST)/no_clock_row
+	@cp $(IDLE_BAD)/* $(IDLE_TEST)/few_pins/ && cp $(IDLE_BAD)/* $(IDLE_TEST)/no_clock_row/
+	@printf 'saif 720\nunannotated 179337\n' > $(IDLE_TEST)/few_pins/idle.annotation.rpt
+	@sed -i '/^Clock /d' $(IDLE_TEST)/no_clock_row/workload.power.rpt
+	@if cmp -s $(IDLE_BAD)/workload.power.rpt $(IDLE_TEST)/no_clock_row/workload.power.rpt; then \
+		echo "no row was taken out of the workload's power table"; exit 1; fi
+	@for case in "$(IDLE_BAD)/idle $(IDLE_BAD)/workload:FAIL idle ratio 30.00% (limit 15%)" \
+		"$(IDLE_BAD)/workload $(IDLE_BAD)/idle:FAIL idle ratio 333.33% (limit 15%)" \
+		"$(IDLE_TEST)/few_pins/idle $(IDLE_TEST)/few_pins/workload:FAIL idle: activity from the file on 0.4% of the pins, 95% needed" \
+		"$(IDLE_TEST)/no_clock_row/idle $(IDLE_TEST)/no_clock_row/workload:FAIL $(IDLE_TEST)/no_clock_row/workload.power.rpt: 0 rows for Clock, one expected"; do \
+		runs=$${case%%:*}; expected=$${case#*:}; \
+		if tclsh scripts/idle_ratio.tcl $$runs > $(IDLE_TEST)/result.log; then \
+			echo "the idle ratio passed $$runs"; cat $(IDLE_TEST)/result.log; exit 1; fi; \
+		grep -qxF "$$expected" $(IDLE_TEST)/result.log || \
+			{ echo "the idle ratio of $$runs did not report: $$expected"; cat $(IDLE_TEST)/result.log; exit 1; }; \
+		echo "$$expected"; \
+	done
+	@echo "the idle ratio refused every planted case"
+
+# hold-buffer area, SLVT share, utilization, outline and channels of the final layouts
+# the routed layouts are read as they stand, without a rule that could rebuild them, so a missing one fails the check
+.PHONY: check-layout-port check-layout-top test-layout-check
+
+LAYOUT_CHECK = python3 scripts/check_layout.py $(CELL_LEFS:%=--lef %)
+LAYOUT_BAD := tests/cases/layout_bad
+LAYOUT_REPORTS ?= build/layout_check
+
+check-layout-port:
+	$(LAYOUT_CHECK) $(PORT_MACROS:%=--lef $(PLATFORM)/lef/%.lef) --level partition $(PORT)/route.def
+
+check-layout-top:
+	$(LAYOUT_CHECK) $(TOP_MACROS:%=--lef $(PLATFORM)/lef/%.lef) --lef $(PORT_LEF) --level top $(TOP)/eco.def
+
+# every planted fault must be reported, and no other rule may fail, so that the cases also show rules passing
+test-layout-check:
+	@mkdir -p $(LAYOUT_REPORTS)
+	@if $(LAYOUT_CHECK) $(PORT_MACROS:%=--lef $(PLATFORM)/lef/%.lef) --level partition $(LAYOUT_BAD)/partition.def \
+		> $(LAYOUT_REPORTS)/partition.txt; then echo "the layout check passed a bad partition"; exit 1; fi
+	@if $(LAYOUT_CHECK) $(TOP_MACROS:%=--lef $(PLATFORM)/lef/%.lef) --lef $(LAYOUT_BAD)/ffbr_port.lef --level top \
+		$(LAYOUT_BAD)/top.def > $(LAYOUT_REPORTS)/top.txt; then echo "the layout check passed a bad top"; exit 1; fi
+	@while read -r case rule; do grep -q "^FAIL $$rule:" $(LAYOUT_REPORTS)/$$case.txt || \
+		{ echo "the layout check missed: $$case $$rule"; cat $(LAYOUT_REPORTS)/$$case.txt; exit 1; }; \
+		done < $(LAYOUT_BAD)/expected_failures.txt
+	@for case in partition top; do sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(LAYOUT_REPORTS)/$$case.txt | while read -r rule; do \
+		grep -qx "$$case $$rule" $(LAYOUT_BAD)/expected_failures.txt || \
+		{ echo "the layout check failed $$case $$rule, which is not planted"; exit 1; }; done || exit 1; done
+	@echo "the layout check refused both bad layouts for every planted fault and for nothing else"
+
+# four-state run of the top from power-up, and a shift through every chain of the stitched partition and of the top
+CHECKS ?= build/checks
+SCAN_TOP_NETLIST ?= $(TOP)/eco.v
+SCAN_TOP_REPORT ?= $(TOP)/reports/scan_chains.txt
+SCAN_PORT_NETLIST ?= $(PORT)/route.v
+SCAN_PORT_REPORT ?= $(PORT)/reports/scan_chains.txt
+
+.PHONY: check-unknown check-scan-shift check-scan-shift-top test-check-unknown test-check-scan-shift \
+	test-check-scan-shift-top
 
 check-unknown:
 	UNKNOWN_BUILD=$(CHECKS)/unknown scripts/check_unknown.sh
 
 check-scan-shift: $(PORT)/scan.done
-	SCAN_SHIFT_BUILD=$(CHECKS)/scan_shift scripts/check_scan_shift.sh $(PORT)/scan.v $(PORT)/reports/scan_chains.txt
+	SCAN_SHIFT_BUILD=$(CHECKS)/scan_shift scripts/check_scan_shift.sh port $(PORT)/scan.v $(PORT)/reports/scan_chains.txt
+
+# the top's netlist with the partition's bound to every copy, read as they stand, without a rule that rebuilds them
+check-scan-shift-top:
+	SCAN_SHIFT_BUILD=$(CHECKS)/scan_shift_top scripts/check_scan_shift.sh top $(SCAN_TOP_NETLIST) $(SCAN_TOP_REPORT) \
+		$(SCAN_PORT_NETLIST) $(SCAN_PORT_REPORT)
 
 # each check must refuse a copy with a planted fault: tx_valid without its reset, and chain 5 cut at its input
 # with chain 7 listed one flop longer than it is
@@ -229,13 +352,47 @@ test-check-scan-shift: $(PORT)/scan.done
 	@sed 's/\.SI(scan_in_gated_5)/.SI(scan_en)/' $(PORT)/scan.v > $(CHECKS)/cut_chain/scan.v
 	@awk '$$1 == 7 { $$2 = $$2 + 1 } { print }' $(PORT)/reports/scan_chains.txt > $(CHECKS)/cut_chain/reports/scan_chains.txt
 	@if cmp -s $(PORT)/scan.v $(CHECKS)/cut_chain/scan.v; then echo "chain 5 was not cut"; exit 1; fi
-	@if SCAN_SHIFT_BUILD=$(CHECKS)/scan_shift_cut_chain scripts/check_scan_shift.sh $(CHECKS)/cut_chain/scan.v \
+	@if SCAN_SHIFT_BUILD=$(CHECKS)/scan_shift_cut_chain scripts/check_scan_shift.sh port $(CHECKS)/cut_chain/scan.v \
 		> $(CHECKS)/cut_chain.log 2>&1; then echo "the scan shift check passed a cut chain"; exit 1; fi
 	@grep -q '^CHAIN 5 failed' $(CHECKS)/cut_chain.log && grep -q '^CHAIN 7 failed' $(CHECKS)/cut_chain.log && \
 		grep -qx '10 passed, 2 failed' $(CHECKS)/cut_chain.log || \
 		{ echo "the scan shift check did not fail chains 5 and 7 alone, see $(CHECKS)/cut_chain.log"; exit 1; }
 	@grep '^CHAIN [57] failed' $(CHECKS)/cut_chain.log
 	@echo "the scan shift check refused the cut chain and the wrong length"
+
+# the top's copy has chain 100 cut at its input and the outputs of chains 9 and 10 of u_port_2 crossed, and the
+# partition's report lists chain 7 one flop longer, which fails that chain in all eight copies. A partition report
+# without chain 11 must stop the check before the simulation.
+SCAN_TOP_BAD = $(CHECKS)/cut_chain_top
+SCAN_TOP_FAILED := 7 19 31 33 34 43 55 67 79 91 100
+
+test-check-scan-shift-top:
+	@rm -rf $(SCAN_TOP_BAD) && mkdir -p $(SCAN_TOP_BAD)/reports
+	@sed 's/\.A(scan_in_buffered_100)/.A(scan_en)/' $(SCAN_TOP_NETLIST) > $(SCAN_TOP_BAD)/cut.v
+	@if cmp -s $(SCAN_TOP_NETLIST) $(SCAN_TOP_BAD)/cut.v; then echo "chain 100 was not cut"; exit 1; fi
+	@awk '/^ *ffbr_port u_port_2 / { inside = 1 } inside && /\.scan_out\(/ { mark = NR } \
+		mark && NR == mark + 1 { held = $$0; next } mark && NR == mark + 2 { print; print held; inside = mark = 0; next } \
+		{ print }' $(SCAN_TOP_BAD)/cut.v > $(SCAN_TOP_BAD)/eco.v
+	@if cmp -s $(SCAN_TOP_BAD)/cut.v $(SCAN_TOP_BAD)/eco.v; then echo "no chains of u_port_2 were crossed"; exit 1; fi
+	@rm $(SCAN_TOP_BAD)/cut.v
+	@cp $(SCAN_TOP_REPORT) $(SCAN_TOP_BAD)/reports/scan_chains.txt
+	@awk '$$1 == 7 { $$2 = $$2 + 1 } { print }' $(SCAN_PORT_REPORT) > $(SCAN_TOP_BAD)/port_chains.txt
+	@if SCAN_SHIFT_BUILD=$(CHECKS)/scan_shift_cut_chain_top scripts/check_scan_shift.sh top $(SCAN_TOP_BAD)/eco.v \
+		$(SCAN_TOP_BAD)/reports/scan_chains.txt $(SCAN_PORT_NETLIST) $(SCAN_TOP_BAD)/port_chains.txt \
+		> $(SCAN_TOP_BAD).log 2>&1; then echo "the scan shift check passed the faulty top"; exit 1; fi
+	@failed=$$(sed -n 's/^CHAIN \([0-9]*\) failed.*/\1/p' $(SCAN_TOP_BAD).log | tr '\n' ' '); \
+		if [ "$$failed" != "$(SCAN_TOP_FAILED) " ] || ! grep -qx '93 passed, 11 failed' $(SCAN_TOP_BAD).log; then \
+		echo "the scan shift check failed chains $$failed, not $(SCAN_TOP_FAILED) alone, see $(SCAN_TOP_BAD).log"; \
+		exit 1; fi
+	@grep '^CHAIN [0-9]* failed' $(SCAN_TOP_BAD).log
+	@sed '/^11 /d' $(SCAN_PORT_REPORT) > $(SCAN_TOP_BAD)/short_chains.txt
+	@if SCAN_SHIFT_BUILD=$(CHECKS)/scan_shift_short_report scripts/check_scan_shift.sh top $(SCAN_TOP_NETLIST) \
+		$(SCAN_TOP_REPORT) $(SCAN_PORT_NETLIST) $(SCAN_TOP_BAD)/short_chains.txt > $(SCAN_TOP_BAD)_short.log 2>&1; then \
+		echo "the scan shift check passed a partition report without chain 11"; exit 1; fi
+	@grep -q '^FAIL .* lists no chain 11$$' $(SCAN_TOP_BAD)_short.log && ! grep -q '^simulation' $(SCAN_TOP_BAD)_short.log || \
+		{ echo "the scan shift check did not stop on the missing chain 11, see $(SCAN_TOP_BAD)_short.log"; exit 1; }
+	@grep '^FAIL' $(SCAN_TOP_BAD)_short.log
+	@echo "the scan shift check refused the cut, crossed and mislisted chains at the top, and the short report"
 
 pictures: runs/ffbr_port_place.png
 

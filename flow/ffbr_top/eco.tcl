@@ -12,6 +12,7 @@ set_routing_layers -signal M2-M7
 set reports $::env(BUILD_DIR)/reports
 source flow/ffbr_top/clock_report.tcl
 source flow/common/hooks.tcl
+source flow/common/reroute.tcl
 layout_hook top_route
 
 # hold on extracted wires
@@ -31,12 +32,7 @@ check_placement -verbose
 
 # detailed route of the changed nets
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-    set file [open $reports/eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
-}
+set violations [reroute_violations $reports/eco_drc.rpt 3]
 puts "router violations: $violations"
 
 # fill

@@ -204,22 +204,16 @@ foreach column {0 1 2 3} {
 }
 
 # pin access
-# the memories' M4 supply rails start 48 nm inside their pin edge. Where an M5 track crossed the pins within 10 nm
-# of that edge, the router dropped its vias there, against the rails, and left over 300 spacing faults at each of
-# three buffers. Each buffer is moved east by less than a track, so that the nearest M5 track passes 8 nm outside
-# its pin edge, as at the partition's memories, which routed clean.
-proc pin_edge_shift {left width side} {
+# the memories' pins are 24 nm squares on M4, 48 nm from the M4 supply rails inside the memory. Where an M5 track
+# crossed the pins of a west-facing buffer within 10 nm of their edge, the router dropped its vias there, against
+# the rails, and left over 300 spacing faults at each of three buffers. Buffer b, facing west, is moved east by
+# less than a track, so that the nearest track passes 8 nm outside its pin edge, as at the partition's memories.
+# The east-facing buffers routed clean where they stood.
+proc pin_edge_shift {left} {
     set tech_layer [[[ord::get_db] getTech] findLayer M5]
     lassign [[[ord::get_db_block] findTrackGrid $tech_layer] getGridPatternX 0] origin count pitch
-    set clearance 8
-    if {$side < 0} {
-        set edge [ord::microns_to_dbu [expr {$left + $width}]]
-        set shift [expr {($origin - $clearance - $edge) % $pitch}]
-    } else {
-        set edge [ord::microns_to_dbu $left]
-        set shift [expr {($origin + $clearance - $edge) % $pitch}]
-    }
-    return [microns $shift]
+    set edge [ord::microns_to_dbu $left]
+    return [microns [expr {($origin + 8 - $edge) % $pitch}]]
 }
 
 set buffer_y [expr {$band_bottom + floor(($band_height - $buffer_height) / 2 / $step) * $step}]
@@ -227,8 +221,7 @@ foreach output [lsort -integer [dict keys $buffers]] {
     set left [expr {round([dict get $lefts $output] / 0.054) * 0.054}]
     set right [expr {$left + $buffer_width + $pair_gap}]
     lassign [lsort [dict get $buffers $output]] buffer_a buffer_b
-    set left [expr {$left + [pin_edge_shift $left $buffer_width -1]}]
-    set right [expr {$right + [pin_edge_shift $right $buffer_width 1]}]
+    set right [expr {$right + [pin_edge_shift $right]}]
     place_macro -macro_name [$buffer_a getName] -location [list $left $buffer_y] -orientation MY -exact
     place_macro -macro_name [$buffer_b getName] -location [list $right $buffer_y] -orientation R0 -exact
     $buffer_a setPlacementStatus FIRM

@@ -12,6 +12,7 @@ set_routing_layers -signal M2-M7
 set reports $::env(BUILD_DIR)/reports
 source flow/ffbr_top/clock_report.tcl
 source flow/common/hooks.tcl
+source flow/common/reroute.tcl
 layout_hook top_route
 
 # global route
@@ -47,12 +48,7 @@ report_checks -path_delay min -scenes shift_fast -format slack_only -digits 1
 
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-    set file [open $reports/route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
-}
+set violations [reroute_violations $reports/route_drc.rpt 3]
 puts "router violations: $violations"
 
 # fill

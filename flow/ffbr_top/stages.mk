@@ -128,7 +128,7 @@ $(TOP)/cts.done: $(TOP)/cts.inputs
 $(TOP)/route.inputs: $(TOP)/cts.done FORCE
 	$(call hash_inputs,$(TOP)/cts.odb $(PORT_LIB) $(PORT_FAST_LIB) flow/ffbr_top/route.tcl \
 		flow/ffbr_top/clock_report.tcl flow/common/corners.tcl flow/common/check_supplies.tcl \
-		flow/common/hooks.tcl $(LAYOUT_HOOK_FILES) $(TOP_SDC),$(TOOL_VERSIONS))
+		flow/common/hooks.tcl flow/common/reroute.tcl $(LAYOUT_HOOK_FILES) $(TOP_SDC),$(TOOL_VERSIONS))
 
 $(TOP)/route.done: $(TOP)/route.inputs
 	$(call run_logged,$(TOP_CORNERS_ENV) $(LAYOUT) flow/ffbr_top/route.tcl,$(TOP)/logs/route.log)
@@ -143,11 +143,22 @@ eco-top: $(TOP)/eco.done
 $(TOP)/eco.inputs: $(TOP)/route.done FORCE
 	$(call hash_inputs,$(TOP)/route.odb $(PORT_LIB) $(PORT_FAST_LIB) $(PORT_LEF) $(PORT)/ffbr_port.gds flow/ffbr_top/eco.tcl \
 		flow/ffbr_top/clock_report.tcl flow/common/corners.tcl flow/common/check_supplies.tcl flow/common/merge_gds.py \
-		flow/common/hooks.tcl $(LAYOUT_HOOK_FILES) $(TOP_SDC),$(TOOL_VERSIONS))
+		flow/common/hooks.tcl flow/common/reroute.tcl $(LAYOUT_HOOK_FILES) $(TOP_SDC),$(TOOL_VERSIONS))
 
 $(TOP)/eco.done: $(TOP)/eco.inputs
 	$(call run_logged,$(TOP_CORNERS_ENV) $(LAYOUT) flow/ffbr_top/eco.tcl,$(TOP)/logs/eco.log)
 	@grep -h '^router violations\|at the partition pins\|reorder buffer clock pins\|^tns\|^Design area' $(TOP)/logs/eco.log
 	$(call run_logged,$(PYTHON_EXE) flow/common/merge_gds.py --def $(TOP)/eco.def --platform $(PLATFORM) \
 		--lef $(PORT_LEF) --gds $(PORT)/ffbr_port.gds $(TOP_MACROS:%=--black-box %) --output $(TOP)/ffbr_top.gds,$(TOP)/logs/gds.log)
+	@touch $@
+
+# parasitics of the top's final layout
+.PHONY: spef-top
+spef-top: $(TOP)/spef.done
+
+$(TOP)/spef.inputs: $(TOP)/eco.done FORCE
+	$(call hash_inputs,$(TOP)/eco.odb flow/common/write_spef.tcl flow/common/libraries.tcl,$(TOOL_VERSIONS))
+
+$(TOP)/spef.done: $(TOP)/spef.inputs
+	$(call run_logged,DB=$(TOP)/eco.odb SPEF=$(TOP)/eco.spef MACROS="$(TOP_MACROS)" THREADS=$(TOP_THREADS) $(LAYOUT) flow/common/write_spef.tcl,$(TOP)/logs/spef.log)
 	@touch $@

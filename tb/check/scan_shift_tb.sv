@@ -1,53 +1,20 @@
 `timescale 1ns/1ps
 
-module scan_shift_tb;
+module scan_shift_tb #(
+  parameter int CHAINS = 12
+);
 
-  localparam int CHAINS = 12;
   localparam int MARGIN = 16;
   localparam int MAX_LENGTH = 4096;
 
-  logic                clock;
-  logic [CHAINS-1:0]   scan_in;
-  wire  [CHAINS-1:0]   scan_out;
-  wire                 tx_valid;
-  wire  [31:0]         tx_data;
-  wire                 ring_out_valid;
-  wire  [15:0]         ring_out_data;
-  wire                 band_out_valid;
-  wire                 band_out_last;
-  wire                 band_out_parity;
-  wire  [63:0]         band_out_data;
+  logic              clock;
+  logic [CHAINS-1:0] scan_in;
+  wire  [CHAINS-1:0] scan_out;
 
-  // the reset pins stay low, so the shift also shows that test_mode keeps them off the chains
-  ffbr_port dut (
-    .core_clk        (clock),
-    .core_rst_n      (1'b0),
-    .rx_clk          (clock),
-    .rx_rst_n        (1'b0),
-    .rx_valid        (1'b0),
-    .rx_data         (32'd0),
-    .tx_clk          (clock),
-    .tx_rst_n        (1'b0),
-    .tx_valid        (tx_valid),
-    .tx_data         (tx_data),
-    .ring_clk        (clock),
-    .ring_rst_n      (1'b0),
-    .ring_in_valid   (1'b0),
-    .ring_in_data    (16'd0),
-    .ring_out_valid  (ring_out_valid),
-    .ring_out_data   (ring_out_data),
-    .band_out_valid  (band_out_valid),
-    .band_out_last   (band_out_last),
-    .band_out_parity (band_out_parity),
-    .band_out_data   (band_out_data),
-    .band_in_valid   (1'b0),
-    .band_in_first   (1'b0),
-    .band_in_parity  (1'b0),
-    .band_in_data    (32'd0),
-    .test_mode       (1'b1),
-    .scan_en         (1'b1),
-    .scan_in         (scan_in),
-    .scan_out        (scan_out)
+  scan_shift_dut #(.CHAINS(CHAINS)) dut (
+    .clock    (clock),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
   );
 
   int   length [CHAINS];
@@ -55,14 +22,26 @@ module scan_shift_tb;
   int   longest;
   int   cycles;
   int   walk_cycle;
-  logic [0:2*MAX_LENGTH+4*MARGIN-1] sent;
+  logic [0:2*MAX_LENGTH+4*MARGIN-1] sent [CHAINS];
   logic [0:2*MAX_LENGTH+4*MARGIN-1] seen [CHAINS];
 
-  // an alternating run fills every chain, then a single one walks through it; together they fix both the
-  // latency and the polarity, which the alternating run alone cannot tell apart
-  function automatic logic pattern(input int t);
+  // each chain is filled with a stream of its own, so that two crossed chains of equal length fail too
+  function automatic logic noise(input int chain, input int t);
+    logic [31:0] x;
+    x = (32'(t) * 32'h9e3779b1) ^ (32'(chain + 1) * 32'h85ebca6b);
+    x = x ^ (x >> 16);
+    x = x * 32'h7feb352d;
+    x = x ^ (x >> 15);
+    x = x * 32'h846ca68b;
+    x = x ^ (x >> 16);
+    return x[0];
+  endfunction
+
+  // a single one walks through every chain after the fill, with a quiet run on each side that the fill cannot
+  // imitate, and gives the latency of a chain that fails
+  function automatic logic pattern(input int chain, input int t);
     if (t < longest + MARGIN)
-      return 1'(t % 2);
+      return noise(chain, t);
     return 1'(t == walk_cycle);
   endfunction
 
@@ -83,16 +62,18 @@ module scan_shift_tb;
     if (!ready)
       $finish;
 
-    walk_cycle = longest + MARGIN + 4;
-    cycles = 2 * (longest + MARGIN) + 8;
+    walk_cycle = longest + 2 * MARGIN;
+    cycles = 2 * longest + 4 * MARGIN;
 
     // shift
     clock = 1'b0;
     scan_in = '0;
     for (int t = 0; t < cycles; t++) begin
       #1;
-      sent[t] = pattern(t);
-      scan_in = {CHAINS{sent[t]}};
+      for (int c = 0; c < CHAINS; c++) begin
+        sent[c][t] = pattern(c, t);
+        scan_in[c] = sent[c][t];
+      end
       #4;
       clock = 1'b1;
       #4;
@@ -108,13 +89,16 @@ module scan_shift_tb;
       int wrong;
       int first_wrong;
       int walk_seen;
+      int crossed;
       logic expected;
+      string found;
       compared = 0;
       wrong = 0;
       first_wrong = -1;
       walk_seen = -1;
+      crossed = -1;
       for (int t = length[c] - 1; t < cycles; t++) begin
-        expected = sent[t - length[c] + 1] ^ inverted[c];
+        expected = sent[c][t - length[c] + 1] ^ inverted[c];
         compared++;
         if (seen[c][t] !== expected) begin
           wrong++;
@@ -122,21 +106,38 @@ module scan_shift_tb;
             first_wrong = t;
         end
       end
-      // the walking bit is the one that differs from three equal bits on each side
-      for (int t = walk_cycle; t + 3 < cycles; t++)
-        if (walk_seen < 0 && !$isunknown(seen[c][t-3 +: 7]) && seen[c][t] !== seen[c][t-1]
-            && seen[c][t-3 +: 3] == {3{seen[c][t-1]}} && seen[c][t+1 +: 3] == {3{seen[c][t-1]}})
-          walk_seen = t - walk_cycle + 1;
-      if (wrong == 0)
+      if (wrong == 0) begin
         $display("CHAIN %0d passed: %0d bits after a latency of %0d, %s", c, compared, length[c],
                  inverted[c] ? "inverted" : "true");
-      else if (walk_seen < 0)
-        $display("CHAIN %0d failed: %0d of %0d bits wrong, first at cycle %0d (scan_out %b, expected %b); the walking bit never came out",
-                 c, wrong, compared, first_wrong, seen[c][first_wrong], sent[first_wrong - length[c] + 1] ^ inverted[c]);
+        continue;
+      end
+
+      // the walking bit is the one that differs from MARGIN equal bits on each side
+      for (int t = walk_cycle; t + MARGIN < cycles && walk_seen < 0; t++)
+        if (!$isunknown(seen[c][t-MARGIN +: 2*MARGIN+1]) && seen[c][t] !== seen[c][t-1]
+            && seen[c][t-MARGIN +: MARGIN] == {MARGIN{seen[c][t-1]}}
+            && seen[c][t+1 +: MARGIN] == {MARGIN{seen[c][t-1]}})
+          walk_seen = t - walk_cycle + 1;
+      if (walk_seen < 0)
+        found = "the walking bit never came out";
       else
-        $display("CHAIN %0d failed: %0d of %0d bits wrong, first at cycle %0d (scan_out %b, expected %b); the walking bit came out after %0d cycles, expected %0d",
-                 c, wrong, compared, first_wrong, seen[c][first_wrong], sent[first_wrong - length[c] + 1] ^ inverted[c],
-                 walk_seen, length[c]);
+        found = $sformatf("the walking bit came out after %0d cycles, expected %0d", walk_seen, length[c]);
+
+      // a chain crossed with another of the same length carries that chain's stream intact
+      for (int other = 0; other < CHAINS && crossed < 0; other++) begin
+        bit same;
+        same = other != c && length[other] == length[c];
+        for (int t = length[c] - 1; t < cycles && same; t++)
+          same = seen[c][t] === (sent[other][t - length[c] + 1] ^ inverted[c]);
+        if (same)
+          crossed = other;
+      end
+      if (crossed >= 0)
+        found = {found, $sformatf(", with the stream of chain %0d", crossed)};
+
+      $display("CHAIN %0d failed: %0d of %0d bits wrong, first at cycle %0d (scan_out %b, expected %b); %s",
+               c, wrong, compared, first_wrong, seen[c][first_wrong], sent[c][first_wrong - length[c] + 1] ^ inverted[c],
+               found);
     end
     $finish;
   end
