@@ -406,6 +406,53 @@ clean-port:
 
 include flow/ffbr_top/stages.mk
 
+# sign-off of every level
+# both levels are built to GDS, the sign-off command runs whole on each, the partition first since the top's run
+# needs its verdict, and then the project's own checks run on the final layouts. Every step runs past a failure, and
+# the last line counts the steps that passed and failed.
+SIGNOFF_STEPS := build-port build-top signoff-port signoff-top check-layout-port check-layout-top flat-timing \
+	idle-ratio-port idle-ratio-top check-scan-shift check-scan-shift-top check-unknown test-floorplan-check \
+	test-layout-check test-flat-timing test-idle-ratio test-check-unknown test-check-scan-shift test-check-scan-shift-top
+SIGNOFF_STEPS_DIR := build/signoff_steps
+SIGNOFF_WHOLE_JOBS := 8
+
+.PHONY: signoff
+signoff:
+	@rm -rf $(SIGNOFF_STEPS_DIR) && mkdir -p $(SIGNOFF_STEPS_DIR)
+	@for step in $(SIGNOFF_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory signoff-step-$$step > $(SIGNOFF_STEPS_DIR)/$$step.log 2>&1; then \
+			verdict=passed; else verdict=failed; fi; \
+		echo "$$verdict in $$(( $$(date +%s) - start )) s, log $(SIGNOFF_STEPS_DIR)/$$step.log" > $(SIGNOFF_STEPS_DIR)/$$step; \
+		printf '%-24s %s\n' $$step "$$(cat $(SIGNOFF_STEPS_DIR)/$$step)"; \
+	done
+	@passed=$$(grep -l '^passed' $(SIGNOFF_STEPS_DIR)/* 2>/dev/null | wc -l); \
+	failed=$$(grep -l '^failed' $(SIGNOFF_STEPS_DIR)/* 2>/dev/null | wc -l); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -eq $(words $(SIGNOFF_STEPS))
+
+.PHONY: $(SIGNOFF_STEPS:%=signoff-step-%)
+signoff-step-build-port:
+	$(MAKE) --no-print-directory route-port spef-port
+signoff-step-build-top:
+	$(MAKE) --no-print-directory eco-top spef-top PORT_ABSTRACT=route
+signoff-step-signoff-port:
+	signoff run $(PORT_SIGNOFF) -D stage=route -j $(SIGNOFF_WHOLE_JOBS) 2>&1 | tee $(SIGNOFF_STEPS_DIR)/signoff-port.out
+	tail -n 1 $(SIGNOFF_STEPS_DIR)/signoff-port.out | grep -q '^SIGNOFF PASS '
+signoff-step-signoff-top:
+	signoff run $(TOP_SIGNOFF) -D stage=eco -D abstract=$(TOP)/partition -j $(SIGNOFF_WHOLE_JOBS) 2>&1 | \
+		tee $(SIGNOFF_STEPS_DIR)/signoff-top.out
+	tail -n 1 $(SIGNOFF_STEPS_DIR)/signoff-top.out | grep -q '^SIGNOFF PASS '
+signoff-step-check-layout-top:
+	$(MAKE) --no-print-directory check-layout-top PORT_ABSTRACT=route
+signoff-step-flat-timing:
+	$(MAKE) --no-print-directory flat-timing
+signoff-step-idle-ratio-top:
+	$(MAKE) --no-print-directory idle-ratio-top PORT_ABSTRACT=route
+$(filter-out %-build-port %-build-top %-signoff-port %-signoff-top %-check-layout-top %-flat-timing %-idle-ratio-top,\
+	$(SIGNOFF_STEPS:%=signoff-step-%)): signoff-step-%:
+	$(MAKE) --no-print-directory $*
+
 # continuous integration
 # every step runs, past a failure too, and the last line counts the steps that passed and failed; a step left out
 # because one that it needs failed counts as failed
@@ -416,7 +463,7 @@ SIGNOFF_JOBS := 4
 BENCH_CHECKS := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 TEST_STEPS := model unit-port unit-banks unit-fft unit-top bench-port bench-top flow-port check-floorplan \
 	test-floorplan-check equivalence-port early-port early-top check-unknown test-check-unknown check-scan-shift \
-	test-check-scan-shift
+	test-check-scan-shift test-layout-check test-flat-timing test-idle-ratio
 
 .PHONY: $(TEST_STEPS:%=ci-%)
 
@@ -470,6 +517,15 @@ ci-check-unknown:
 
 ci-test-check-unknown:
 	$(call ci_step,test-check-unknown,$(MAKE) --no-print-directory test-check-unknown)
+
+ci-test-layout-check:
+	$(call ci_step,test-layout-check,$(MAKE) --no-print-directory test-layout-check)
+
+ci-test-flat-timing:
+	$(call ci_step,test-flat-timing,$(MAKE) --no-print-directory test-flat-timing)
+
+ci-test-idle-ratio:
+	$(call ci_step,test-idle-ratio,$(MAKE) --no-print-directory test-idle-ratio)
 
 ci-check-scan-shift: ci-flow-port
 	$(call ci_step,check-scan-shift,$(MAKE) --no-print-directory check-scan-shift)
