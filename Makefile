@@ -394,7 +394,11 @@ test-check-scan-shift-top:
 	@grep '^FAIL' $(SCAN_TOP_BAD)_short.log
 	@echo "the scan shift check refused the cut, crossed and mislisted chains at the top, and the short report"
 
-pictures: runs/ffbr_port_place.png
+pictures: runs/ffbr_port_place.png runs/ffbr_port_route.png
+
+runs/ffbr_port_route.png: $(PORT)/route.done scripts/picture.tcl scripts/shrink_png.py
+	$(call run_logged,DEF=$(PORT)/route.def IMAGE=$(PORT)/route.png MACROS="$(PORT_MACROS)" $(VIEWER) scripts/picture.tcl,$(PORT)/logs/picture_route.log)
+	$(PYTHON_EXE) scripts/shrink_png.py $(PORT)/route.png $@
 
 # the picture is drawn in full colour and then stored with a palette of 256, to stay small
 runs/ffbr_port_place.png: $(PORT)/place.done scripts/picture.tcl scripts/shrink_png.py

@@ -123,8 +123,9 @@ inactive.
 Exceptions
 ----------
 
-Every exception in the files has its reason written above it. No clock groups
-and no false paths for setup are used.
+Every exception in the files has its reason written above it. The top's two
+exceptions at the end of the table act only where the partitions' own timing
+cannot see them, in flat timing across the hierarchy.
 
 ========================================  ======  ==========================================
 exception                                 mode    reason
@@ -144,6 +145,22 @@ one period of its own clock, with                 synchronizer's clear pins and 
 reset pin
 ``set_case_analysis`` on ``scan_en`` and  both    Static test pins.
 ``test_mode``
+top: ``set_clock_groups -asynchronous``   func    No functional path joins a beam's link
+between ``rx_clk_*``, ``tx_clk_*`` and            clocks to the ring clock. Inside each
+``ring_clk``                                      partition the only paths between them are
+                                                  scan hops through lockup latches, which the
+                                                  shift mode times. Flat, they missed hold by
+                                                  up to 146 ps, since the link clocks enter
+                                                  from the outer edge and the ring clock through
+                                                  the top's tree.
+top: ``set_false_path`` to the ``D`` pin  shift   ``scan_en`` holds every scan flop's SE at 1,
+of every scan flop                                so no flop takes its D input while shifting.
+                                                  The cells' hold arc on D has no condition on
+                                                  SE. Flat, the functional paths between the
+                                                  link, ring and core domains, which the tester
+                                                  drives from one source, missed hold by up to
+                                                  157 ps. The scan stage's check traces every
+                                                  scan flop's SE to ``scan_en``.
 ========================================  ======  ==========================================
 
 The partition's crossing pairs are rx to core and back, core to tx and back,

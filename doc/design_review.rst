@@ -113,7 +113,7 @@ staging areas and the bus slots held.
 ====  ========  ==================================================  ==================================================  ========================
 id    severity  failing case                                        fix                                                 covered by
 ====  ========  ==================================================  ==================================================  ========================
-V1    medium    A staged transform frame could be read back again   The read-back clears a frame's record, a stop of    bench runs ``enable_toggle`` and ``disable_mapped``; no directed case of a frame done at cycles 65 to 72 yet
+V1    medium    A staged transform frame could be read back again   The read-back clears a frame's record, a stop of    bench runs ``enable_toggle`` and ``disable_mapped``; ``workload`` stops ports whose frame was done at cycles 65 to 70
                 after a stop and start, or after a missing strobe,  the frame counter clears it too, and the inverse
                 since nothing said a frame is used once.            transform is held in reset while the counter is
                                                                     stopped.

@@ -444,7 +444,31 @@ at its west end. The map banks are placed by the placer in the middle of the
 band, because each read section takes all 20 entries of its map slice in
 parallel. The core clock, frame strobe, ring, scan and test pins enter on the
 west edge, and each beam's rx and tx pins on the outer edge next to its
-partition. The top routes signals on M1 to M7 and power on M8 and M9.
+partition. The top routes signals on M1 to M7 and power on M8 and M9. Each reorder buffer has a
+2.16 um halo and M5 supply straps of its own, at least 1.7 um from either edge, and the
+band's straps stop at the halo. The west-facing buffer of each pair stands so that the
+nearest M5 track passes 8 nm outside its pin edge.
+
+The outlines below are fixed at RTL freeze. The partition's standard-cell rows fill its
+core; the top's rows lie in the switch band alone, since the partitions cover the rest
+of its core.
+
+==========  ==========================  ====================================
+level       die (um)                    core (um)
+==========  ==========================  ====================================
+partition   0 0 146.556 97.200          1.080 1.080 145.476 96.120
+top         0 0 602.640 246.240         0.000 2.160 602.640 244.080
+==========  ==========================  ====================================
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that first gives both levels a routed layout
+and a whole sign-off run. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and the change names it. The last change
+before the freeze registered the top's swap-busy status ahead of its
+synchronizer, which the sign-off crossing check had found sampling the gates
+that form it.
 
 Sizes and budgets
 -----------------

@@ -25,7 +25,7 @@ TOP_ENV := BUILD_DIR=$(TOP) MACROS="$(TOP_MACROS)" THREADS=$(TOP_THREADS) PORT_L
 synth-top: $(TOP)/synth.done
 floorplan-top: $(TOP)/pdn.done
 place-top: $(TOP)/place.done
-pictures: runs/ffbr_top_place.png
+pictures: runs/ffbr_top_place.png runs/ffbr_top_route.png
 
 $(TOP)/synth.inputs: FORCE
 	@test -n "$(TOP_RTL)" || { echo "design.json lists no RTL for ffbr_top"; exit 1; }
@@ -162,3 +162,7 @@ $(TOP)/spef.inputs: $(TOP)/eco.done FORCE
 $(TOP)/spef.done: $(TOP)/spef.inputs
 	$(call run_logged,DB=$(TOP)/eco.odb SPEF=$(TOP)/eco.spef MACROS="$(TOP_MACROS)" THREADS=$(TOP_THREADS) $(LAYOUT) flow/common/write_spef.tcl,$(TOP)/logs/spef.log)
 	@touch $@
+
+runs/ffbr_top_route.png: $(TOP)/eco.done flow/ffbr_top/picture.tcl scripts/shrink_png.py
+	$(call run_logged,DEF=$(TOP)/eco.def IMAGE=$(TOP)/eco.png PORT_LEF=$(PORT_LEF) $(VIEWER) flow/ffbr_top/picture.tcl,$(TOP)/logs/picture_route.log)
+	$(PYTHON_EXE) scripts/shrink_png.py $(TOP)/eco.png $@
