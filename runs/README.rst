@@ -38,6 +38,18 @@ K      ``route-top``, 05a791a      routed     +63.6     0.0       +4.8 at    0  
                                                                   FF
 L      ``route-port``, b569f15     routed     +13.2     0.0       +8.9 at    0         0      7,540 (55%)
                                                                   FF
+M      ``route-port``, 4ac29e4     routed     +13.2     0.0       +8.9 at    0         0      7,540 (55%)
+                                                                  FF
+N      ``route-top``, 4ac29e4      routed     +29.3     0.0       +16.2 at   0         0      122,742 (84%)
+                                                                  FF
+O      ``route-top``, 4ac29e4      routed     +4.0      0.0       +9.4 at    0         0      123,076 (84%)
+       with top scan                                              FF
+P      ``route-top``, 4ac29e4      routed     +16.5     0.0       +8.2 at    0         124    not kept
+       with even tree                                             FF
+Q      ``eco-top``, 4ac29e4        ECO        +82.2     0.0       +7.9 at    0         0      not kept
+                                                                  FF
+R      ``eco-top``, a399a55        ECO        +87.8     0.0       +8.4 at    0         0      122,566 (84%)
+                                                                  FF
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
 The area is that of all instances, macros and partitions included, over the
@@ -64,6 +76,14 @@ Run K is timed on extracted wires. Its overflow is that of the first global
 route, since the incremental route after repair did not print its own, and its
 DRC column is the router's count after its last round, which did not close. ``runs/top_route.rst`` has the
 record.
+
+Run M is run L's flow on a new machine, from a clean build folder; its
+layout, GDS and figures equal run L's. Runs N to R take the top to GDS on the
+abstract of run M's routed partition; ``runs/top_route_second.rst`` has the
+record. From run O on the top has its scan chains and the shift mode joins
+the hold repair, and from run Q hold is repaired on the extracted routed
+database in the ECO stage, whose figures are given. The flow's area report of
+runs P and Q was not kept.
 
 Polyphase taps
 --------------
