@@ -1,7 +1,7 @@
 name,figure,value
 ffbr_port,bench_latency_cycles,1472
-ffbr_port,bench_power_from_ns,11402
-ffbr_port,bench_power_to_ns,14999
+ffbr_port,bench_power_from_ns,15162
+ffbr_port,bench_power_to_ns,18833
 ffbr_port,bench_sample_cycles,8
 ffbr_port,bench_transform_cycles,80
 ffbr_port,cell_area_um2,6532.99
@@ -12,7 +12,7 @@ ffbr_port,exceptions,12
 ffbr_port,hold_slack_ns,0.008445
 ffbr_port,max_delays_ns,17.5
 ffbr_port,period_ns,0.8333
-ffbr_port,power_mw,26.4616
+ffbr_port,power_mw,27.7802
 ffbr_port,setup_slack_ns,0.016996
 ffbr_port,synth_cells,38803
 ffbr_port,timed_endpoints,32701
