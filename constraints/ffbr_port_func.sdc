@@ -32,3 +32,15 @@ foreach {launch capture} {rx_clk core_clk core_clk rx_clk core_clk tx_clk tx_clk
     set_max_delay 833.3 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
+
+# link and ring clocks
+# no functional path joins the link clocks to the ring clock: the only paths between them are the scan hops from
+# ring to rx and from tx to ring through lockup latches, which the shift mode times. They are bounded like the
+# crossings and their hold is not checked, since at the top the link clocks enter from the outer edge and the ring
+# clock through the top's tree, and flat across the hierarchy these hops missed hold by up to 146 ps in this mode,
+# where scan_en holds them unused.
+foreach {launch capture} {ring_clk rx_clk tx_clk ring_clk} {
+    set_max_delay 833.3 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
+

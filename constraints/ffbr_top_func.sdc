@@ -37,9 +37,11 @@ foreach {launch capture} {ring_clk core_clk core_clk ring_clk} {
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
-# link and ring clocks
-# no functional path joins a beam's link clocks to the ring clock: inside each partition the only paths between
-# them are scan hops through lockup latches, which the shift mode times. The link clocks reach the partitions from
-# the outer edge and the ring clock through the top's tree, so flat across the hierarchy these hops missed hold by
-# up to 146 ps in this mode, where scan_en holds them unused.
-set_clock_groups -asynchronous -group [get_clocks {rx_clk_* tx_clk_*}] -group [get_clocks ring_clk]
+# scan ports
+# the chains never shift in this mode: scan_en holds every chain end at 0, at the top and inside each partition,
+# whose timing view is written with scan_en free so that the shift mode can time its chain ends. Their paths cross
+# to the partitions' clocks, so each is bounded by one shift period and hold is not checked.
+set_max_delay 10000.0 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 10000.0 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -from [get_ports scan_in*]
+set_false_path -hold -to [get_ports scan_out*]

@@ -29,9 +29,3 @@ for {set beam 0} {$beam < 8} {incr beam} {
     set_output_delay {*}$tx -min 0.0 [get_ports "tx_valid_$beam tx_data_$beam*"]
 }
 
-# functional inputs of the scan flops
-# scan_en holds every scan flop's SE at 1 while shifting, so no flop takes its D input in this mode. The cells'
-# hold arc on D has no condition on SE, and would still time the functional paths between the link, ring and core
-# domains, which the tester drives from one source here: flat across the hierarchy they missed hold by up to 157 ps,
-# since the link clocks enter the partitions from the outer edge and the core clock through the top's trunk.
-set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == D"]

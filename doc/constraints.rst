@@ -123,9 +123,21 @@ inactive.
 Exceptions
 ----------
 
-Every exception in the files has its reason written above it. The top's two
-exceptions at the end of the table act only where the partitions' own timing
-cannot see them, in flat timing across the hierarchy.
+Every exception in the files has its reason written above it. The partition's
+bounds on its scan hops between the link and ring clocks act where its own
+timing cannot see them, in flat timing across the hierarchy, which repeats the
+partition's functional crossing constraints for every beam.
+
+Flat timing adds one exception of its own in the shift mode,
+``set_false_path -hold`` to the D pin of every scan flop inside the
+partitions. ``scan_en`` holds every scan flop's SE at 1 while shifting, so no
+flop takes its D input, and the cells' hold arc on D has no condition on SE.
+Inside a partition the functional paths cross between its link, ring and core
+domains, which the tester drives from one source. The partition alone meets
+their hold since its clock pins are balanced, but flat the link clocks enter
+from the outer edge and the core clock through the top's trunk, and they
+missed hold by up to 157 ps. The scan stage's check traces every scan flop's
+SE to ``scan_en``.
 
 ========================================  ======  ==========================================
 exception                                 mode    reason
@@ -145,22 +157,19 @@ one period of its own clock, with                 synchronizer's clear pins and 
 reset pin
 ``set_case_analysis`` on ``scan_en`` and  both    Static test pins.
 ``test_mode``
-top: ``set_clock_groups -asynchronous``   func    No functional path joins a beam's link
-between ``rx_clk_*``, ``tx_clk_*`` and            clocks to the ring clock. Inside each
-``ring_clk``                                      partition the only paths between them are
-                                                  scan hops through lockup latches, which the
-                                                  shift mode times. Flat, they missed hold by
-                                                  up to 146 ps, since the link clocks enter
-                                                  from the outer edge and the ring clock through
-                                                  the top's tree.
-top: ``set_false_path`` to the ``D`` pin  shift   ``scan_en`` holds every scan flop's SE at 1,
-of every scan flop                                so no flop takes its D input while shifting.
-                                                  The cells' hold arc on D has no condition on
-                                                  SE. Flat, the functional paths between the
-                                                  link, ring and core domains, which the tester
-                                                  drives from one source, missed hold by up to
-                                                  157 ps. The scan stage's check traces every
-                                                  scan flop's SE to ``scan_en``.
+partition: the same bound and hold cut    func    No functional path joins the link clocks to
+from ``ring_clk`` to ``rx_clk`` and               the ring clock. The only paths between them
+from ``tx_clk`` to ``ring_clk``                   are scan hops through lockup latches, which
+                                                  the shift mode times. Flat, they missed hold
+                                                  by up to 146 ps, since at the top the link
+                                                  clocks enter from the outer edge and the ring
+                                                  clock through the top's tree.
+top: ``set_max_delay 10000`` with         func    The chains never shift in this mode:
+``-ignore_clock_latency`` from                    ``scan_en`` holds every chain end at 0, at the
+``scan_in*`` and to ``scan_out*``, and            top and inside each partition, whose timing
+``set_false_path -hold`` on the same              view keeps its chain ends' arcs for the shift
+                                                  mode. The paths cross to the partitions'
+                                                  clocks and are bounded by one shift period.
 ========================================  ======  ==========================================
 
 The partition's crossing pairs are rx to core and back, core to tx and back,
@@ -173,8 +182,10 @@ Timing views
 The partition's timing views for the top are written from a copy of
 ``ffbr_port_func.sdc`` and ``ffbr_port_common.sdc`` without the
 ``set_driving_cell`` line, which the timing model would otherwise add to every
-arc of the clock ports. The copy is made in the build folder at each abstract
-run, and the run fails if a driver is still set in it.
+arc of the clock ports, and without the case analysis on ``scan_en``, so that
+the chain ends keep their arcs for the top's shift mode. The copy is made in
+the build folder at each abstract run, and the run fails if a driver or the
+case analysis is still set in it.
 
 Checks
 ------

@@ -112,14 +112,38 @@ set_timing_derate -late 1.10 -cell_delay $partition_memories
 # partition crossings
 # inside each partition the rx and tx clocks of its beam cross to and from the core clock through two-flop
 # synchronizers, and the partition's functional constraints bound each crossing by one core period and cut its
-# hold check. The top's constraints carry only the ring crossings, so the partition's are repeated for every beam.
+# hold check, and treat the scan hops between its link clocks and the ring clock alike. The top's constraints
+# carry only the ring crossings, so the partition's are repeated for every beam.
 if {$mode eq "func"} {
     for {set beam 0} {$beam < 8} {incr beam} {
         foreach {launch capture} [list rx_clk_$beam core_clk core_clk rx_clk_$beam core_clk tx_clk_$beam tx_clk_$beam core_clk] {
             set_max_delay 833.3 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
             set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
         }
+        foreach {launch capture} [list ring_clk rx_clk_$beam tx_clk_$beam ring_clk] {
+            set_max_delay 833.3 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+            set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+        }
     }
+}
+
+# functional inputs of the partitions' scan flops in the shift mode
+# scan_en holds every scan flop's SE at 1 while shifting, so no flop takes its D input in this mode; the cells' hold
+# arc on D has no condition on SE. Inside a partition the functional paths cross between its link, ring and core
+# domains, which the tester drives from one source: the partition alone meets their hold since its clock pins are
+# balanced, but flat the link clocks enter from the outer edge and the core clock through the top's trunk, and they
+# missed hold by up to 157 ps. The scan stage's check traces every scan flop's SE to scan_en.
+if {$mode eq "shift"} {
+    set partition_flops {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+        if {[string match u_port_* [get_full_name $cell]]} {
+            lappend partition_flops $cell
+        }
+    }
+    if {[llength $partition_flops] == 0} {
+        error "no scan flop found inside the partitions"
+    }
+    set_false_path -hold -to [get_pins -of_objects $partition_flops -filter "name == D"]
 }
 
 # worst paths

@@ -164,7 +164,7 @@ reason = "queue entries, held from the request toggle until the acknowledge retu
 
 [[crossing]]
 scheme = "static"
-from = ["u_port_*.scan_out"]
-to = ["scan_out"]
+from = ["scan_in"]
+to = ["u_port_*.scan_in"]
 modes = ["func"]
-reason = "each partition's chain outputs pass straight to the pins. Outside shifting scan_en holds them at 0 inside the partition"
+reason = "the chain inputs pass straight to the partitions, where each chain's first flop takes its scan input only while scan_en is 1; in the functional mode scan_en holds every chain input at 0 inside the partition"

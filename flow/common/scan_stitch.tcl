@@ -108,7 +108,8 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 }
 
 # a chain, or a segment ahead of a lockup latch, must not end on the first stage of a synchronizer, whose output
-# would then leave its synchronizer through the chain; such a flop is moved one place earlier
+# would then leave its synchronizer through the chain; the last flop of the segment that is no first stage is moved
+# to its end
 proc first_stage {inst} {
     regexp {\.u_[a-z_]*sync\.stage_1} [$inst getName]
 }
@@ -116,11 +117,16 @@ set fixed_chains {}
 foreach ordered $chains {
     set fixed {}
     foreach {domain walk} $ordered {
-        set last [expr {[llength $walk] - 1}]
-        while {$last > 0 && [first_stage [lindex $walk $last 0]]} {
-            set walk [lreplace $walk [expr {$last - 1}] $last [lindex $walk $last] [lindex $walk [expr {$last - 1}]]]
-            incr last -1
+        set index [expr {[llength $walk] - 1}]
+        while {$index >= 0 && [first_stage [lindex $walk $index 0]]} {
+            incr index -1
         }
+        if {$index < 0} {
+            error "a chain segment on $domain holds only first stages of synchronizers"
+        }
+        set flop [lindex $walk $index]
+        set walk [lreplace $walk $index $index]
+        lappend walk $flop
         lappend fixed $domain $walk
     }
     lappend fixed_chains $fixed
@@ -193,6 +199,9 @@ foreach chain $scan_ports ordered $chains {
         if {[$iterm isOutputSignal]} { set output_buffer [$iterm getInst] }
     }
     if {$output_buffer eq ""} { error "scan_out\[$chain\] has no driver to take the chain's end" }
+    # a port buffer that placement keeps from repair is let go for the rewiring and kept again
+    set kept [$output_buffer isDoNotTouch]
+    $output_buffer setDoNotTouch 0
     set output_input [$output_buffer findITerm A]
     lappend tie_nets [$output_input getNet]
     $output_input disconnect
@@ -202,6 +211,7 @@ foreach chain $scan_ports ordered $chains {
     [$output_gate findITerm B] connect $scan_enable
     [$output_gate findITerm Y] connect $gated
     $output_input connect $gated
+    $output_buffer setDoNotTouch $kept
     set location [$output_buffer getLocation]
     $output_gate setLocation [lindex $location 0] [lindex $location 1]
     $output_gate setPlacementStatus PLACED

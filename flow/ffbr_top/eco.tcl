@@ -15,7 +15,8 @@ source flow/common/hooks.tcl
 source flow/common/reroute.tcl
 layout_hook top_route
 
-# hold on extracted wires
+# slew and hold on extracted wires
+# the scan enable tree is held by case analysis in the functional mode, so the repair is told to mend it too
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_checks -path_delay max -corner slow -format slack_only -digits 1
 report_checks -path_delay min -corner fast -format slack_only -digits 1
@@ -25,6 +26,7 @@ report_checks -path_delay min -scenes shift_fast -group_path_count 10 -fields {s
 
 remove_fillers
 global_route -start_incremental
+repair_design -case_ports
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental

@@ -8,17 +8,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # band grid
-# the band's rails reach the M8 and M9 mesh through M5 straps. vias above M5 take a cut pitch of 0.114 um,
-# since the default arrays break the V6 and V8 spacing rules
+# the band's rails reach the mesh through M5 straps and via stacks up to M8, whose straps are kept under the deck's
+# 640 nm width limit, since each stack leaves M6 and M7 pads as wide as the straps it joins. M7 straps cross the
+# partitions' M6 supply straps. M6 to M7 vias take a cut pitch of 0.078 um and M8 to M9 vias one of 0.114 um for
+# the spacing rules.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # reorder buffers
@@ -27,10 +31,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name buffers -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 2.16
 add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 2.0
 add_pdn_connect -grid buffers -layers {M4 M5}
-add_pdn_connect -grid buffers -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid buffers -layers {M5 M8}
 
 # partitions
-# a partition's supply straps are joined by vias from the crossing mesh layer above them
+# a partition's supply straps are joined by vias from the top's straps on the layer above them, which cross them
 set supply_layer ""
 foreach mpin [[[[ord::get_db] findMaster ffbr_port] findMTerm VDD] getMPins] {
     foreach box [$mpin getGeometry] {
@@ -40,9 +44,10 @@ foreach mpin [[[[ord::get_db] findMaster ffbr_port] findMTerm VDD] getMPins] {
         }
     }
 }
-set mesh_layer [expr {[$supply_layer getDirection] eq "HORIZONTAL" ? "M9" : "M8"}]
+set tech [[ord::get_db] getTech]
+set strap_layer [$tech findRoutingLayer [expr {[$supply_layer getRoutingLevel] + 1}]]
 define_pdn_grid -name partitions -macro -cells ffbr_port -voltage_domains CORE
-add_pdn_connect -grid partitions -layers [list [$supply_layer getName] $mesh_layer] -cut_pitch 0.114
+add_pdn_connect -grid partitions -layers [list [$supply_layer getName] [$strap_layer getName]] -cut_pitch 0.078
 
 pdngen
 

@@ -83,7 +83,8 @@ $(TOP)/partition/abstract.inputs: FORCE
 		flow/common/libraries.tcl $(PORT_SDC),$(TOOL_VERSIONS))
 
 $(TOP)/partition/abstract.done: $(TOP)/partition/abstract.inputs
-	@cp constraints/ffbr_port_func.sdc $(@D)/
+	@sed '/^set_case_analysis 0 \[get_ports scan_en\]/d' constraints/ffbr_port_func.sdc > $(@D)/ffbr_port_func.sdc
+	@if grep -n 'get_ports scan_en' $(@D)/ffbr_port_func.sdc; then echo "the view constraints still hold scan_en"; exit 1; fi
 	@sed '/^set_driving_cell/d' constraints/ffbr_port_common.sdc > $(@D)/ffbr_port_common.sdc
 	@if grep -n set_driving_cell $(@D)/*.sdc; then echo "the view constraints still set a driver"; exit 1; fi
 	$(call run_logged,$(PARTITION_ENV) $(LAYOUT) flow/ffbr_top/partition_abstract.tcl,$(TOP)/logs/partition_abstract.log)
