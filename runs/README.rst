@@ -50,6 +50,10 @@ Q      ``eco-top``, 4ac29e4        ECO        +82.2     0.0       +7.9 at    0  
                                                                   FF
 R      ``eco-top``, a399a55        ECO        +87.8     0.0       +8.4 at    0         0      122,566 (84%)
                                                                   FF
+S      ``route-port``, a399a55     routed     +13.5     0.0       +9.4 at    0         0      7,538 (55%)
+                                                                  FF
+T      ``eco-top``, a399a55        ECO        +61.5     0.0       +9.9 at    0         0      122,691 (84%)
+                                                                  FF
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
 The area is that of all instances, macros and partitions included, over the
@@ -84,6 +88,13 @@ record. From run O on the top has its scan chains and the shift mode joins
 the hold repair, and from run Q hold is repaired on the extracted routed
 database in the ECO stage, whose figures are given. The flow's area report of
 runs P and Q was not kept.
+
+Run S is the partition with its scan hops between the link and ring clocks
+bounded like its crossings, and run T the top on run S's abstract with the
+fixes of its first whole sign-off run (``runs/top_signoff_first.rst``): port
+buffers, the partitions' chain ends in their views, and a supply grid that
+joins neighbouring layers. Both were built in folders of their own
+(``PORT=build/port4``, ``TOP=build/top8``) from the flow of e9e8655.
 
 Polyphase taps
 --------------
