@@ -562,8 +562,11 @@ ci-test-check-scan-shift: ci-check-scan-shift
 ci-equivalence-port: ci-flow-port
 	$(call ci_step,equivalence-port,$(MAKE) --no-print-directory equivalence-port)
 
-ci-early-port: ci-flow-port
-	$(call ci_step,early-port,$(call signoff_run,$(PORT_SIGNOFF),$(CI)/early_port,--early $(PORT)/place.def))
+# the partition is judged with its scan chains stitched, since its constraints bound the scan hops between its link
+# and ring clocks; the shift check ahead of it builds the stitched layout
+ci-early-port: ci-check-scan-shift
+	$(call ci_step,early-port,$(MAKE) --no-print-directory scan-port && \
+		$(call signoff_run,$(PORT_SIGNOFF),$(CI)/early_port,--early $(PORT)/scan.def))
 
 # the top is placed on the partition's abstract, so that taps and the paths into the partitions are judged too
 ci-early-top: ci-flow-port
