@@ -21,7 +21,7 @@ add_pdn_stripe -grid top -layer M8 -width 0.544 -spacing 2.156 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -31,7 +31,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name buffers -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 2.16
 add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 2.0
 add_pdn_connect -grid buffers -layers {M4 M5}
-add_pdn_connect -grid buffers -layers {M5 M8}
+add_pdn_connect -grid buffers -layers {M5 M8} -cut_pitch 0.078
 
 # partitions
 # a partition's supply straps are joined by vias from the top's straps on the layer above them, which cross them
