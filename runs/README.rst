@@ -54,6 +54,8 @@ S      ``route-port``, a399a55     routed     +13.5     0.0       +9.4 at    0  
                                                                   FF
 T      ``eco-top``, a399a55        ECO        +61.5     0.0       +9.9 at    0         0      122,691 (84%)
                                                                   FF
+U      ``eco-top``, a399a55        ECO        +90.3     0.0       +8.8 at    0         0      122,851 (84%)
+                                                                  FF
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
 The area is that of all instances, macros and partitions included, over the
@@ -94,7 +96,9 @@ bounded like its crossings, and run T the top on run S's abstract with the
 fixes of its first whole sign-off run (``runs/top_signoff_first.rst``): port
 buffers, the partitions' chain ends in their views, and a supply grid that
 joins neighbouring layers. Both were built in folders of their own
-(``PORT=build/port4``, ``TOP=build/top8``) from the flow of e9e8655.
+(``PORT=build/port4``, ``TOP=build/top8``) from the flow of e9e8655. Run U is
+run T with the supply grid's via stacks at a wider cut pitch
+(``TOP=build/top9``, flow of 05ba207), which cleared its DRC.
 
 Polyphase taps
 --------------

@@ -51,5 +51,20 @@ The markers lie in the switch band, in the via stacks from the band's M5
 straps to the M8 straps, whose V6 cuts stand at the grid tool's default pitch.
 The stacks from M5 to M8, in the band and on the reorder buffers, now take the
 cut pitch of 0.078 um that the partitions' M6 to M7 vias already had.
-That change was built (``TOP=build/top9``) after this run, and its layout has
-not yet had a DRC run; the rule stays in ``signoff/pending`` until one passes.
+That change was built as run U (``make eco-top spef-top TOP=build/top9
+PORT=build/port4 PORT_ABSTRACT=route``) and judged by the checks that the grid
+touches::
+
+    signoff run signoff/ffbr_top.toml -D layout=build/top9 -D abstract=build/top9/partition \
+        -D partition=build/port4 -D stage=eco --only drc,routing,grid,lvs,ir --out build/signoff_top9 -j 8
+
+Grid, routing, LVS and DRC passed, and the DRC item's only fault was the
+pending row itself::
+
+    fail pending/rule/V6.S.1-2-3: nothing fails under the pending row ffbr_top:drc:rule/V6.S.1-2-3: remove the row
+
+so the row was removed. The IR drop of that run passed too, but an ``--only``
+run leaves the partitions' own power out (118 mW in place of 340 mW), so it
+is not taken as a figure. The whole run was not repeated on run U, whose flow
+gives setup +90.3 ps, hold +8.8 ps and hold buffers of 6.28% of the top's cell
+area.
