@@ -78,3 +78,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_transform_cycles"
 max = 80
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 146.556 x 97.200 um, core at 54% utilization
+min = 14170
+max = 14320

@@ -106,3 +106,7 @@ max = 8
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1600
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze, 602.64 x 246.24 um, with room for a port-buffer row strip on each outer edge
+max = 151000
