@@ -65,7 +65,6 @@ port                   dir    width   clock       function
 ``band_out_data``      out    64      core_clk    channel 2w in bits 31:0, channel 2w+1 in bits 63:32
 ``band_in_valid``      in     1       core_clk    band_in_data holds a subband sample
 ``band_in_first``      in     1       core_clk    first sample (channel 0) of an output frame
-``band_in_parity``     in     1       core_clk    shift parity of the output frame, valid with band_in_first
 ``band_in_data``       in     32      core_clk    subband sample, I in bits 31:16
 ``test_mode``          in     1       static
 ``scan_en``            in     1       static
@@ -88,8 +87,10 @@ word of the frame has ``band_out_last`` set and carries the frame's parity on
 ``band_out_parity``. Both are one-cycle pulses with ``band_out_valid``, so the
 switch captures them in the valid cycle. The switch drives ``band_in_valid`` for one cycle per
 sample, 20 samples per output frame, exactly four cycles apart, channel 0
-first with ``band_in_first`` and the output frame's parity on
-``band_in_parity``. The first sample follows the strobe by at most 20 cycles.
+first with ``band_in_first``. The first sample follows the strobe by at most
+20 cycles. The switch applies the output frame's parity to the samples before
+it sends them, so the partition's synthesis needs no parity of its own and the
+band interface carries none towards the partition.
 
 Configuration ring
 ------------------

@@ -16,7 +16,6 @@ module band_switch (
   input  logic [7:0][63:0] band_out_data,
   output logic [7:0]       band_in_valid,
   output logic [7:0]       band_in_first,
-  output logic [7:0]       band_in_parity,
   output logic [7:0][31:0] band_in_data
 );
 
@@ -233,7 +232,6 @@ module band_switch (
       .read_data_b    (read_data_b),
       .band_in_valid  (band_in_valid[o]),
       .band_in_first  (band_in_first[o]),
-      .band_in_parity (band_in_parity[o]),
       .band_in_data   (band_in_data[o])
     );
 

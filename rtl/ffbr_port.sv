@@ -23,7 +23,6 @@ module ffbr_port #(
   output logic [63:0] band_out_data,
   input  logic        band_in_valid,
   input  logic        band_in_first,
-  input  logic        band_in_parity,
   input  logic [31:0] band_in_data,
   input  logic        test_mode,
   input  logic        scan_en,
@@ -74,13 +73,11 @@ module ffbr_port #(
   logic        fft_busy;
   logic        band_valid;
   logic        band_first;
-  logic        band_parity;
   logic [31:0] band_data;
   logic        ifft_out_valid;
   logic [3:0]  ifft_out_index;
   logic [63:0] ifft_out_data;
   logic        ifft_out_done;
-  logic        ifft_out_parity;
   logic        y_valid;
   logic [31:0] y_data;
 
@@ -224,7 +221,6 @@ module ffbr_port #(
   end
 
   always_ff @(posedge clk) begin
-    band_parity <= band_in_parity;
     band_data <= band_in_data;
   end
 
@@ -236,13 +232,11 @@ module ffbr_port #(
     .rst_n           (ifft_rst_n),
     .band_in_valid   (band_valid),
     .band_in_first   (band_first),
-    .band_in_parity  (band_parity),
     .band_in_data    (band_data),
     .ifft_out_valid  (ifft_out_valid),
     .ifft_out_index  (ifft_out_index),
     .ifft_out_data   (ifft_out_data),
-    .ifft_out_done   (ifft_out_done),
-    .ifft_out_parity (ifft_out_parity)
+    .ifft_out_done   (ifft_out_done)
   );
 
   synthesis_bank #(
@@ -256,7 +250,6 @@ module ffbr_port #(
     .ifft_out_index      (ifft_out_index),
     .ifft_out_data       (ifft_out_data),
     .ifft_out_done       (ifft_out_done),
-    .ifft_out_parity     (ifft_out_parity),
     .coef_read           (synthesis_coef_read),
     .coef_address        (synthesis_coef_address),
     .coef_data           (coef_data),

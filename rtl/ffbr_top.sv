@@ -95,7 +95,6 @@ module ffbr_top (
   logic [7:0][63:0]  band_out_data;
   logic [7:0]        band_in_valid;
   logic [7:0]        band_in_first;
-  logic [7:0]        band_in_parity;
   logic [7:0][31:0]  band_in_data;
 
   logic              node_valid;
@@ -160,7 +159,6 @@ module ffbr_top (
     .band_out_data     (band_out_data),
     .band_in_valid     (band_in_valid),
     .band_in_first     (band_in_first),
-    .band_in_parity    (band_in_parity),
     .band_in_data      (band_in_data)
   );
 
@@ -188,7 +186,6 @@ module ffbr_top (
     .band_out_data   (band_out_data[0]),
     .band_in_valid   (band_in_valid[0]),
     .band_in_first   (band_in_first[0]),
-    .band_in_parity  (band_in_parity[0]),
     .band_in_data    (band_in_data[0]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -219,7 +216,6 @@ module ffbr_top (
     .band_out_data   (band_out_data[1]),
     .band_in_valid   (band_in_valid[1]),
     .band_in_first   (band_in_first[1]),
-    .band_in_parity  (band_in_parity[1]),
     .band_in_data    (band_in_data[1]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -250,7 +246,6 @@ module ffbr_top (
     .band_out_data   (band_out_data[2]),
     .band_in_valid   (band_in_valid[2]),
     .band_in_first   (band_in_first[2]),
-    .band_in_parity  (band_in_parity[2]),
     .band_in_data    (band_in_data[2]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -281,7 +276,6 @@ module ffbr_top (
     .band_out_data   (band_out_data[3]),
     .band_in_valid   (band_in_valid[3]),
     .band_in_first   (band_in_first[3]),
-    .band_in_parity  (band_in_parity[3]),
     .band_in_data    (band_in_data[3]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -312,7 +306,6 @@ module ffbr_top (
     .band_out_data   (band_out_data[4]),
     .band_in_valid   (band_in_valid[4]),
     .band_in_first   (band_in_first[4]),
-    .band_in_parity  (band_in_parity[4]),
     .band_in_data    (band_in_data[4]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -343,7 +336,6 @@ module ffbr_top (
     .band_out_data   (band_out_data[5]),
     .band_in_valid   (band_in_valid[5]),
     .band_in_first   (band_in_first[5]),
-    .band_in_parity  (band_in_parity[5]),
     .band_in_data    (band_in_data[5]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -374,7 +366,6 @@ module ffbr_top (
     .band_out_data   (band_out_data[6]),
     .band_in_valid   (band_in_valid[6]),
     .band_in_first   (band_in_first[6]),
-    .band_in_parity  (band_in_parity[6]),
     .band_in_data    (band_in_data[6]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -405,7 +396,6 @@ module ffbr_top (
     .band_out_data   (band_out_data[7]),
     .band_in_valid   (band_in_valid[7]),
     .band_in_first   (band_in_first[7]),
-    .band_in_parity  (band_in_parity[7]),
     .band_in_data    (band_in_data[7]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),

@@ -5,13 +5,11 @@ module ifft20
   input  logic        rst_n,
   input  logic        band_in_valid,
   input  logic        band_in_first,
-  input  logic        band_in_parity,
   input  logic [31:0] band_in_data,
   output logic        ifft_out_valid,
   output logic [3:0]  ifft_out_index,
   output logic [63:0] ifft_out_data,
-  output logic        ifft_out_done,
-  output logic        ifft_out_parity
+  output logic        ifft_out_done
 );
 
   localparam int PASS_STEPS = 60;
@@ -19,7 +17,6 @@ module ifft20
 
   // collection
   logic [4:0]         count;
-  logic               collect_parity;
   logic [4:0]         arriving;
   logic               accepted;
   logic [31:0]        line [16];
@@ -45,8 +42,6 @@ module ifft20
   // pass
   logic               pass_active;
   logic [5:0]         step;
-  logic               frame_parity;
-  logic               pass_parity;
   operation_t         op_code;
   logic [1:0]         op_column;
   logic [2:0]         op_row;
@@ -101,9 +96,6 @@ module ifft20
   end
 
   always_ff @(posedge clk) begin
-    if (band_in_valid && band_in_first) begin
-      collect_parity <= band_in_parity;
-    end
     if (band_in_valid) begin
       line[0] <= band_in_data;
       for (int i = 1; i < 16; i++) begin
@@ -130,9 +122,6 @@ module ifft20
     if (accepted && arriving >= 5'd15) begin
       butterfly_row <= 3'(arriving - 5'd15);
       butterfly_last <= arriving == 5'd19;
-    end
-    if (accepted && arriving == 5'd19) begin
-      frame_parity <= collect_parity;
     end
   end
 
@@ -185,12 +174,6 @@ module ifft20
     end else if (pass_active) begin
       pass_active <= step != 6'(PASS_STEPS - 1);
       step <= step + 6'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_valid && write_last) begin
-      pass_parity <= frame_parity;
     end
   end
 
@@ -289,15 +272,11 @@ module ifft20
       later_last <= 1'b0;
       done_next <= 1'b0;
       ifft_out_index <= 4'd0;
-      ifft_out_parity <= 1'b0;
     end else begin
       if (radix5_result && result_column[0]) begin
         ifft_out_index <= {result_row[2:0], result_column[1]};
       end else if (later_valid) begin
         ifft_out_index <= later_index;
-      end
-      if (final_result) begin
-        ifft_out_parity <= pass_parity;
       end
       ifft_out_valid <= radix5_result && result_column[0] || later_valid;
       later_valid <= radix5_result && result_column[0] && result_pair;

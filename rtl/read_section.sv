@@ -17,7 +17,6 @@ module read_section (
   input  logic [63:0]      read_data_b,
   output logic             band_in_valid,
   output logic             band_in_first,
-  output logic             band_in_parity,
   output logic [31:0]      band_in_data
 );
 
@@ -37,7 +36,6 @@ module read_section (
   logic [4:0]  entry_channel;
   logic        lookup_valid;
   logic        lookup_first;
-  logic        lookup_parity;
   logic        lookup_zero;
   logic        lookup_negate;
   logic        lookup_row;
@@ -48,7 +46,6 @@ module read_section (
 
   logic        address_valid;
   logic        address_first;
-  logic        address_parity;
   logic        address_zero;
   logic        address_negate;
   logic        address_row;
@@ -56,7 +53,6 @@ module read_section (
 
   logic        data_valid;
   logic        data_first;
-  logic        data_parity;
   logic        data_zero;
   logic        data_negate;
   logic        data_row;
@@ -65,7 +61,6 @@ module read_section (
 
   logic        sample_valid;
   logic        sample_first;
-  logic        sample_parity;
   logic        sample_zero;
   logic        sample_negate;
   logic [31:0] sample;
@@ -133,7 +128,6 @@ module read_section (
 
   always_ff @(posedge clk) begin
     lookup_first <= entry_first;
-    lookup_parity <= output_parity;
     lookup_zero <= !source_valid[entry_beam] || entry_channel >= 5'd20;
     // odd output slots of an odd output frame carry the rotation by ten
     lookup_negate <= (entry_channel[0] && source_parity[entry_beam] != output_parity) != (entry_slot_odd && output_parity);
@@ -159,7 +153,6 @@ module read_section (
   always_ff @(posedge clk) begin
     read_address <= 7'(30 * lookup_position) + 7'(10 * lookup_slot) + 7'(lookup_word);
     address_first <= lookup_first;
-    address_parity <= lookup_parity;
     address_zero <= lookup_zero;
     address_negate <= lookup_negate;
     address_row <= lookup_row;
@@ -176,7 +169,6 @@ module read_section (
 
   always_ff @(posedge clk) begin
     data_first <= address_first;
-    data_parity <= address_parity;
     data_zero <= address_zero;
     data_negate <= address_negate;
     data_row <= address_row;
@@ -195,7 +187,6 @@ module read_section (
 
   always_ff @(posedge clk) begin
     sample_first <= data_first;
-    sample_parity <= data_parity;
     sample_zero <= data_zero;
     sample_negate <= data_negate;
     sample <= data_half ? data_word[63:32] : data_word[31:0];
@@ -206,11 +197,9 @@ module read_section (
     if (!rst_n || !enable) begin
       band_in_valid <= 1'b0;
       band_in_first <= 1'b0;
-      band_in_parity <= 1'b0;
     end else begin
       band_in_valid <= sample_valid;
       band_in_first <= sample_valid && sample_first;
-      band_in_parity <= sample_parity;
     end
 
   always_ff @(posedge clk) begin

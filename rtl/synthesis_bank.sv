@@ -9,7 +9,6 @@ module synthesis_bank #(
   input  logic [3:0]  ifft_out_index,
   input  logic [63:0] ifft_out_data,
   input  logic        ifft_out_done,
-  input  logic        ifft_out_parity,
   output logic        coef_read,
   output logic [5:0]  coef_address,
   input  logic [63:0] coef_data,

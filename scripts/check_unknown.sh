@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 rtl=${1:-rtl}
 work=${UNKNOWN_BUILD:-build/checks/unknown}
 bench=tb/check/unknown_tb.sv
-expected=67
+expected=59
 
 passed=0
 failed=0

@@ -27,11 +27,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from one clock domain to the next, so that shifting holds across the skew between the domains"
 
-[[allow]]
-what = "unread_input"
-names = ["band_in_parity"]
-reason = "the switch applies the output frame parity to the samples it sends, so the synthesis bank has no use for it. The pin stays because the band interface carries it"
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n", "tx_rst_n", "ring_rst_n"]

@@ -32,7 +32,6 @@ module scan_shift_dut #(
     .band_out_data   (),
     .band_in_valid   (1'b0),
     .band_in_first   (1'b0),
-    .band_in_parity  (1'b0),
     .band_in_data    (32'd0),
     .test_mode       (1'b1),
     .scan_en         (1'b1),

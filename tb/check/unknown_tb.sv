@@ -5,7 +5,7 @@ module unknown_tb;
   localparam int PORTS = 8;
   localparam int COEF_WORDS = 30;
   localparam int FRAME = 80;
-  localparam int PORT_ITEMS = 8;
+  localparam int PORT_ITEMS = 7;
   localparam int RING_VALID = PORTS * PORT_ITEMS;
   localparam int RING_DATA = RING_VALID + 1;
   localparam int POWER_UP = RING_DATA + 1;
@@ -138,7 +138,6 @@ module unknown_tb;
       name[PORT_ITEMS * b + 4] = $sformatf("u_port_%0d band_out_parity with band_out_last", b);
       name[PORT_ITEMS * b + 5] = $sformatf("u_port_%0d band_in_valid", b);
       name[PORT_ITEMS * b + 6] = $sformatf("u_port_%0d band_in_first", b);
-      name[PORT_ITEMS * b + 7] = $sformatf("u_port_%0d band_in_parity with band_in_first", b);
       tx_watch[b] = 1'b0;
     end
     name[RING_VALID] = "ring_out_valid";
@@ -178,8 +177,6 @@ module unknown_tb;
           observe(PORT_ITEMS * b + 4, 64'(dut.band_out_parity[b]));
         observe(PORT_ITEMS * b + 5, 64'(dut.band_in_valid[b]));
         observe(PORT_ITEMS * b + 6, 64'(dut.band_in_first[b]));
-        if (dut.band_in_first[b] === 1'b1)
-          observe(PORT_ITEMS * b + 7, 64'(dut.band_in_parity[b]));
       end
   end
 

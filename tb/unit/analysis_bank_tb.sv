@@ -90,7 +90,6 @@ module analysis_bank_tb;
     .ifft_out_index      (4'd0),
     .ifft_out_data       (64'd0),
     .ifft_out_done       (1'b0),
-    .ifft_out_parity     (1'b0),
     .coef_read           (synthesis_coef_read),
     .coef_address        (synthesis_coef_address),
     .coef_data           (coef_data),

@@ -32,7 +32,6 @@ module band_switch_tb;
   logic [7:0][63:0] band_out_data = '0;
   logic [7:0]       band_in_valid;
   logic [7:0]       band_in_first;
-  logic [7:0]       band_in_parity;
   logic [7:0][31:0] band_in_data;
 
   always #(CORE_HALF_PS) clk = !clk;
@@ -78,7 +77,6 @@ module band_switch_tb;
     .band_out_data     (band_out_data),
     .band_in_valid     (band_in_valid),
     .band_in_first     (band_in_first),
-    .band_in_parity    (band_in_parity),
     .band_in_data      (band_in_data)
   );
 
@@ -229,7 +227,6 @@ module band_switch_tb;
   bit         enable_model [8];
   int         map_choice [int];
   int         latched_frame [int];
-  bit         strobe_parity [int];
   int         negated_samples = 0;
   int         plain_odd_samples = 0;
   int         saturated_samples = 0;
@@ -436,12 +433,6 @@ module band_switch_tb;
         map_choice[i] = active_model;
     end
     void'(frame_matches(i, out, map_choice.exists(i) ? map_choice[i] : active_model, samples, out_parity[out], 1'b1));
-    if (strobe_parity.exists(i))
-      check(T_PARITY, strobe_parity[i] == out_parity[out], "outputs disagree on the frame parity");
-    else
-      strobe_parity[i] = out_parity[out];
-    if (strobe_parity.exists(i - 1) && i - 1 >= reset_strobe)
-      check(T_PARITY, strobe_parity[i - 1] != strobe_parity[i], "frame parity did not toggle");
   endtask
 
   always @(negedge clk)
@@ -452,7 +443,9 @@ module band_switch_tb;
           check(T_TIMING, out_count[o] == 0 || out_count[o] == 20, $sformatf("output %0d frame of %0d samples", o, out_count[o]));
           out_count[o] = 0;
           out_strobe[o] = strobe_cycle.size() - 1;
-          out_parity[o] = band_in_parity[o];
+          // the output frame parity is 0 after a core reset and toggles at every strobe, so the first strobe
+          // after reset opens an odd output frame
+          out_parity[o] = (out_strobe[o] - reset_strobe) % 2 == 0;
           if (cycle - strobe_cycle[out_strobe[o]] > max_delay_seen)
             max_delay_seen = cycle - strobe_cycle[out_strobe[o]];
           check(T_TIMING, cycle - strobe_cycle[out_strobe[o]] <= MAX_DELAY, $sformatf("output %0d first sample %0d cycles after the strobe", o, cycle - strobe_cycle[out_strobe[o]]));

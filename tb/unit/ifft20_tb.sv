@@ -9,13 +9,11 @@ module ifft20_tb;
   logic        rst_n = 1'b0;
   logic        band_in_valid = 1'b0;
   logic        band_in_first = 1'b0;
-  logic        band_in_parity = 1'b0;
   logic [31:0] band_in_data = 32'd0;
   logic        ifft_out_valid;
   logic [3:0]  ifft_out_index;
   logic [63:0] ifft_out_data;
   logic        ifft_out_done;
-  logic        ifft_out_parity;
 
   logic [31:0] inputs [MAX_FRAMES * 20];
   logic [31:0] outputs [MAX_FRAMES * 20];
@@ -27,7 +25,6 @@ module ifft20_tb;
 
   // complete frames handed over, for the monitor
   int          last_cycle [MAX_FRAMES];
-  logic        frame_parity [MAX_FRAMES];
   int          frames_sent = 0;
   int          frames_taken = 0;
   logic        twentieth = 1'b0;
@@ -49,13 +46,11 @@ module ifft20_tb;
     .rst_n           (rst_n),
     .band_in_valid   (band_in_valid),
     .band_in_first   (band_in_first),
-    .band_in_parity  (band_in_parity),
     .band_in_data    (band_in_data),
     .ifft_out_valid  (ifft_out_valid),
     .ifft_out_index  (ifft_out_index),
     .ifft_out_data   (ifft_out_data),
-    .ifft_out_done   (ifft_out_done),
-    .ifft_out_parity (ifft_out_parity)
+    .ifft_out_done   (ifft_out_done)
   );
 
   function automatic int next_random(input int range);
@@ -70,15 +65,13 @@ module ifft20_tb;
   end
 
   // samples 0 to count - 1 of a frame, four cycles apart; only a frame of 20 counts
-  task automatic send(input int frame, input int count, input logic parity);
+  task automatic send(input int frame, input int count);
     for (int k = 0; k < count; k++) begin
       band_in_valid <= 1'b1;
       band_in_first <= k == 0;
-      band_in_parity <= k == 0 ? parity : 1'b0;
       band_in_data <= inputs[20 * frame + k];
       twentieth <= k == 19;
       if (k == 19) begin
-        frame_parity[frames_sent] = parity;
         frames_sent = frames_sent + 1;
       end
       @(posedge clk);
@@ -97,7 +90,7 @@ module ifft20_tb;
     end
   end
 
-  // monitor: ten distinct words of the oldest outstanding frame, then the done with its parity
+  // monitor: ten distinct words of the oldest outstanding frame, then the done
   always @(posedge clk) begin
     if (rst_n && ifft_out_valid) begin
       int frame;
@@ -135,11 +128,6 @@ module ifft20_tb;
         if (cycle != last_word_cycle + 1) begin
           $display("ifft20_tb: ERROR frame %0d done %0d cycles after its last word", frames_checked,
                    cycle - last_word_cycle);
-          errors = errors + 1;
-        end
-        if (ifft_out_parity !== frame_parity[frames_checked]) begin
-          $display("ifft20_tb: ERROR frame %0d has parity %b, expected %b", frames_checked, ifft_out_parity,
-                   frame_parity[frames_checked]);
           errors = errors + 1;
         end
         latency_least = last_word_cycle - last_cycle[frames_checked] < latency_least ?
@@ -186,10 +174,10 @@ module ifft20_tb;
     for (int frame = 0; frame < frames; frame++) begin
       // a frame cut short by a new first is dropped, and the complete one after it is transformed
       if (mode == "restart" || mode == "mixed" && next_random(6) == 0) begin
-        send(frame, 1 + next_random(19), 1'(next_random(2)));
+        send(frame, 1 + next_random(19));
         partial_frames = partial_frames + 1;
       end
-      send(frame, 20, 1'(next_random(2)));
+      send(frame, 20);
       gap = mode == "gaps" || mode == "mixed" && next_random(4) == 0 ? next_random(160) : 0;
       repeat (gap) @(posedge clk);
     end

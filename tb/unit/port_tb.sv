@@ -22,7 +22,6 @@ module port_tb;
   logic [63:0] band_out_data;
   logic        band_in_valid = 1'b0;
   logic        band_in_first = 1'b0;
-  logic        band_in_parity = 1'b0;
   logic [31:0] band_in_data = '0;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
@@ -74,7 +73,6 @@ module port_tb;
     .band_out_data   (band_out_data),
     .band_in_valid   (band_in_valid),
     .band_in_first   (band_in_first),
-    .band_in_parity  (band_in_parity),
     .band_in_data    (band_in_data),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -105,8 +103,6 @@ module port_tb;
     band_cycle = band_cycle == 79 ? 0 : band_cycle + 1;
     band_in_valid = band_cycle[1:0] == 2'd0;
     band_in_first = band_cycle == 0;
-    if (band_cycle == 0)
-      band_in_parity = !band_in_parity;
     band_in_data = $urandom;
   end
 

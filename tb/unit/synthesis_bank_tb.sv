@@ -18,7 +18,6 @@ module synthesis_bank_tb;
   logic [3:0]  ifft_out_index = 4'd0;
   logic [63:0] ifft_out_data = 64'd0;
   logic        ifft_out_done = 1'b0;
-  logic        ifft_out_parity = 1'b0;
   logic        coef_wr_req = 1'b0;
   logic [5:0]  coef_wr_addr = 6'd0;
   logic [63:0] coef_wr_data = 64'd0;
@@ -74,7 +73,6 @@ module synthesis_bank_tb;
     .ifft_out_index      (ifft_out_index),
     .ifft_out_data       (ifft_out_data),
     .ifft_out_done       (ifft_out_done),
-    .ifft_out_parity     (ifft_out_parity),
     .coef_read           (synthesis_coef_read),
     .coef_address        (synthesis_coef_address),
     .coef_data           (coef_data),
@@ -159,7 +157,6 @@ module synthesis_bank_tb;
     @(negedge clk);
     ifft_out_valid = 1'b0;
     ifft_out_done = 1'b1;
-    ifft_out_parity = 1'b1;
     @(negedge clk);
     ifft_out_done = 1'b0;
   endtask
@@ -198,7 +195,6 @@ module synthesis_bank_tb;
         end
         if (t == done_time) begin
           ifft_out_done = 1'b1;
-          ifft_out_parity = frames[line][62];
           period++;
         end
       end
