@@ -25,17 +25,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area * $placement_growth + $macro_area) * 100.0 / $utilization}]
 set row_height 0.27
 set site_width 0.054
-# the aspect ratio holds for the die, so the core's height solves (w + 2m) / (h + 2m) = ratio with w h = area
-set fit_height [expr {(-($aspect_ratio - 1) * 2 * $core_margin + sqrt(pow(($aspect_ratio - 1) * 2 * $core_margin, 2)
-    + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
-set rows [expr {2 * round($fit_height / $row_height / 2)}]
-set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
-puts [format "cells %.1f um2, macros %.1f um2, core %d rows of %d sites" $cell_area $macro_area $rows $sites]
+set core_area [expr {$core_rows * $row_height * $core_sites * $site_width}]
+puts [format "cells %.1f um2, macros %.1f um2, core %d rows of %d sites, %.1f%% full with placement growth" \
+    $cell_area $macro_area $core_rows $core_sites [expr {($cell_area * $placement_growth + $macro_area) * 100.0 / $core_area}]]
 
-initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site asap7sc7p5t
+initialize_floorplan -rows $core_rows -sites $core_sites -core_space $core_margin -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 align_tracks
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

@@ -1,6 +1,9 @@
 # floorplan
+# the outline is fixed at RTL freeze: 146.556 x 97.2 um, sized from the placed cell area at 54% with a 1.5:1 die
 set utilization 54
 set aspect_ratio 1.5
+set core_rows 352
+set core_sites 2674
 set core_margin 1.08
 set placement_growth 1.04
 set macro_halo 2.0
