@@ -434,30 +434,41 @@ west          ``ring_in_*``, in the eighth of the edge next to the band
 east          ``ring_out_*``, in the eighth of the edge next to the band
 ============  ===================================================================
 
-The top is 602.6 x 246.2 um. It places ports 0 to 3 in the north row in R0
+The top is 602.6 x 250.6 um. It places ports 0 to 3 in the north row in R0
 and ports 4 to 7 in the south row in R180, west to east, so that every partition's rx and tx edge
 faces its converter links and the ring runs between neighbours. Channels
 between partitions are 2.16 um and hold no logic. The switch band between the
-rows, 47.5 um high, holds each output's two reorder buffers in that output's column, with
+rows, 51.8 um high, holds each output's two reorder buffers in that output's column, with
 their pins facing each other, and the frame-strobe register and the ring node
-at its west end. The map banks are placed by the placer in the middle of the
-band, because each read section takes all 20 entries of its map slice in
-parallel. The core clock, frame strobe, ring, scan and test pins enter on the
+at its west end. The 8.64 um of rows above and below the buffers carry every
+horizontal wire past them, since a buffer leaves only M6 free. The map banks
+are left to the placer, because each read section takes all 20 entries of its
+map slice in parallel. The core clock, frame strobe, ring, scan and test pins enter on the
 west edge, and each beam's rx and tx pins on the outer edge next to its
-partition. The top routes signals on M1 to M7 and power on M8 and M9. Each reorder buffer has a
+partition, in the order of the partition's pins at one M5 track in four and
+clear of the top's M5 straps. The 2.16 um margin between each row of
+partitions and the outer edge holds a strip of four rows, 0.54 um clear of the
+die edge and of the partitions, with the rx and tx port buffers, each between
+its pin and its partition pin. The strip's rails reach the mesh through the
+M5 straps, one M8 VDD strap over the rows and a pair of 0.288 um M6 straps,
+which the M7 straps cross. The M8 straps keep 0.5 um or more from every
+partition edge, since the M5 straps reach out to them. The top routes
+signals on M1 to M7 and power on M8 and M9. Each reorder buffer has a
 2.16 um halo and M5 supply straps of its own, at least 1.7 um from either edge, and the
 band's straps stop at the halo. The west-facing buffer of each pair stands so that the
 nearest M5 track passes 8 nm outside its pin edge.
 
-The outlines below are fixed at RTL freeze. The partition's standard-cell rows fill its
-core; the top's rows lie in the switch band alone, since the partitions cover the rest
-of its core.
+The partition's outline below is fixed at RTL freeze, and the partition's floorplan
+sets its rows and sites rather than deriving them from the cell area. The top's outline
+grew by 4.32 um in height after the freeze, for the port buffer strips. The partition's standard-cell rows fill its
+core; the top's rows lie in the switch band and the two port buffer strips, since the
+partitions cover the rest of its core.
 
 ==========  ==========================  ====================================
 level       die (um)                    core (um)
 ==========  ==========================  ====================================
 partition   0 0 146.556 97.200          1.080 1.080 145.476 96.120
-top         0 0 602.640 246.240         0.000 2.160 602.640 244.080
+top         0 0 602.640 250.560         0.000 0.540 602.640 250.020
 ==========  ==========================  ====================================
 
 RTL freeze
@@ -469,6 +480,13 @@ report, a review or a failing test, and the change names it. The last change
 before the freeze registered the top's swap-busy status ahead of its
 synchronizer, which the sign-off crossing check had found sampling the gates
 that form it.
+
+One change was made after the freeze, for design review finding P2. The output
+frame parity was carried from the switch's read sections over ``band_in_parity``
+into each partition and through the inverse transform to the synthesis bank,
+which never read it. The path is removed, with the pin. It held 40 flops at the
+top and 40 in the partitions, which synthesis had already removed there (cell
+counts in ``runs/rtl_band_parity.rst``).
 
 Sizes and budgets
 -----------------

@@ -46,6 +46,8 @@ source flow/common/check_supplies.tcl
 write_db $::env(BUILD_DIR)/eco.odb
 write_def $::env(BUILD_DIR)/eco.def
 write_verilog $::env(BUILD_DIR)/eco.v
+set port_buffer_stage eco
+source flow/ffbr_top/port_buffer_report.tcl
 
 # timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -59,3 +61,4 @@ report_checks -path_delay min -corner fast -format slack_only -digits 1
 report_checks -path_delay min -scenes shift_fast -format slack_only -digits 1
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/eco_limits.rpt
+report_checks -path_delay max -corner slow -to [get_ports tx_data_*] -group_path_count 3 -digits 1 > $reports/eco_tx_outputs.rpt

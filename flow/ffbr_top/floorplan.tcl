@@ -1,4 +1,5 @@
 source flow/common/libraries.tcl
+source flow/ffbr_top/settings.tcl
 read_lef $::env(PORT_LEF)
 read_verilog $::env(BUILD_DIR)/synth/ffbr_top.v
 link_design ffbr_top
@@ -41,9 +42,13 @@ set buffer_width [microns [$buffer_master getWidth]]
 set buffer_height [microns [$buffer_master getHeight]]
 
 # die
-# every coordinate below is a multiple of 2.16 um, which is 8 rows and 45 tracks of M4
+# every coordinate below is a multiple of 2.16 um, which is 8 rows and 45 tracks of M4. The outer margin holds a
+# strip of four rows for the rx and tx port buffers beside their pins, 0.54 um clear of the die edge and of the
+# partitions.
 set step 2.16
 set outer_margin $step
+set strip_rows_edge 0.54
+set strip_rows_top 1.62
 set side_margin [expr {2 * $step}]
 set channel $step
 set die_width [expr {2 * $side_margin + 4 * $port_width + 3 * $channel}]
@@ -52,9 +57,11 @@ set die_width [expr {ceil($die_width / $step - 1e-6) * $step}]
 # switch band
 # the band is as tall as a buffer with margins, or as its cells need at half density, whichever is more. the rows
 # above and below the buffers carry every horizontal wire past them, since a buffer leaves only M6 free: with
-# 2.16 um margins global routing overflowed there by 1,047 tracks, with 4.32 um it did not, and 6.48 um leaves
-# room for the clock tree and the hold buffers
-set band_margin [expr {3 * $step}]
+# 2.16 um margins global routing overflowed there by 1,047 tracks and with 4.32 um it did not. With 6.48 um the
+# placer once spread the map banks 75 um west of the middle, and the router could not close M6 over the corners
+# of output 6's east buffer, which carried 32% more than it could fill; 8.64 um gives those corners a third more
+# tracks
+set band_margin [expr {4 * $step}]
 set band_density 0.5
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -74,7 +81,7 @@ puts [format "floorplan: die %.3f x %.3f um, band %.3f um tall, %.0f um2 of cell
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 $outer_margin $die_width [expr {$die_height - $outer_margin}]]
+    -core_area [list 0 $strip_rows_edge $die_width [expr {$die_height - $strip_rows_edge}]]
 source $platform/openRoad/make_tracks.tcl
 
 # block placement
@@ -266,19 +273,64 @@ foreach ports {{0 1 2 3} {4 5 6 7}} {
 }
 
 # rows and taps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $halo -halo_width_y $halo -row_min_width 14
-
+# the halo that the rows keep from every block would take the strips' rows too, so these are set aside before the
+# rows are cut and put back afterwards
+set strip_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[microns [$box yMin]] < $band_bottom || [microns [$box yMax]] > $band_top} {
-        error "row [$row getName] lies outside the switch band"
+    if {[microns [$box yMax]] <= $strip_rows_top + 1e-6 || [microns [$box yMin]] >= $die_height - $strip_rows_top - 1e-6} {
+        lappend strip_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] [$row getSiteCount] \
+            [$row getSpacing]]
     }
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+set kept {}
+foreach row [$block getRows] {
+    lappend kept [$row getName]
+}
+foreach strip_row $strip_rows {
+    lassign $strip_row name site x y orient count spacing
+    if {$name in $kept} {
+        error "row $name of a port buffer strip was not cut"
+    }
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $spacing
+}
+place_endcaps -left_edge TAPCELL_ASAP7_75t_R -right_edge TAPCELL_ASAP7_75t_R
+place_tapcells -master TAPCELL_ASAP7_75t_R -distance 25
+
+set strip_row_count 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set low [microns [$box yMin]]
+    set high [microns [$box yMax]]
+    if {$high <= $strip_rows_top + 1e-6 || $low >= $die_height - $strip_rows_top - 1e-6} {
+        incr strip_row_count
+    } elseif {$low < $band_bottom || $high > $band_top} {
+        error "row [$row getName] lies outside the switch band and the port buffer strips"
+    }
+}
+if {$strip_row_count != 8} {
+    error "the port buffer strips hold $strip_row_count rows, 8 expected"
 }
 
 # pins over the partitions
-# each rx and tx port sits on the outer edge straight across from the partition pin that its net reaches
-set outer_pins {}
+# each partition's rx and tx pins lie in two groups at one M5 track in two on its outer edge. The top's pins of a
+# group sit on the die edge across from them in the same order, at one track in four, so that the buffers between
+# them can be reached from both sides, and they keep clear of the supply straps that run down into the strip
+set pin_pitch 0.192
+set pin_clearance 0.1
+set tech_m5 [[$db getTech] findLayer M5]
+lassign [[$block findTrackGrid $tech_m5] getGridPatternX 0] track_origin track_count track_pitch
+set track_origin [microns $track_origin]
+set track_pitch [microns $track_pitch]
+
+proc clear_of_straps {x} {
+    global m5_strap_pitch m5_strap_offset m5_strap_span pin_clearance
+    set phase [expr {fmod($x, $m5_strap_pitch)}]
+    return [expr {$phase < $m5_strap_offset - $pin_clearance || $phase > $m5_strap_offset + $m5_strap_span + $pin_clearance}]
+}
+
+set groups [dict create]
 foreach bterm [$block getBTerms] {
     if {![regexp {^(rx|tx)_\w+_(\d)(\[\d+\])?$} [$bterm getName] -> kind port]} continue
     set target ""
@@ -291,11 +343,28 @@ foreach bterm [$block getBTerms] {
         error "[$bterm getName] does not reach u_port_$port"
     }
     set box [$target getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [expr {$port < 4 ? $die_height : 0}]
-    place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $y] -force_to_die_boundary
-    lappend outer_pins [$bterm getName]
+    dict lappend groups $kind$port [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [$bterm getName]]
 }
+
+set outer_pins {}
+dict for {group members} $groups {
+    set members [lsort -real -index 0 $members]
+    set count [llength $members]
+    regexp {\d$} $group port
+    set y [expr {$port < 4 ? $die_height : 0}]
+    set centre [expr {([lindex $members 0 0] + [lindex $members end 0]) / 2}]
+    set x [expr {$centre - ($count - 1) * $pin_pitch / 2}]
+    set x [expr {$track_origin + round(($x - $track_origin) / $track_pitch) * $track_pitch}]
+    foreach member $members {
+        while {![clear_of_straps $x]} {
+            set x [expr {$x + $track_pitch}]
+        }
+        place_pin -pin_name [lindex $member 1] -layer M5 -location [list $x $y] -force_to_die_boundary
+        lappend outer_pins [lindex $member 1]
+        set x [expr {$x + $pin_pitch}]
+    }
+}
+puts "floorplan: [llength $outer_pins] pins on the outer edges in [dict size $groups] groups"
 
 # pins on the west edge
 # the clocks, strobe, ring, scan and test pins face the west end of the band, where the strobe register and the

@@ -9,29 +9,9 @@ set_routing_layers -signal M2-M7
 global_placement -timing_driven -density 0.6
 
 # port buffers
-# each port that meets logic or a partition gets a buffer of its own, and repair is kept off them. The tx outputs
-# come straight from partition pins on the outer edge, where the top has no rows: their buffers could only stand
-# in the switch band, 100 um away, and the partitions' drivers then broke the slew limit at 93 buffer inputs, so
-# those ports keep the partition's own output buffer beside its pin alone.
+# each port that meets logic or a partition gets a buffer of its own, and repair is kept off them. The buffers of
+# the rx and tx ports land in the strip of rows beside their pins on the outer edge.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-set block [ord::get_db_block]
-set feedthrough_buffers {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        foreach source [[[$inst findITerm A] getNet] getITerms] {
-            if {[[[$source getInst] getMaster] isBlock]} {
-                lappend feedthrough_buffers [$inst getName]
-            }
-        }
-    }
-}
-if {[llength $feedthrough_buffers] > 0} {
-    remove_buffers [get_cells $feedthrough_buffers]
-}
-puts "output buffers behind partition pins taken out: [llength $feedthrough_buffers]"
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getIoType] ni {INPUT OUTPUT}} continue
@@ -72,6 +52,8 @@ report_worst_slack -max -digits 1 > $reports/place_summary.rpt
 report_tns -digits 1 >> $reports/place_summary.rpt
 report_design_area >> $reports/place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_summary.rpt
+set port_buffer_stage place
+source flow/ffbr_top/port_buffer_report.tcl
 
 # where the switch's parts landed
 set parts [list strobe_register {u_tracker\.strobe\$} tracker {u_tracker\.} ring_hop {^u_top_ctrl\.u_ring_hop\.} \
