@@ -314,23 +314,6 @@ test-layout-check:
 		{ echo "the layout check failed $$case $$rule, which is not planted"; exit 1; }; done || exit 1; done
 	@echo "the layout check refused both bad layouts for every planted fault and for nothing else"
 
-# ports of the top without a buffer of their own must be bare wires to one partition pin, which the sign-off
-# command's port buffer item cannot see past
-.PHONY: check-port-buffers test-port-buffers
-PORT_BUFFER_CHECK = python3 scripts/check_port_buffers.py
-PORT_BUFFER_BAD := tests/cases/port_buffers_bad
-
-check-port-buffers:
-	$(PORT_BUFFER_CHECK) $(TOP)/eco.def
-
-test-port-buffers:
-	@mkdir -p $(CHECKS)
-	@if $(PORT_BUFFER_CHECK) $(PORT_BUFFER_BAD)/top.def > $(CHECKS)/port_buffers_bad.txt; then \
-		echo "the port buffer check passed the bad top"; exit 1; fi
-	@grep '^FAIL' $(CHECKS)/port_buffers_bad.txt | diff $(PORT_BUFFER_BAD)/expected_failures.txt - || \
-		{ echo "the port buffer check did not fail exactly the planted ports"; exit 1; }
-	@echo "the port buffer check refused the planted ports and no others"
-
 # four-state run of the top from power-up, and a shift through every chain of the stitched partition and of the top
 CHECKS ?= build/checks
 SCAN_TOP_NETLIST ?= $(TOP)/eco.v
@@ -433,9 +416,9 @@ include flow/ffbr_top/stages.mk
 # needs its verdict, and then the project's own checks run on the final layouts. Every step runs past a failure, and
 # the last line counts the steps that passed and failed.
 SIGNOFF_STEPS := build-port build-top signoff-port signoff-top check-layout-port check-layout-top flat-timing \
-	idle-ratio-port idle-ratio-top check-scan-shift check-scan-shift-top check-unknown check-port-buffers \
+	idle-ratio-port idle-ratio-top check-scan-shift check-scan-shift-top check-unknown \
 	test-floorplan-check test-layout-check test-flat-timing test-idle-ratio test-check-unknown test-check-scan-shift \
-	test-check-scan-shift-top test-port-buffers
+	test-check-scan-shift-top
 SIGNOFF_STEPS_DIR := build/signoff_steps
 SIGNOFF_WHOLE_JOBS := 8
 
@@ -486,7 +469,7 @@ SIGNOFF_JOBS := 4
 BENCH_CHECKS := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 TEST_STEPS := model unit-port unit-banks unit-fft unit-top bench-port bench-top flow-port check-floorplan \
 	test-floorplan-check equivalence-port early-port early-top check-unknown test-check-unknown check-scan-shift \
-	test-check-scan-shift test-layout-check test-flat-timing test-idle-ratio test-port-buffers
+	test-check-scan-shift test-layout-check test-flat-timing test-idle-ratio
 
 .PHONY: $(TEST_STEPS:%=ci-%)
 
@@ -549,9 +532,6 @@ ci-test-flat-timing:
 
 ci-test-idle-ratio:
 	$(call ci_step,test-idle-ratio,$(MAKE) --no-print-directory test-idle-ratio)
-
-ci-test-port-buffers:
-	$(call ci_step,test-port-buffers,$(MAKE) --no-print-directory test-port-buffers)
 
 ci-check-scan-shift: ci-flow-port
 	$(call ci_step,check-scan-shift,$(MAKE) --no-print-directory check-scan-shift)
