@@ -16,7 +16,9 @@ source flow/common/reroute.tcl
 layout_hook top_route
 
 # slew and hold on extracted wires
-# the scan enable tree is held by case analysis in the functional mode, so the repair is told to mend it too
+# the test_mode and scan_enable trees are held by case analysis in both modes, which hides their slews from the
+# repair, while sign-off judges them and read up to 0.337 ns against 0.32 at SS. The case analysis is lifted for
+# the repair, which mends slews to 10% below the limit, since it reads the global routes
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_checks -path_delay max -corner slow -format slack_only -digits 1
 report_checks -path_delay min -corner fast -format slack_only -digits 1
@@ -26,7 +28,10 @@ report_checks -path_delay min -scenes shift_fast -group_path_count 10 -fields {s
 
 remove_fillers
 global_route -start_incremental
-repair_design -case_ports
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -case_ports -slew_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
