@@ -155,6 +155,14 @@ one period of its own clock, with                 synchronizer's clear pins and 
 ``-ignore_clock_latency``                         through two flops.
 ``set_false_path -hold`` from each        both    As above.
 reset pin
+top: ``set_max_delay 633.3`` with         both    The core reset's bound of one period runs from
+``-ignore_clock_latency`` from                    the top's pin to the synchronizers inside each
+``core_rst_n`` to each partition's                partition. A partition's timing view folds its
+``core_rst_n`` pin                                own part into a check against its clock latency,
+                                                  which let the top's part take 715 ps where flat
+                                                  timing left 698. The top's part therefore ends
+                                                  200 ps sooner, the partition's share, whose
+                                                  own path takes 162 ps at SS.
 ``set_case_analysis`` on ``scan_en`` and  both    Static test pins.
 ``test_mode``
 partition: the same bound and hold cut    func    No functional path joins the link clocks to
