@@ -25,7 +25,7 @@ TOP_ENV := BUILD_DIR=$(TOP) MACROS="$(TOP_MACROS)" THREADS=$(TOP_THREADS) PORT_L
 synth-top: $(TOP)/synth.done
 floorplan-top: $(TOP)/pdn.done
 place-top: $(TOP)/place.done
-pictures: runs/ffbr_top_place.png runs/ffbr_top_route.png
+pictures: runs/ffbr_top_place.png runs/ffbr_top_route.png runs/ffbr_top_strip.png
 
 $(TOP)/synth.inputs: FORCE
 	@test -n "$(TOP_RTL)" || { echo "design.json lists no RTL for ffbr_top"; exit 1; }
@@ -167,3 +167,8 @@ $(TOP)/spef.done: $(TOP)/spef.inputs
 runs/ffbr_top_route.png: $(TOP)/eco.done flow/ffbr_top/picture.tcl scripts/shrink_png.py
 	$(call run_logged,DEF=$(TOP)/eco.def IMAGE=$(TOP)/eco.png PORT_LEF=$(PORT_LEF) $(VIEWER) flow/ffbr_top/picture.tcl,$(TOP)/logs/picture_route.log)
 	$(PYTHON_EXE) scripts/shrink_png.py $(TOP)/eco.png $@
+
+# the tx group of port 4 in the south strip, with its pins, buffers and partition pins
+runs/ffbr_top_strip.png: $(TOP)/eco.done flow/ffbr_top/strip_picture.tcl scripts/shrink_png.py
+	$(call run_logged,DEF=$(TOP)/eco.def IMAGE=$(TOP)/strip.png PORT_LEF=$(PORT_LEF) AREA="54 0 72 6" $(VIEWER) flow/ffbr_top/strip_picture.tcl,$(TOP)/logs/picture_strip.log)
+	$(PYTHON_EXE) scripts/shrink_png.py $(TOP)/strip.png $@
