@@ -44,7 +44,11 @@ set_false_path -hold -from [get_ports core_rst_n]
 # the core reset's bound covers the partition's own path from its pin to its synchronizers, which its timing view
 # folds into a check against its clock latency, so the top's part ends at the partition pins 200 ps sooner
 set_max_delay 633.3 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins -quiet u_port_*/core_rst_n]
+
+# the link resets are bounded by one link period and released through the partitions' synchronizers
 set_max_delay 6666.7 -ignore_clock_latency -from [get_ports {rx_rst_n_* tx_rst_n_*}]
 set_false_path -hold -from [get_ports {rx_rst_n_* tx_rst_n_*}]
+
+# the ring reset is bounded by one ring period and released through the synchronizers of every node
 set_max_delay 10000.0 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
