@@ -92,6 +92,33 @@ first with ``band_in_first``. The first sample follows the strobe by at most
 it sends them, so the partition's synthesis needs no parity of its own and the
 band interface carries none towards the partition.
 
+Frame parity
+------------
+
+The switch negates a routed sample from two parities, as the specification
+gives under Subband switch. The frame parity P of frame m of a beam is m mod 2,
+where m counts the frames of the beam's port from its start, so frame 0 holds
+x[0] to x[9]. A start sets the count back to frame 0. The port starts at the
+first enable after a core reset and again at every enable that follows a
+disable. An rx or tx reset, a ring reset and the beam's BEAM_ENABLE bit leave
+the count running.
+
+The output frame parity Q is 0 after a core reset and toggles at every strobe
+that the switch takes, so the first strobe after a core reset opens an output
+frame with Q = 1. The switch takes every strobe while a BEAM_ENABLE bit is set
+or a swap is armed. A strobe that comes while no swap is armed and every
+BEAM_ENABLE bit has been clear for 12 core cycles or more is ignored, and Q,
+the active bank and the latched frames stay as they were. A swap that is
+armed while every beam is disabled is therefore taken, and counted, at the
+next strobe.
+
+Frame m of a beam is complete in the switch from 276 + 80 m to 290 + 80 m core
+cycles after the rising rx edge on which its port took x[0]. A strobe latches
+the newest complete frame of each beam. A strobe that is high on
+``frame_strobe`` 290 + 80 m cycles or more after that edge therefore latches
+frame m or a later one, and a strobe less than 276 + 80 m cycles after it
+latches an earlier frame or none.
+
 Configuration ring
 ------------------
 
@@ -182,6 +209,39 @@ arms.
 
 A beam is in service when both its partition's CTRL.ENABLE and the top's
 BEAM_ENABLE bit are set. The host sets both.
+
+When BEAM_ENABLE bit o is cleared, output o sends nothing more on ``band_in``
+from the core cycle in which the write takes effect. The samples of the output
+frame in progress that have not reached ``band_in`` are dropped, and that frame
+is never completed, not even when the bit is set again. The partition's
+synthesis takes a frame of zeros for every period without one. Once the bit is
+set again, the output sends a whole frame from the next strobe on. Source beam
+o reads as zero from the first strobe after the clear, as the specification
+gives.
+
+Start while a link clock is stopped
+-----------------------------------
+
+A port is normally enabled with both link clocks running. When a link clock
+stops while the port runs, and the port is disabled and enabled again before
+the clock returns, the port waits in its start until both clocks run. Counting
+the first rising rx edge at which both clocks run as edge 1, it takes its first
+sample, x[0], on edge 6 or 7 and drops the samples before it. The
+synchronizers between the port's branches and its core decide which of the two
+edges it is. Until the disable takes effect, a stopped rx clock leaves the
+core reading an empty rx FIFO, which sets RX_UNDERFLOW, and a stopped tx clock
+lets the tx FIFO fill, which sets TX_OVERFLOW.
+
+rx FIFO overflow
+----------------
+
+An rx FIFO is full while it holds eight samples that the core has not read. A
+sample that arrives then is dropped, whatever the rate of the rx clock, and
+never takes the place of an unread sample. A read frees its entry for the write
+side from the fourth rising rx edge after the core cycle of the read (two
+synchronizer stages, the pointer register and the write), so a full FIFO keeps
+about one sample for every read and drops the rest. The samples that it keeps
+leave in the order in which they arrived.
 
 Reset of one clock domain
 -------------------------

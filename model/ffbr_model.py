@@ -184,6 +184,12 @@ def realigned(channel, slot, source_parity, output_parity):
     return realign_source != rotate_output
 
 
+def output_parity(strobe):
+    # Q is 0 after a core reset and toggles at every strobe that the switch takes, so strobe n opens a
+    # frame of parity n mod 2
+    return strobe % 2
+
+
 def routed_sample(frames, index, channel, slot, output_parity, negation):
     if channel >= POINTS or index < 0 or index >= len(frames):
         return (0, 0)
@@ -194,15 +200,19 @@ def routed_sample(frames, index, channel, slot, output_parity, negation):
     return sample
 
 
-def switch(frames_by_beam, route_map, lag=0, negation=realigned):
-    frame_count = max(len(frames) for frames in frames_by_beam)
+def switch(frames_by_beam, route_map, lag=0, negation=realigned, first_strobe=None):
+    # output frame j is opened by strobe j after the core reset, and takes frame j - first_strobe[b] of beam b
+    if first_strobe is None:
+        first_strobe = [lag] * len(frames_by_beam)
+    frame_count = max(len(frames) + first for frames, first in zip(frames_by_beam, first_strobe))
     outputs = []
     for slots in route_map:
         spectra = []
         for j in range(frame_count):
             spectrum = []
             for slot, (beam, channel) in enumerate(slots):
-                spectrum.append(routed_sample(frames_by_beam[beam], j - lag, channel, slot, j % 2, negation))
+                spectrum.append(routed_sample(frames_by_beam[beam], j - first_strobe[beam], channel, slot,
+                                              output_parity(j), negation))
             spectra.append(spectrum)
         outputs.append(spectra)
     return outputs
@@ -233,9 +243,9 @@ def synthesis(spectra, h, taps):
     return y
 
 
-def channelizer(x_streams, route_map, h, taps, lag=0, rotation=ANALYSIS_ROTATION, negation=realigned):
+def channelizer(x_streams, route_map, h, taps, lag=0, rotation=ANALYSIS_ROTATION, negation=realigned, first_strobe=None):
     frames_by_beam = [analysis(x, h, taps, rotation) for x in x_streams]
-    routed = switch(frames_by_beam, route_map, lag, negation)
+    routed = switch(frames_by_beam, route_map, lag, negation, first_strobe)
     return [synthesis(spectra, h, taps) for spectra in routed]
 
 

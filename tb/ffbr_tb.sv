@@ -14,6 +14,13 @@ module ffbr_tb;
   localparam int RX_STOP_SETTLE = 32;
   localparam int OVERFLOW_RUN = 1600;
   localparam int OVERFLOW_PERIODS = 40;
+  localparam int COMPLETE_EARLIEST = 276;
+  localparam int COMPLETE_LATEST = 290;
+  localparam int EDGE_FIRST_STROBE = 3;
+  localparam int LINK_RETURN_CYCLES = 60;
+  localparam int LINK_MARK = 8;
+  localparam int QUIET_FROM = 600;
+  localparam int RESUME_AT = 900;
 
   // partition registers
   localparam logic [7:0] CTRL = 8'h00;
@@ -317,16 +324,22 @@ module ffbr_tb;
   int rx_quick [PORTS];
   int tx_quick [PORTS];
   int tx_stopped [PORTS];
+  logic link_down [PORTS];
+  longint link_back_ps [PORTS];
+  longint tx_back_ps [PORTS];
   int slip_at [PORTS];
   int slip_periods [PORTS];
+  int slip_rate [PORTS];
 
   initial
     for (int b = 0; b < PORTS; b++) begin
       slip_at[b] = -1;
       slip_periods[b] = 0;
+      slip_rate[b] = 2;
       rx_quick[b] = 0;
       tx_quick[b] = 0;
       tx_stopped[b] = 0;
+      link_down[b] = 1'b0;
     end
 
   // rx and tx run at exactly eight core periods, locked as the converter links are, each port at its own phase
@@ -337,11 +350,16 @@ module ffbr_tb;
       wait (clocks_ready);
       #(rx_first_ps[b] / 1000.0);
       forever begin
+        if (link_down[b]) begin
+          while (link_down[b])
+            #(8 * core_ps / 1000.0);
+          link_back_ps[b] = longint'($realtime * 1000.0);
+        end
         if (slip_at[b] >= 0 && sent[b] == slip_at[b]) begin
           rx_quick[b] = slip_periods[b];
           slip_at[b] = -1;
         end
-        half_ps = (rx_quick[b] > 0) ? 2 * core_ps : 4 * core_ps;
+        half_ps = (rx_quick[b] > 0) ? 4 * core_ps / slip_rate[b] : 4 * core_ps;
         if (rx_quick[b] > 0)
           rx_quick[b]--;
         rx_clk[b] = 1'b1;
@@ -357,7 +375,11 @@ module ffbr_tb;
       wait (clocks_ready);
       #(tx_first_ps[b] / 1000.0);
       forever begin
-        if (tx_stopped[b] > 0) begin
+        if (link_down[b]) begin
+          while (link_down[b])
+            #(8 * core_ps / 1000.0);
+          tx_back_ps[b] = longint'($realtime * 1000.0);
+        end else if (tx_stopped[b] > 0) begin
           tx_stopped[b]--;
           #(8 * core_ps / 1000.0);
         end else begin
@@ -979,6 +1001,8 @@ module ffbr_tb;
     logic   low [PORTS];
     int     order [PORTS];
     real    completion;
+    real    completion_after;
+    real    completion_by;
     real    staging_low;
     real    start_mean;
     bit     placed;
@@ -1052,6 +1076,8 @@ module ffbr_tb;
         if (gap < 0.0)
           gap += FRAME;
         completion = phase[order[i]] - gap / 2.0;
+        completion_after = phase[previous];
+        completion_by = phase[previous] + gap;
         placed = 1'b1;
       end
     end
@@ -1059,8 +1085,19 @@ module ffbr_tb;
       fail($sformatf("calibration: latencies spread over %0.1f cycles", highest - lowest));
     if (!placed)
       fail("calibration: no port latched its frame one strobe late next to one without a wait, so the frame completion was not located");
-    else
+    else begin
+      bit in_window;
       $display("calibration: frame completion about %0.1f cycles after a port's start", completion);
+      // the located completion, modulo a frame, must meet the window that the interface gives
+      in_window = 1'b0;
+      for (int shift = -1; shift <= 1; shift++)
+        if (completion_after < real'(COMPLETE_LATEST % FRAME + shift * FRAME) &&
+            completion_by >= real'(COMPLETE_EARLIEST % FRAME + shift * FRAME))
+          in_window = 1'b1;
+      if (!in_window)
+        fail($sformatf("calibration: frames complete %0.1f to %0.1f cycles after a start, modulo a frame, outside %0d to %0d",
+                       completion_after, completion_by, COMPLETE_EARLIEST, COMPLETE_LATEST));
+    end
 
     // the stop after the second calibration meets ports whose last frame was staged for the next
     // period, and the exact comparison after the restart shows that it is never used
@@ -1415,42 +1452,74 @@ module ffbr_tb;
     expect_sticky_clear("after the tx reset");
   endtask
 
-  // R1: channel-edge tone, identity and cross-beam routes, both frame parities
+  // R1: channel-edge tone, identity and cross-beam routes, and odd shifts whose sign the frame parities fix
 
-  // the two regions hold the two ways in which the groups can meet the strobe, and every output
-  // must follow the same one
-  task automatic judge_phases(input string what);
-    int seen;
-    seen = -1;
-    for (int phase = 1; phase >= 0; phase--) begin
-      bit all;
-      all = 1'b1;
-      for (int b = 0; b < PORTS; b++)
-        if (candidate_mismatches[b][phase] != 0)
-          all = 1'b0;
-      if (all)
-        seen = phase;
+  // strobe that latches frame 0 of a port, counted from the strobe restart; the strobe must not fall
+  // inside the window in which the frame may or may not be complete
+  task automatic latching_strobe(input int port, input longint first, input string what, output int strobe);
+    real complete_from;
+    complete_from = to_cycles(start_ps[port]);
+    strobe = -1;
+    for (int k = 1; k < 16 && strobe < 0; k++) begin
+      longint at;
+      at = first + (k - 1) * FRAME;
+      if (real'(at) >= complete_from + COMPLETE_LATEST) begin
+        strobe = k;
+      end else if (real'(at) >= complete_from + COMPLETE_EARLIEST) begin
+        fail($sformatf("%s: strobe %0d comes %0.1f cycles after port %0d started, inside the completion window", what, k,
+                       real'(at) - complete_from, port));
+        break;
+      end
     end
-    for (int b = 0; b < PORTS; b++)
-      $display("%s: port %0d differs from phase 0 in %0d and from phase 1 in %0d samples", what, b,
-               candidate_mismatches[b][0], candidate_mismatches[b][1]);
-    if (seen < 0)
-      fail($sformatf("%s: the outputs follow neither phase of the two beam groups", what));
-    else
-      $display("%s: beams %s meet the strobe at the output frame's parity", what, (seen == 0) ? "0 to 3" : "4 to 7");
   endtask
 
   task automatic test_edge_tone();
-    bring_up(0, 1'b1);
-    start_streams(8'h0F, 2'd0);
+    longint played;
+    longint first;
+    require_vectors();
+    fork
+      load_coefficients();
+      write_map(0, 1'b0);
+    join
+
+    // strobes while every beam is disabled are ignored, so the swap's strobe is the first that the switch
+    // takes; the strobe then stops, because one near the BEAM_ENABLE write may or may not be taken
+    swap_map();
+    expect_field(0, TOP_STATUS, ACTIVE_BANK | SWAP_ARMED, ACTIVE_BANK, "map swap before traffic");
+    strobe_on = 1'b0;
+    enable_ports(8'hFF);
+
+    // beams 4 to 7 start exactly one frame after beams 0 to 3, each at its partner's rx phase, and the
+    // strobes fall half a frame from the completion window, so the second latches frame 0 of beams 0 to 3
     for (int b = 0; b < PORTS; b++)
-      candidates[b] = 4'b0011;
-    arm_checkers(8'hFF, 2'd0, 2'd1);
-    wait_cycles(FRAME);
+      candidates[b] = 4'b0010;
+    arm_checkers(8'hFF, 2'd0, 2'd0);
+    played = cycle;
+    start_streams(8'h0F, 2'd0);
+    wait_rx(3);
+    first = longint'($ceil(to_cycles(start_ps[3]))) + (COMPLETE_EARLIEST + COMPLETE_LATEST) / 2 + FRAME / 2 - FRAME;
+    strobe_next = first;
+    strobe_on = 1'b1;
+    wait_cycle(played + FRAME);
     start_streams(8'hF0, 2'd0);
+    wait_rx(3);
+    for (int b = 0; b < PORTS; b++) begin
+      int expected;
+      int latched;
+      expected = EDGE_FIRST_STROBE + b / 4;
+      latching_strobe(b, first, "edge tone", latched);
+      latched++;
+      if (latched != expected)
+        fail($sformatf("edge tone: frame 0 of port %0d meets strobe %0d of the switch, the vectors assume %0d", b, latched, expected));
+    end
+    $display("edge tone: frame 0 of beams 0 to 3 meets strobe %0d of the switch, of beams 4 to 7 strobe %0d", EDGE_FIRST_STROBE,
+             EDGE_FIRST_STROBE + 1);
+
     wait_cycles(1600 + 40 * FRAME);
     judge_ports(8'hFF, 300, "edge tone");
-    judge_phases("edge tone");
+    for (int b = 0; b < PORTS; b++)
+      if (mismatches[b] != 0 && candidate_mismatches[b][1] == 0)
+        $display("edge tone: port %0d follows the frame parities the other way round", b);
     for (int b = 0; b < PORTS; b++) begin
       real level;
       level = amplitude_db(b, IMPULSE);
@@ -1476,20 +1545,32 @@ module ffbr_tb;
     arm_checkers(8'hFF, 2'd0, 2'd0);
     wait_cycles(1500 + 20 * FRAME);
 
+    // port 5 is disabled, and output 0 loses its top enable in mid-frame while its partition runs on
     ring_write(node_of(5), CTRL, 16'h0000);
     disabled = cycle;
-    hold_checkers(8'h24);
-    judge_ports(8'h24, 150, "before the disable");
+    ring_write(0, BEAM_ENABLE, 16'h00FE);
+    hold_checkers(8'h25);
+    judge_ports(8'h25, 150, "before the disable");
     wait_cycles(10 * FRAME);
     stop_streams(8'h20);
     wait_cycle(disabled + 28 * FRAME);
+    require_zero[0] = 1'b1;
     require_zero[2] = 1'b1;
     require_invalid[5] = 1'b1;
     wait_cycles(15 * FRAME);
+    require_zero[0] = 1'b0;
     require_zero[2] = 1'b0;
     require_invalid[5] = 1'b0;
     $display("disable: output 2 last non-zero sample %0d core cycles after the disable", int'(to_cycles(last_nonzero_ps[2])) - disabled);
+    $display("disable: output 0 last non-zero sample %0d core cycles after its top enable was cleared", int'(to_cycles(last_nonzero_ps[0])) - disabled);
     judge_pins("disabled source");
+
+    // the frame cut by the clear must never follow, so output 0 stays zero until beam 0's second segment
+    if (sent[0] < QUIET_FROM + 20 * TAPS + 10 || sent[0] > RESUME_AT - 20)
+      fail($sformatf("disable: beam 0 at sample %0d when output 0 is enabled again, outside the quiet part", sent[0]));
+    ring_write(0, BEAM_ENABLE, 16'h00FF);
+    align_after[0] = RESUME_AT - 40;
+    arm_checkers(8'h01, 2'd1, 2'd1);
 
     ring_write(node_of(5), CTRL, 16'h0001);
     ring_settle();
@@ -1498,7 +1579,8 @@ module ffbr_tb;
     arm_checkers(8'h24, 2'd1, 2'd1);
     wait_cycles(1500 + 30 * FRAME);
     judge_ports(8'h24, 250, "after re-enable");
-    judge_ports(8'hDB, 1000, "beside the disabled source");
+    judge_ports(8'h01, 150, "after the top enable of output 0 returned");
+    judge_ports(8'hDA, 1000, "beside the disabled source");
     expect_sticky_clear("after the disable");
   endtask
 
@@ -1545,10 +1627,11 @@ module ffbr_tb;
     $display("strobe sweep: %0d strobes, one core cycle later each", FRAME + 1);
     expect_sticky_clear("after the strobe sweep");
 
-    // a link slip at twice the rate fills every rx FIFO during a run of two levels; the full FIFO
-    // drops some samples of the second level, and what it keeps must arrive in order
+    // a link slip at eight times the rate fills every rx FIFO during a run of two levels; the full FIFO
+    // drops some samples of the second level, never overwrites an unread one, and keeps the rest in order
     for (int b = 0; b < PORTS; b++) begin
       slip_periods[b] = OVERFLOW_PERIODS;
+      slip_rate[b] = 8;
       slip_at[b] = OVERFLOW_RUN;
     end
     wait (sent[0] > OVERFLOW_RUN);
@@ -1650,6 +1733,49 @@ module ffbr_tb;
     expect_sticky_clear("after the enable toggles");
     for (int b = 0; b < PORTS; b++)
       expect_field(node_of(b), STATUS, COEF_PENDING | RUNNING, RUNNING, $sformatf("port %0d after the reload", b));
+    link_restart();
+  endtask
+
+  // every link goes down in traffic, the ports are disabled and enabled again before it returns, and each
+  // port must take its first sample on edge 6 or 7 after both its clocks run, which regions 1 to 3 give
+
+  task automatic link_restart();
+    stop_streams(8'hFF);
+    keep_valid[6] = 1'b0;
+    hold_checkers(8'hFF);
+    wait_rx(2);
+    for (int b = 0; b < PORTS; b++)
+      link_down[b] = 1'b1;
+    wait_cycles(2 * FRAME);
+    ring_broadcast(CTRL, 16'h0000);
+    ring_settle();
+    wait_cycles(3 * FRAME);
+    start_streams(8'hFF, 2'd1);
+    ring_broadcast(CTRL, 16'h0001);
+    ring_settle();
+    wait_cycles(LINK_RETURN_CYCLES);
+    for (int b = 0; b < PORTS; b++)
+      link_down[b] = 1'b0;
+    wait_cycles(2 * 8);
+
+    // stream sample i meets rx edge i + 2 after the rx clock returns
+    for (int b = 0; b < PORTS; b++) begin
+      int later;
+      later = 0;
+      while (link_back_ps[b] + later * 8 * core_ps < tx_back_ps[b])
+        later++;
+      candidates[b] = (later == 0) ? 4'b0110 : 4'b1100;
+      $display("link restart: port %0d clocks back at %0.1f (rx) and %0.1f (tx), both run from rx edge %0d", b,
+               to_cycles(link_back_ps[b]), to_cycles(tx_back_ps[b]), later + 1);
+    end
+    arm_checkers(8'hFF, 2'd1, 2'd1);
+    wait_cycles(LINK_MARK * 8 + 2600);
+    judge_candidates(8'hFF, 150, "link restart");
+
+    // the ports ran with both links down until the disable took effect
+    expect_sticky(16'h0009, "link restart");
+    clear_sticky(16'h0009);
+    expect_sticky_clear("after the link restart");
   endtask
 
   // R10: map overrun, refused swap, clear and rewrite, write while armed
