@@ -11,10 +11,10 @@ handled the same way.
 id    severity  failing case                                        fix                                                 covered by
 ====  ========  ==================================================  ==================================================  ========================
 R1    high      The analysis sign on odd channels follows the       The last band_out word carries the source frame's   bench run ``edge_tone``
-                source frame parity and the synthesis its own, so   parity P and the first band_in sample the output
-                with the strobe ten cycles earlier every odd        frame's parity Q. The read path negates odd source
-                channel arrived negated and a tone on a channel     channels where P and Q differ, and odd slots of
-                edge (33.75 MHz) cancelled.                         odd output frames.
+                source frame parity and the synthesis its own, so   parity P. The read path negates odd source
+                with the strobe ten cycles earlier every odd        channels where P and the output frame's parity Q
+                channel arrived negated and a tone on a channel     differ, and odd slots of odd output frames.
+                edge (33.75 MHz) cancelled.
 R2    high      A disabled source stayed latched and was replayed   The switch reads zeros for a source that completed  bench run ``disable_mapped``
                 every frame, and a frozen valid could mark a slot   no frame since the previous strobe or whose top
                 complete with stale words.                          enable is clear. A disable takes effect at a frame
@@ -125,4 +125,23 @@ V3    low       Only band_out_data was said to hold, so a switch    Last and par
                 in three phases of four.
 V4    low       The south edge of the partition was counted as 130  Corrected in the specification.                     this document
                 pins; it carries 132.
+====  ========  ==================================================  ==================================================  ========================
+
+A reading of the design as it stood after both levels were routed and had a
+whole sign-off run found P1 to P3.
+
+====  ========  ==================================================  ==================================================  ========================
+id    severity  failing case                                        fix                                                 covered by
+====  ========  ==================================================  ==================================================  ========================
+P1    medium    The top had rows in the switch band alone, so each  A strip of four rows in each outer margin holds     ``runs/closure_signoff.rst``, the top's whole run
+                rx port buffer stood there and each rx bit ran      every rx and tx port buffer between its pin and
+                about 200 um over its partition and back, while     its partition pin.
+                the tx ports had no buffer.
+P2    low       The output frame parity went over band_in_parity    The path and the pin are removed; the switch        ``runs/rtl_band_parity.rst``
+                and through the inverse transform to an input of    applies the parity before it sends a sample.
+                the synthesis bank that nothing read.
+P3    medium    The output frame parity after a core reset was not  Stated in the interface manual and the model, and   ``runs/top_mutants.rst``
+                stated, so the bench took either sign on routes     the bench checks the exact outcome.
+                with an odd shift, and two of the top's control
+                mutants survived for want of a statement.
 ====  ========  ==================================================  ==================================================  ========================

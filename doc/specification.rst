@@ -310,7 +310,7 @@ The frame strobe is captured in a register at the west end. At each strobe the
 switch latches, for every source beam, its newest complete slot and that
 slot's parity, and toggles the output frame parity Q. Each output then reads
 its 20 mapped subbands from the latched slots, one every four cycles, and
-sends them on ``band_in``, the first with ``band_in_first`` and Q. The read
+sends them on ``band_in``, the first with ``band_in_first``. The read
 path negates a sample (with saturation) when exactly one of two conditions
 holds: the source channel is odd and the source slot's parity P differs from
 Q, or the output slot is odd and Q is 1. The first condition aligns the
@@ -539,6 +539,6 @@ budgets are 7 ns each way. The rx and tx budgets are the specification's
 3.0 ns, since those pins face the converter links directly.
 ``doc/constraints.rst`` gives each budget with its reason.
 
-Each partition has 236 signal pins: 70 on the north edge, 132 on the south
+Each partition has 235 signal pins: 70 on the north edge, 131 on the south
 edge, 17 on the west and 17 on the east, so the south edge, the longest list,
 has a pin pitch of about 1.1 um.
