@@ -56,6 +56,18 @@ T      ``eco-top``, a399a55        ECO        +61.5     0.0       +9.9 at    0  
                                                                   FF
 U      ``eco-top``, a399a55        ECO        +90.3     0.0       +8.8 at    0         0      122,851 (84%)
                                                                   FF
+V      ``route-port``, c283d39     routed     +10.5     0.0       +10.1 at   0         0      7,547 (55%)
+                                                                  FF
+W      ``route-top``, c283d39      routed     not       not run   not run    0         132    not kept
+                                              extracted
+X      ``route-top``, c283d39      routed     not       not run   not run    0         93     not kept
+                                              extracted
+Y      ``eco-top``, c283d39        ECO        +60.0     0.0       +10.3 at   0         0      122,720 (82%)
+                                                                  FF
+Z      ``eco-top``, c283d39        ECO        +58.9     0.0       +11.0 at   0         0      122,821 (82%)
+                                                                  FF
+AA     ``eco-top``, c283d39        ECO        +68.2     0.0       +11.5 at   0         0      123,013 (82%)
+                                                                  FF
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
 The area is that of all instances, macros and partitions included, over the
@@ -99,6 +111,17 @@ joins neighbouring layers. Both were built in folders of their own
 (``PORT=build/port4``, ``TOP=build/top8``) from the flow of e9e8655. Run U is
 run T with the supply grid's via stacks at a wider cut pitch
 (``TOP=build/top9``, flow of 05ba207), which cleared its DRC.
+
+Runs V to AA are the closure of both levels on the RTL without the band parity
+path (``runs/closure_signoff.rst``). Run V is the partition with its frozen
+outline set in its floorplan. Runs W to AA are the top with port buffer strips
+in its outer margins, on run V's abstract: W with a 4.32 um margin, X with a
+2.16 um margin and a taller band, Y with the M8 straps kept off the partition
+edges, Z with the slew repair of the test_mode tree, and AA with the core
+reset's top part bounded to leave the partition its share. From run W on the
+die is 602.6 x 250.6 um. Runs W and X did not close their routes, so the ECO
+stage did not run, and their other figures were not kept. ``make signoff``
+from a clean checkout rebuilt runs V and AA with the same figures.
 
 Polyphase taps
 --------------

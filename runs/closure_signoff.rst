@@ -1,0 +1,121 @@
+Closure: port buffer strips, both levels signed off
+===================================================
+
+This record follows both levels from run U to the final layouts that
+``make signoff`` rebuilt from a clean checkout. The RTL is that of c283d39,
+without the band parity path (``runs/rtl_band_parity.rst``).
+
+Partition (run V)
+-----------------
+
+The partition was rebuilt on the new netlist (``make route-port spef-port``)
+after its floorplan was given the frozen rows and sites. The whole run::
+
+    signoff run signoff/ffbr_port.toml -D stage=route -j 8
+
+ended ``SIGNOFF PASS ffbr_port``, with setup +9.3 ps at SS, hold +9.9 ps at
+FF, IR drop 0.705%, core latency 213.9 ps and skew 20.5 ps. The die area is
+14,245 um2 against the goal of 14,170 to 14,320. The run was repeated with
+``--record`` once the bench had its exact checks (``runs/top_mutants.rst``).
+
+Port buffer strips at the top
+-----------------------------
+
+The top had standard-cell rows in the switch band alone, so every rx port
+buffer stood there, and each rx bit went from its pin over its partition to
+the band and back, while the 264 tx outputs had no buffer. The report that
+the ECO stage now writes (``flow/ffbr_top/port_buffer_report.tcl``) was also
+run on run U's database; it lists the cells between each pin and its
+partition pin, the first one's distance from both, and the routed length:
+
+=====================  =================================  =================================
+figure                 run U                              run AA
+=====================  =================================  =================================
+rx ports (272)         272 buffers in the band, 104 um    272 buffers in the strips, at
+                       from the pin, 213.3 um of wire a   most 4.1 um from either pin, 3.20
+                       port                               um of wire a port
+tx ports (272)         264 outputs without a buffer,      272 buffers in the strips, at
+                       8.1 um of wire a port              most 4.1 um from either pin, 3.17
+                                                          um of wire a port
+=====================  =================================  =================================
+
+Lines of the two reports (``reports/port_buffers_eco.rpt``; port, cells on
+the path, first cell, its place, its distance from the pin and from the
+partition pin, and the routed length, in um)::
+
+    run U:  rx_data_0[0]     2     input6666                 33.426   144.450   104.44   102.28    212.59
+    run U:  tx_data_4[0]     0     -                              -         -        -        -      2.21
+    run AA: rx_data_0[0]     1     input7506                 29.754   249.750     0.88     3.29      4.27
+    run AA: tx_data_4[0]     1     output8027                59.130     0.540     0.66     3.48      3.93
+
+The tx outputs are timed against the link's 3.0 ns budget at SS
+(``reports/eco_tx_outputs.rpt``)::
+
+    209.8  216.1 ^ u_port_0/tx_data[1] (ffbr_port)
+     45.7  261.8 ^ output7910/Y (BUFx2_ASAP7_75t_R)
+           262.2   data arrival time
+    -3000.0 3466.7  output external delay
+           3204.5   slack (MET)
+
+``runs/ffbr_top_strip.png`` shows the tx group of port 4 in the south strip:
+the die pins along the bottom, the buffers in the strip's rows and the
+partition's pins along its edge, with the M7 straps over them.
+
+Runs W to Z
+-----------
+
+Four builds of the top decided the strip. Each ran ``make eco-top spef-top
+PORT_ABSTRACT=route`` on run V's abstract.
+
+Run W gave the top a 4.32 um outer margin with six rows, and kept the band's
+6.48 um margins. The router left 132 violations, all on M6 over the corners
+of output 6's east buffer, and the ECO stage refused to extract. Global
+routing had put that area at 132% of what detailed routing can fill (118% in
+run U). Over every buffer the M6 wires had grown by up to 90%: the placer had
+put the map banks 75 um west of the middle (mean x 226 um against 304 in run
+U), and output 6's read section spread over 120 um. A fence around the map
+banks, tried at placement, spread the read sections instead and lost 2.3 ns.
+
+Run X went back to the 2.16 um margin, with four rows set aside before the
+rows are cut around the blocks and put back after, and took the 4.32 um so
+freed for the band, whose margins grew to 8.64 um. The buffers' corners
+routed, but 93 violations were left on M5 and M6 at the partitions' pins,
+along the strips and the band's edges. The M5 straps reach out to the nearest
+M8 strap, and some M8 straps lay 0.1 um from a partition edge.
+
+Run Y centres the M8 straps 1.08 um above multiples of 2.7 um, which keeps
+them 0.5 um or more from every partition edge and puts a VDD strap over each
+strip's rows; a VSS strap on M6 beside a VDD one joins the strip to the M7
+straps. It routed and went through the ECO with 0 violations. Its whole run
+failed the electrical check on 6 slews of the test_mode tree at SS (0.337 ns
+against 0.32), which the ECO's repair had not seen under case analysis.
+Run Z lifts the case analysis for that repair. Its whole run passed DRC,
+LVS, IR, grid, routing, electrical (the port buffer item included) and the
+die area goal; its bench-based checks ran while the bench was being changed
+and are not counted.
+
+Flat timing on run Z missed the core reset's bound by 17.1 ps at
+``u_port_7/u_port_ctrl.u_core_reset_sync.stage_2``::
+
+    FAIL func SS setup slack -17.1 ps at u_port_7/u_port_ctrl.u_core_reset_sync.stage_2$_DFF_PP0_/RESETN (limit >= 0)
+
+The top's part of the path took 715 ps and the partition's 149 ps plus a
+recovery time of 13 ps, against 833.3 ps. Each level is bounded by the whole
+period from its own pin, and the partition's timing view folds its part into
+a check against its clock latency, so the top saw room to spare. The top now
+bounds the path to the partition pins at 633.3 ps, leaving the partition 200
+ps (``doc/constraints.rst``). That is run AA, on which flat timing passes
+all 70 items.
+
+=========================  ==========  ==========  ==========  ==========  ==========
+figure                     run U       run W       run Y       run Z       run AA
+=========================  ==========  ==========  ==========  ==========  ==========
+die (um)                   602.640 x   602.640 x   602.640 x   602.640 x   602.640 x
+                           246.240     250.560     250.560     250.560     250.560
+router violations          0           132         0           0           0
+setup after ECO, SS        +90.3 ps    not run     +60.0 ps    +58.9 ps    +68.2 ps
+hold after ECO, FF         +8.8 ps     not run     +10.3 ps    +11.0 ps    +11.5 ps
+area (um2, placer's)       122,851     not run     122,720     122,821     123,013
+=========================  ==========  ==========  ==========  ==========  ==========
+
+Run X's figures are left out, since its route did not close.
