@@ -59,9 +59,9 @@ U      ``eco-top``, a399a55        ECO        +90.3     0.0       +8.8 at    0  
 V      ``route-port``, c283d39     routed     +10.5     0.0       +10.1 at   0         0      7,547 (55%)
                                                                   FF
 W      ``route-top``, c283d39      routed     not       not run   not run    0         132    not kept
-                                              extracted
+                                              timed
 X      ``route-top``, c283d39      routed     not       not run   not run    0         93     not kept
-                                              extracted
+                                              timed
 Y      ``eco-top``, c283d39        ECO        +60.0     0.0       +10.3 at   0         0      122,720 (82%)
                                                                   FF
 Z      ``eco-top``, c283d39        ECO        +58.9     0.0       +11.0 at   0         0      122,821 (82%)

@@ -119,3 +119,71 @@ area (um2, placer's)       122,851     not run     122,720     122,821     123,0
 =========================  ==========  ==========  ==========  ==========  ==========
 
 Run X's figures are left out, since its route did not close.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` ran once, in a fresh clone of commit 135aa52 whose
+``build/`` was a new link to an empty folder under ``/var/cache``, with no
+earlier build folder reused. It rebuilt both levels from the RTL to GDS, ran
+the sign-off command whole on each and then every project check. It took
+3,881 s (65 minutes) and ended::
+
+    signoff-port             passed in 1107 s, log build/signoff_steps/signoff-port.log
+    signoff-top              passed in 1839 s, log build/signoff_steps/signoff-top.log
+    check-layout-port        passed in 5 s, log build/signoff_steps/check-layout-port.log
+    check-layout-top         failed in 6 s, log build/signoff_steps/check-layout-top.log
+    flat-timing              passed in 304 s, log build/signoff_steps/flat-timing.log
+    ...
+    test-check-scan-shift-top passed in 4 s, log build/signoff_steps/test-check-scan-shift-top.log
+    18 passed, 1 failed
+
+The two whole runs in it ended::
+
+    SIGNOFF PASS ffbr_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ffbr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Their figures equal those of the record runs in the working checkout
+(``runs/signoff.csv``) to the last digit, all but the RTL simulation's run
+time: both levels rebuild exactly.
+In the clone the command found no locked limits beside the checkout and left
+the lock check out; in the working checkout it passed in both record runs.
+
+=============================  ===================  ===================  =================
+figure                         partition            top                  limit
+=============================  ===================  ===================  =================
+setup slack, SS                +9.3 ps              +73.5 ps             0
+hold slack, FF                 +9.9 ps              +10.3 ps             0
+core clock latency, skew       213.9 ps, 20.5 ps    505.3 ps, 38.4 ps    see below
+IR drop                        0.705%               1.33%                shares 1.0%, 1.5%
+die area                       14,245 um2           150,997 um2          goals
+mutants, control mutants       96.7%, 95.0%         93.3%, 75.0%         85%, 70%
+lines, branches covered        99.6%, 99.2%         99.7%, 99.2%         90%
+power under the workload       27.8 mW              340.5 mW             none
+=============================  ===================  ===================  =================
+
+Latency and skew are the command's, over each level's own registers. Across
+the hierarchy, flat timing gives 580.2 ps of insertion (limit 590) and 69.8 ps
+of skew (limit 100), 19.7 ps inside a partition (limit 80). The idle ratio is
+2.04% in the partition and 4.46% at the top, and the scan shift passes all
+104 chains.
+
+Hold buffers at the top
+-----------------------
+
+The one miss is the top's hold-buffer area::
+
+    FAIL hold_area: 5486 hold buffers of 466.59 um2 are 10.42% of 4478.95 um2 of standard cells, limit under 10%
+
+Run Z had 5.10%. Its netlist differed only by the core reset's new bound,
+which changed synthesis (19,822 cells, 20,147 in run AA) and so the placement
+and the tree. Run AA's tree clocks the reorder buffers 40 ps later than run
+Z's (614.8 to 657.4 ps at SS against 574.2 to 607.0), and a buffer's write
+pins need 50 ps of hold, so the repair after the tree found 1,661 failing
+endpoints instead of 1,287 and added 3,795 buffers instead of 2,401, most of
+them on the map banks, the write buses and the buffers' write pins. A trial
+that left all hold repair to the ECO stage, on a copy of run AA, came to
+9.73% with hold still met (+11.2 ps), which is no cure. The cure lies in the
+reorder buffers' clock: their clock pins are hung on their own buffers beside
+the nearest register leaf, and an earlier branch for them would take most of
+these paths out of hold repair. That change was not made in this round.
