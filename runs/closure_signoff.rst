@@ -185,5 +185,9 @@ them on the map banks, the write buses and the buffers' write pins. A trial
 that left all hold repair to the ECO stage, on a copy of run AA, came to
 9.73% with hold still met (+11.2 ps), which is no cure. The cure lies in the
 reorder buffers' clock: their clock pins are hung on their own buffers beside
-the nearest register leaf, and an earlier branch for them would take most of
-these paths out of hold repair. That change was not made in this round.
+the nearest register leaf, and the tree's skew repair that follows pulls them
+to the registers' arrival. A second trial on a copy hung them one level up
+the tree; the skew repair moved them only 14 to 24 ps earlier, and the area
+came to 9.55% (4,837 buffers), with setup +69.1 ps, hold +12.7 ps and no
+router violation. An earlier branch that the skew repair leaves alone would
+take most of these paths out of hold repair. Neither trial is in the flow.
