@@ -104,6 +104,12 @@ estimate_parasitics -placement
 repair_clock_tree -max_skew 25 -useful_skew 0
 detailed_placement
 
+# the top's own chains, walked again leaf by leaf now that the leaves exist, and checked again from the scan ports
+set scan_ports {96 97 98 99 100 101 102 103}
+source flow/ffbr_top/scan_reorder.tcl
+source flow/common/clock_source.tcl
+source flow/common/check_scan.tcl
+
 # port budgets behind the tree
 set ::clock_tree_built 1
 read_sdc -mode func constraints/ffbr_top_func.sdc

@@ -119,11 +119,12 @@ $(TOP)/scan.done: $(TOP)/scan.inputs
 
 $(TOP)/cts.inputs: $(TOP)/scan.done FORCE
 	$(call hash_inputs,$(TOP)/scan.odb $(PORT_LIB) $(PORT_FAST_LIB) flow/ffbr_top/cts.tcl flow/ffbr_top/clock_report.tcl \
+		flow/ffbr_top/scan_reorder.tcl flow/common/clock_source.tcl flow/common/check_scan.tcl \
 		flow/common/corners.tcl flow/common/check_supplies.tcl $(TOP_SDC),$(TOOL_VERSIONS))
 
 $(TOP)/cts.done: $(TOP)/cts.inputs
 	$(call run_logged,$(TOP_CORNERS_ENV) $(LAYOUT) flow/ffbr_top/cts.tcl,$(TOP)/logs/cts.log)
-	@grep -h 'at the partition pins\|reorder buffer clock pins\|^worst slack\|^tns\|^Design area' $(TOP)/logs/cts.log
+	@grep -h 'at the partition pins\|reorder buffer clock pins\|^scan reorder\|^scan chains:\|^worst slack\|^tns\|^Design area' $(TOP)/logs/cts.log
 	@touch $@
 
 $(TOP)/route.inputs: $(TOP)/cts.done FORCE
