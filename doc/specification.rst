@@ -410,7 +410,11 @@ The modes are ``func`` and ``shift``. In shift mode ``scan_en`` and
 ``test_mode`` holds the root gates open and the reset synchronizers inactive.
 Each partition has 12 chains and the top 8, none over 700 flops. A chain
 passes from one clock domain to the next through a lockup latch. The top
-brings every chain to the west edge.
+brings every chain to the west edge. Chains are stitched by location at
+placement; at the top, each chain segment between lockup latches is walked
+again once the clock tree stands, leaf by leaf, so that neighbours on a chain
+mostly share their clock leaf and shift mode needs few hold buffers. No flop
+changes chain in that step.
 
 Floorplan
 ---------

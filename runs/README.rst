@@ -68,6 +68,8 @@ Z      ``eco-top``, c283d39        ECO        +58.9     0.0       +11.0 at   0  
                                                                   FF
 AA     ``eco-top``, c283d39        ECO        +68.2     0.0       +11.5 at   0         0      123,013 (82%)
                                                                   FF
+AB     ``eco-top``, c283d39        ECO        +70.2     0.0       +13.7 at   0         0      122,738 (82%)
+                                                                  FF
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
 The area is that of all instances, macros and partitions included, over the
@@ -121,7 +123,10 @@ edges, Z with the slew repair of the test_mode tree, and AA with the core
 reset's top part bounded to leave the partition its share. From run W on the
 die is 602.6 x 250.6 um. Runs W and X did not close their routes, so the ECO
 stage did not run, and their other figures were not kept. ``make signoff``
-from a clean checkout rebuilt runs V and AA with the same figures.
+from a clean checkout rebuilt runs V and AA with the same figures. Run AB is
+run AA with the top's scan chains walked again leaf by leaf once the clock
+tree stands, which took the top's hold buffers from 10.42% to 6.28% of its
+cell area.
 
 Polyphase taps
 --------------

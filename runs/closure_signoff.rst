@@ -120,8 +120,8 @@ area (um2, placer's)       122,851     not run     122,720     122,821     123,0
 
 Run X's figures are left out, since its route did not close.
 
-make signoff from a clean checkout
-----------------------------------
+First make signoff from a clean checkout, at 135aa52
+----------------------------------------------------
 
 ``make signoff`` ran once, in a fresh clone of commit 135aa52 whose
 ``build/`` was a new link to an empty folder under ``/var/cache``, with no
@@ -171,23 +171,76 @@ of skew (limit 100), 19.7 ps inside a partition (limit 80). The idle ratio is
 Hold buffers at the top
 -----------------------
 
-The one miss is the top's hold-buffer area::
+The clean run at 135aa52 (below) missed one project check::
 
     FAIL hold_area: 5486 hold buffers of 466.59 um2 are 10.42% of 4478.95 um2 of standard cells, limit under 10%
 
 Run Z had 5.10%. Its netlist differed only by the core reset's new bound,
 which changed synthesis (19,822 cells, 20,147 in run AA) and so the placement
 and the tree. Run AA's tree clocks the reorder buffers 40 ps later than run
-Z's (614.8 to 657.4 ps at SS against 574.2 to 607.0), and a buffer's write
-pins need 50 ps of hold, so the repair after the tree found 1,661 failing
-endpoints instead of 1,287 and added 3,795 buffers instead of 2,401, most of
-them on the map banks, the write buses and the buffers' write pins. A trial
-that left all hold repair to the ECO stage, on a copy of run AA, came to
-9.73% with hold still met (+11.2 ps), which is no cure. The cure lies in the
-reorder buffers' clock: their clock pins are hung on their own buffers beside
-the nearest register leaf, and the tree's skew repair that follows pulls them
-to the registers' arrival. A second trial on a copy hung them one level up
-the tree; the skew repair moved them only 14 to 24 ps earlier, and the area
-came to 9.55% (4,837 buffers), with setup +69.1 ps, hold +12.7 ps and no
-router violation. An earlier branch that the skew repair leaves alone would
-take most of these paths out of hold repair. Neither trial is in the flow.
+Z's (614.8 to 657.4 ps at SS against 574.2 to 607.0). Two trials on copies of
+run AA followed that lead: leaving all hold repair to the ECO stage gave
+9.73%, and hanging the reorder buffers' clock pins one level up the tree gave
+9.55% (4,837 buffers), with setup +69.1 ps and hold +12.7 ps. Neither went
+into the flow, since neither touched the main cause, which a count of the
+buffers by the pin that each chain of them feeds then showed (a script on the
+ECO database, not kept in the project; run AA was rebuilt from c4befed in a
+folder of its own and equalled the clean run's layout):
+
+=============================  ==================  ==================
+pins that the buffers feed     run AA              run AB
+=============================  ==================  ==================
+SI of scan flops               2,812 (249.3 um2)   710 (61.6 um2)
+reorder buffer inputs          882 (68.5 um2)      804 (62.2 um2)
+D of write bus registers       817 (66.4 um2)      826 (66.9 um2)
+D of other registers           193 (16.4 um2)      211 (17.8 um2)
+gates                          782 (66.8 um2)      619 (55.4 um2)
+total                          5,486, 10.42%       3,170, 6.28%
+=============================  ==================  ==================
+
+Half the buffers stood on the scan inputs, 1,789 of them on the two map
+banks' 2,560 flops. A shift path from one map flop to its neighbour on the
+chain, as repaired in run AA, at FF in shift mode::
+
+    362.5  clock network delay (propagated), launch
+     41.9  404.4 v ...g_bank[1].u_map.entries[17]/QN (SDFHx1_ASAP7_75t_R)
+     16.7  421.1 v hold12963/Y (BUFx2_ASAP7_75t_R)
+     ...
+    403.5  clock network delay (propagated), capture
+    -15.3  clock reconvergence pessimism
+      9.1  library hold time
+
+The tree is long at the top, since its registers are balanced against the
+partitions' registers behind their own trees, so the 5% early and late
+derates open 41 ps between launch and capture, and a link whose flops part
+near the root gets only 15 ps of it back. Two flops on one leaf get nearly all
+of it back (45.5 ps on a neighbouring pair in the same report) and meet hold
+with no buffer. The chains were stitched by location before the tree existed,
+and 1,765 of the top's links joined flops on different leaves.
+
+Run AB walks each segment of the top's chains again after the tree
+(``flow/ffbr_top/scan_reorder.tcl``, sourced by ``flow/ffbr_top/cts.tcl``
+before timing repair): the leaves nearest first from the segment's first flop,
+and each leaf's flops nearest first, with the first and last flop of every
+segment kept, so that ports, lockup latches and the rule on synchronizer first
+stages stay as they were. The chains are checked again from the scan ports.
+The stage log reads::
+
+    scan reorder: 3374 links rewired, leaf crossings 1765 before and 558 after, 19 buffers removed
+    scan chains: 104 chains, 5493 flops, every one on a chain
+
+Hold buffers on scan inputs fell from 2,812 to 710, and the total from 5,486
+to 3,170 (6.28%). The flow's ECO stage reads setup +70.2 ps at SS and hold
++13.7 ps at FF in both modes, with 0 router violations. The scan shift check
+passes all 104 chains on run AB's netlist, and flat timing all 70 items
+(setup +13.2 ps, hold +10.1 ps, insertion 575.6 ps, skew 68.8 ps flat).
+
+The top's whole run on run AB, in the working checkout::
+
+    signoff run signoff/ffbr_top.toml -D stage=eco -D abstract=build/ffbr_top/partition -j 8 --record
+
+ended ``SIGNOFF PASS ffbr_top: 29 passed``, with setup +73.9 ps at SS, hold
++13.6 ps at FF, core latency 502.4 ps, skew 38.2 ps, IR drop 1.33%, cell area
+4,204.1 um2 (4,478.9 in run AA) and the mutants at 93.3% and 75.0% as before.
+Its figures are in ``runs/signoff.csv``. The idle ratio of the top reads 4.55%
+on run AB (4.46% on run AA).

@@ -22,16 +22,16 @@ ffbr_top,bench_power_from_ns,15162
 ffbr_top,bench_power_to_ns,18833
 ffbr_top,bench_sample_cycles,8
 ffbr_top,bench_transform_cycles,80
-ffbr_top,cell_area_um2,4478.95
+ffbr_top,cell_area_um2,4204.1
 ffbr_top,core_area_um2,150347
 ffbr_top,die_area_um2,150997
 ffbr_top,excepted_endpoints,626
 ffbr_top,exceptions,17
-ffbr_top,hold_slack_ns,0.010317
+ffbr_top,hold_slack_ns,0.013634
 ffbr_top,max_delays_ns,18.1333
 ffbr_top,period_ns,0.8333
-ffbr_top,power_mw,340.532
-ffbr_top,setup_slack_ns,0.073533
+ffbr_top,power_mw,340.315
+ffbr_top,setup_slack_ns,0.073872
 ffbr_top,synth_cells,20147
 ffbr_top,timed_endpoints,26943
-ffbr_top,wire_length_um,443675
+ffbr_top,wire_length_um,437675
