@@ -171,7 +171,7 @@ of skew (limit 100), 19.7 ps inside a partition (limit 80). The idle ratio is
 Hold buffers at the top
 -----------------------
 
-The clean run at 135aa52 (below) missed one project check::
+The clean run at 135aa52 (above) missed one project check::
 
     FAIL hold_area: 5486 hold buffers of 466.59 um2 are 10.42% of 4478.95 um2 of standard cells, limit under 10%
 
@@ -244,3 +244,72 @@ ended ``SIGNOFF PASS ffbr_top: 29 passed``, with setup +73.9 ps at SS, hold
 4,204.1 um2 (4,478.9 in run AA) and the mutants at 93.3% and 75.0% as before.
 Its figures are in ``runs/signoff.csv``. The idle ratio of the top reads 4.55%
 on run AB (4.46% on run AA).
+
+make signoff from a clean checkout, at da60d04
+----------------------------------------------
+
+``make signoff`` ran once more, in a fresh clone of commit da60d04 beside the
+working checkout, whose ``build/`` was a new link to an empty folder under
+``/var/cache``, with no earlier build folder reused. It rebuilt both levels
+from the RTL to GDS (runs V and AB), ran the sign-off command whole on each
+and then every project check. It took 3,992 s (66.5 minutes) and ended::
+
+    build-port               passed in 237 s, log build/signoff_steps/build-port.log
+    build-top                passed in 349 s, log build/signoff_steps/build-top.log
+    signoff-port             passed in 1172 s, log build/signoff_steps/signoff-port.log
+    signoff-top              passed in 1829 s, log build/signoff_steps/signoff-top.log
+    check-layout-port        passed in 3 s, log build/signoff_steps/check-layout-port.log
+    check-layout-top         passed in 7 s, log build/signoff_steps/check-layout-top.log
+    flat-timing              passed in 259 s, log build/signoff_steps/flat-timing.log
+    idle-ratio-port          passed in 65 s, log build/signoff_steps/idle-ratio-port.log
+    idle-ratio-top           passed in 54 s, log build/signoff_steps/idle-ratio-top.log
+    check-scan-shift         passed in 2 s, log build/signoff_steps/check-scan-shift.log
+    check-scan-shift-top     passed in 3 s, log build/signoff_steps/check-scan-shift-top.log
+    ...
+    test-check-scan-shift-top passed in 4 s, log build/signoff_steps/test-check-scan-shift-top.log
+    19 passed, 0 failed
+
+The two whole runs in it ended::
+
+    SIGNOFF PASS ffbr_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ffbr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+With the clone beside the working checkout, the command found the locked
+limits, and the lock check passed at both levels. The record check compared
+each run's figures with ``runs/signoff.csv`` and passed (20 of 20 items at
+the top), so both levels rebuild exactly.
+
+=============================  ===================  ===================  =================
+figure                         partition            top                  limit
+=============================  ===================  ===================  =================
+setup slack, SS                +9.3 ps              +73.9 ps             0
+hold slack, FF                 +9.9 ps              +13.6 ps             0
+core clock latency, skew       213.9 ps, 20.5 ps    502.4 ps, 38.2 ps    see below
+IR drop                        0.705%               1.33%                shares 1.0%, 1.5%
+die area                       14,245 um2           150,997 um2          goals
+mutants, control mutants       96.7%, 95.0%         93.3%, 75.0%         85%, 70%
+lines, branches covered        99.6%, 99.2%         99.7%, 99.2%         90%
+power under the workload       27.8 mW              340.3 mW             none
+=============================  ===================  ===================  =================
+
+The project's checks in the same run::
+
+    PASS hold_area: 1573 hold buffers of 130.53 um2 are 2.00% of 6540.19 um2 of standard cells, limit under 8%
+    PASS slvt: 3674 of 42683 logic cells are SLVT, 8.61%, limit 28%
+    PASS utilization: 55.0% (7547 um2 of cells, taps and memories over the core's 13723 um2), band 52 to 56%
+    PASS outline: die 146.556 x 97.200 um, 1.508:1, band 1.4 to 1.6
+    PASS hold_area: 3170 hold buffers of 264.03 um2 are 6.28% of 4204.10 um2 of standard cells, limit under 10%
+    PASS slvt: 1022 of 30861 logic cells are SLVT, 3.31%, limit 28%
+    PASS channels: 6 plain channels (6 between partitions), widest 2.196 um (u_port_5 to u_port_6), limit 10 um; ...
+    PASS idle ratio 2.04% (limit 15%)
+    PASS idle ratio 4.55% (limit 15%)
+    flat timing: 70 passed, 0 failed
+    104 passed, 0 failed
+
+Flat timing gives setup +13.2 ps at SS, hold +10.1 ps at FF in both modes,
+575.6 ps of insertion at SS (limit 590) and 68.8 ps of skew across the
+hierarchy (limit 100), 19.7 ps inside a partition (limit 80). The port buffer
+report of the ECO stage reads, for the top::
+
+    rx: 272 ports, 272 with a buffer, first cell at most 4.10 um from its pin and its partition pin, wire 871.5 um in all, 3.20 um a port
+    tx: 272 ports, 272 with a buffer, first cell at most 4.07 um from its pin and its partition pin, wire 862.6 um in all, 3.17 um a port
