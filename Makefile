@@ -418,7 +418,7 @@ include flow/ffbr_top/stages.mk
 SIGNOFF_STEPS := build-port build-top signoff-port signoff-top check-layout-port check-layout-top flat-timing \
 	idle-ratio-port idle-ratio-top check-scan-shift check-scan-shift-top check-unknown \
 	test-floorplan-check test-layout-check test-flat-timing test-idle-ratio test-check-unknown test-check-scan-shift \
-	test-check-scan-shift-top
+	test-check-scan-shift-top test-handoff-check
 SIGNOFF_STEPS_DIR := build/signoff_steps
 SIGNOFF_WHOLE_JOBS := 8
 
@@ -459,6 +459,90 @@ $(filter-out %-build-port %-build-top %-signoff-port %-signoff-top %-check-layou
 	$(SIGNOFF_STEPS:%=signoff-step-%)): signoff-step-%:
 	$(MAKE) --no-print-directory $*
 
+# hand-off views of both levels, from the final layouts that make signoff builds and signs off
+# the partition's abstract and timing views are the ones that the top's sign-off read; the top's own are written
+# the same way, one corner a session from copies of its functional constraints without the port driver and with
+# scan_en free. Each level's constraints are written once for each mode with the budgets resolved on its layout.
+HANDOFF := build/handoff
+HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py
+HANDOFF_SCRIPTS := flow/common/handoff.tcl flow/common/handoff_sdc.tcl flow/common/libraries.tcl flow/common/corners.tcl
+PORT_VIEW_DIR := $(TOP)/partition
+TOP_VIEW_SDC := $(TOP)/handoff_sdc
+PORT_VIEWS_BOTH := PORT_LIB=$(PORT_VIEW_DIR)/ffbr_port_slow.lib PORT_FAST_LIB=$(PORT_VIEW_DIR)/ffbr_port_fast.lib
+
+# level, mode, database, memories, partition views, log folder
+handoff_sdc = $(call run_logged,DB=$(3) SPEF=$(HANDOFF)/$(1)/$(1).spef SDC=constraints/$(1)_$(2).sdc \
+	OUTPUT=$(HANDOFF)/$(1)/$(1)_$(2).sdc MACROS="$(4)" $(5) THREADS=$(TOP_THREADS) $(LAYOUT) flow/common/handoff_sdc.tcl,$(6)/handoff_$(2).log)
+
+# corner, view
+top_view = $(call run_logged,CORNER=$(1) VIEW=$(2) PORT_VIEW_LIB=$(PORT_VIEW_DIR)/ffbr_port_$(2).lib DB=$(TOP)/eco.odb \
+	SPEF=$(HANDOFF)/ffbr_top/ffbr_top.spef SDC=$(TOP_VIEW_SDC)/ffbr_top_func.sdc HANDOFF_DIR=$(HANDOFF)/ffbr_top \
+	MACROS="$(TOP_MACROS)" THREADS=$(TOP_THREADS) $(LAYOUT) flow/ffbr_top/top_view.tcl,$(TOP)/logs/handoff_view_$(2).log)
+
+.PHONY: handoff handoff-views test-handoff-check
+
+handoff:
+	$(MAKE) --no-print-directory handoff-views PORT_ABSTRACT=route
+
+handoff-views: $(PORT)/handoff.done $(TOP)/handoff.done
+	@status=0; for level in ffbr_port ffbr_top; do \
+		$(HANDOFF_CHECK) --level $$level $(HANDOFF)/$$level || status=1; done; exit $$status
+
+$(PORT)/handoff.inputs: $(PORT)/route.done $(PORT_VIEW_DIR)/abstract.done FORCE
+	$(call hash_inputs,$(PORT)/route.odb $(PORT)/ffbr_port.gds $(PORT_VIEW_DIR)/ffbr_port.lef \
+		$(PORT_VIEW_DIR)/ffbr_port_slow.lib $(PORT_VIEW_DIR)/ffbr_port_typical.lib $(PORT_VIEW_DIR)/ffbr_port_fast.lib \
+		$(HANDOFF_SCRIPTS) $(PORT_SDC),$(TOOL_VERSIONS))
+
+$(PORT)/handoff.done: $(PORT)/handoff.inputs
+	@rm -rf $(HANDOFF)/ffbr_port && mkdir -p $(HANDOFF)/ffbr_port
+	cp $(PORT)/ffbr_port.gds $(PORT_VIEW_DIR)/ffbr_port.lef $(PORT_VIEW_DIR)/ffbr_port_slow.lib \
+		$(PORT_VIEW_DIR)/ffbr_port_typical.lib $(PORT_VIEW_DIR)/ffbr_port_fast.lib $(HANDOFF)/ffbr_port/
+	$(call run_logged,DB=$(PORT)/route.odb HANDOFF_DIR=$(HANDOFF)/ffbr_port WRITE_LEF=0 MACROS="$(PORT_MACROS)" \
+		THREADS=$(THREADS) $(LAYOUT) flow/common/handoff.tcl,$(PORT)/logs/handoff.log)
+	$(call handoff_sdc,ffbr_port,func,$(PORT)/route.odb,$(PORT_MACROS),,$(PORT)/logs)
+	$(call handoff_sdc,ffbr_port,shift,$(PORT)/route.odb,$(PORT_MACROS),,$(PORT)/logs)
+	@touch $@
+
+$(TOP)/handoff.inputs: $(TOP)/eco.done $(PORT_VIEW_DIR)/abstract.done FORCE
+	$(call hash_inputs,$(TOP)/eco.odb $(TOP)/ffbr_top.gds $(PORT_VIEW_DIR)/ffbr_port_slow.lib \
+		$(PORT_VIEW_DIR)/ffbr_port_typical.lib $(PORT_VIEW_DIR)/ffbr_port_fast.lib $(HANDOFF_SCRIPTS) \
+		flow/ffbr_top/top_view.tcl $(TOP_SDC),$(TOOL_VERSIONS))
+
+$(TOP)/handoff.done: $(TOP)/handoff.inputs
+	@rm -rf $(HANDOFF)/ffbr_top $(TOP_VIEW_SDC) && mkdir -p $(HANDOFF)/ffbr_top $(TOP_VIEW_SDC)
+	cp $(TOP)/ffbr_top.gds $(HANDOFF)/ffbr_top/
+	$(call run_logged,DB=$(TOP)/eco.odb HANDOFF_DIR=$(HANDOFF)/ffbr_top WRITE_LEF=1 MACROS="$(TOP_MACROS)" \
+		THREADS=$(TOP_THREADS) $(LAYOUT) flow/common/handoff.tcl,$(TOP)/logs/handoff.log)
+	@sed '/^set_case_analysis 0 \[get_ports scan_en\]/d' constraints/ffbr_top_func.sdc > $(TOP_VIEW_SDC)/ffbr_top_func.sdc
+	@if grep -n 'get_ports scan_en' $(TOP_VIEW_SDC)/ffbr_top_func.sdc; then echo "the view constraints still hold scan_en"; exit 1; fi
+	@sed '/^set_driving_cell/d' constraints/ffbr_top_common.sdc > $(TOP_VIEW_SDC)/ffbr_top_common.sdc
+	@if grep -n set_driving_cell $(TOP_VIEW_SDC)/*.sdc; then echo "the view constraints still set a driver"; exit 1; fi
+	$(call top_view,SS,slow)
+	$(call top_view,TT,typical)
+	$(call top_view,FF,fast)
+	$(call handoff_sdc,ffbr_top,func,$(TOP)/eco.odb,$(TOP_MACROS),$(PORT_VIEWS_BOTH),$(TOP)/logs)
+	$(call handoff_sdc,ffbr_top,shift,$(TOP)/eco.odb,$(TOP_MACROS),$(PORT_VIEWS_BOTH),$(TOP)/logs)
+	@touch $@
+
+# the check must refuse a set of views with one planted fault in each of six, and fail nothing else
+HANDOFF_BAD := tests/cases/handoff_bad
+HANDOFF_TEST := build/handoff_test
+
+test-handoff-check:
+	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)
+	@cp -r $(HANDOFF_BAD)/ffbr_port $(HANDOFF_TEST)/
+	@$(PYTHON_EXE) $(HANDOFF_BAD)/make_gds.py $(HANDOFF_TEST)/ffbr_port/ffbr_port.gds
+	@: > $(HANDOFF_TEST)/ffbr_port/ffbr_port_typical.lib
+	@sed 's/^library (ffbr_port_slow)/library (ffbr_port_fast)/' $(HANDOFF_TEST)/ffbr_port/ffbr_port_slow.lib \
+		> $(HANDOFF_TEST)/ffbr_port/ffbr_port_fast.lib
+	@if $(HANDOFF_CHECK) --level ffbr_port $(HANDOFF_TEST)/ffbr_port > $(HANDOFF_TEST)/result.txt; then \
+		echo "the hand-off check passed the bad views"; cat $(HANDOFF_TEST)/result.txt; exit 1; fi
+	@grep '^FAIL' $(HANDOFF_TEST)/result.txt > $(HANDOFF_TEST)/failures.txt || true
+	@if ! diff $(HANDOFF_BAD)/expected_failures.txt $(HANDOFF_TEST)/failures.txt; then \
+		echo "the hand-off check did not fail the planted faults alone"; cat $(HANDOFF_TEST)/result.txt; exit 1; fi
+	@cat $(HANDOFF_TEST)/failures.txt
+	@echo "the hand-off check refused every planted fault and nothing else"
+
 # continuous integration
 # every step runs, past a failure too, and the last line counts the steps that passed and failed; a step left out
 # because one that it needs failed counts as failed
@@ -469,7 +553,7 @@ SIGNOFF_JOBS := 4
 BENCH_CHECKS := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 TEST_STEPS := model unit-port unit-banks unit-fft unit-top bench-port bench-top flow-port check-floorplan \
 	test-floorplan-check equivalence-port early-port early-top check-unknown test-check-unknown check-scan-shift \
-	test-check-scan-shift test-layout-check test-flat-timing test-idle-ratio
+	test-check-scan-shift test-layout-check test-flat-timing test-idle-ratio test-handoff-check
 
 .PHONY: $(TEST_STEPS:%=ci-%)
 
@@ -532,6 +616,9 @@ ci-test-flat-timing:
 
 ci-test-idle-ratio:
 	$(call ci_step,test-idle-ratio,$(MAKE) --no-print-directory test-idle-ratio)
+
+ci-test-handoff-check:
+	$(call ci_step,test-handoff-check,$(MAKE) --no-print-directory test-handoff-check)
 
 ci-check-scan-shift: ci-flow-port
 	$(call ci_step,check-scan-shift,$(MAKE) --no-print-directory check-scan-shift)
