@@ -314,6 +314,47 @@ test-layout-check:
 		{ echo "the layout check failed $$case $$rule, which is not planted"; exit 1; }; done || exit 1; done
 	@echo "the layout check refused both bad layouts for every planted fault and for nothing else"
 
+# pin order of both levels, from the final layouts as they stand, without a rule that could rebuild them, so a
+# missing layout fails. Each document must equal its committed copy in doc/.
+PIN_ORDER = $(PYTHON_EXE) scripts/pin_order.py
+PIN_ORDER_DIR := build/pin_order
+PIN_ORDER_BAD := tests/cases/pin_order_bad
+PIN_ORDER_TEST := build/pin_order_test
+PIN_ORDER_RUN_PORT := run V in ``runs/README.rst``
+PIN_ORDER_RUN_TOP := run AB in ``runs/README.rst``
+
+.PHONY: pin-order test-pin-order
+
+pin-order:
+	@mkdir -p $(PIN_ORDER_DIR)
+	$(PIN_ORDER) --def $(PORT)/route.def --run '$(PIN_ORDER_RUN_PORT)' --output $(PIN_ORDER_DIR)/ffbr_port_pins.rst
+	$(PIN_ORDER) --def $(TOP)/eco.def --run '$(PIN_ORDER_RUN_TOP)' --output $(PIN_ORDER_DIR)/ffbr_top_pins.rst
+	@status=0; for level in ffbr_port ffbr_top; do \
+		if ! diff -u doc/$${level}_pins.rst $(PIN_ORDER_DIR)/$${level}_pins.rst; then \
+			echo "doc/$${level}_pins.rst differs from the pin order of its layout"; status=1; fi; \
+	done; exit $$status
+	@echo "both pin orders equal their copies in doc/"
+
+# every bad case must be refused with exactly its expected line, and the good case must come out as committed
+test-pin-order:
+	@rm -rf $(PIN_ORDER_TEST) && mkdir -p $(PIN_ORDER_TEST)
+	@for case in $$(cd $(PIN_ORDER_BAD) && ls *.def); do test $$case = good.def || \
+		grep -q "^$$case:" $(PIN_ORDER_BAD)/expected_messages.txt || \
+		{ echo "$(PIN_ORDER_BAD)/$$case has no expected message"; exit 1; }; done
+	@while IFS= read -r expected; do \
+		case=$${expected%%:*}; \
+		if $(PIN_ORDER) --def $(PIN_ORDER_BAD)/$$case --output $(PIN_ORDER_TEST)/$${case%.def}.rst \
+			> $(PIN_ORDER_TEST)/$${case%.def}.log 2>&1; then \
+			echo "the pin order passed $$case"; exit 1; fi; \
+		grep -qxF "pin_order: $(PIN_ORDER_BAD)/$$expected" $(PIN_ORDER_TEST)/$${case%.def}.log || \
+			{ echo "the pin order of $$case did not report: $$expected"; cat $(PIN_ORDER_TEST)/$${case%.def}.log; exit 1; }; \
+		echo "$$expected"; \
+	done < $(PIN_ORDER_BAD)/expected_messages.txt
+	@$(PIN_ORDER) --def $(PIN_ORDER_BAD)/good.def --output $(PIN_ORDER_TEST)/good_pins.rst > /dev/null
+	@diff -u $(PIN_ORDER_BAD)/good_pins.rst $(PIN_ORDER_TEST)/good_pins.rst || \
+		{ echo "the pin order of good.def differs from good_pins.rst"; exit 1; }
+	@echo "the pin order refused every planted fault and reproduced good_pins.rst"
+
 # four-state run of the top from power-up, and a shift through every chain of the stitched partition and of the top
 CHECKS ?= build/checks
 SCAN_TOP_NETLIST ?= $(TOP)/eco.v
@@ -418,7 +459,7 @@ include flow/ffbr_top/stages.mk
 SIGNOFF_STEPS := build-port build-top signoff-port signoff-top check-layout-port check-layout-top flat-timing \
 	idle-ratio-port idle-ratio-top check-scan-shift check-scan-shift-top check-unknown \
 	test-floorplan-check test-layout-check test-flat-timing test-idle-ratio test-check-unknown test-check-scan-shift \
-	test-check-scan-shift-top test-handoff-check
+	test-check-scan-shift-top test-handoff-check test-pin-order
 SIGNOFF_STEPS_DIR := build/signoff_steps
 SIGNOFF_WHOLE_JOBS := 8
 
@@ -553,7 +594,8 @@ SIGNOFF_JOBS := 4
 BENCH_CHECKS := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 TEST_STEPS := model unit-port unit-banks unit-fft unit-top bench-port bench-top flow-port check-floorplan \
 	test-floorplan-check equivalence-port early-port early-top check-unknown test-check-unknown check-scan-shift \
-	test-check-scan-shift test-layout-check test-flat-timing test-idle-ratio test-handoff-check
+	test-check-scan-shift test-layout-check test-flat-timing test-idle-ratio test-handoff-check \
+	test-pin-order
 
 .PHONY: $(TEST_STEPS:%=ci-%)
 
@@ -619,6 +661,9 @@ ci-test-idle-ratio:
 
 ci-test-handoff-check:
 	$(call ci_step,test-handoff-check,$(MAKE) --no-print-directory test-handoff-check)
+
+ci-test-pin-order:
+	$(call ci_step,test-pin-order,$(MAKE) --no-print-directory test-pin-order)
 
 ci-check-scan-shift: ci-flow-port
 	$(call ci_step,check-scan-shift,$(MAKE) --no-print-directory check-scan-shift)
