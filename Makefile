@@ -484,10 +484,10 @@ signoff-step-build-port:
 signoff-step-build-top:
 	$(MAKE) --no-print-directory eco-top spef-top PORT_ABSTRACT=route
 signoff-step-signoff-port:
-	signoff run $(PORT_SIGNOFF) -D stage=route -j $(SIGNOFF_WHOLE_JOBS) 2>&1 | tee $(SIGNOFF_STEPS_DIR)/signoff-port.out
+	signoff run $(PORT_SIGNOFF) -j $(SIGNOFF_WHOLE_JOBS) 2>&1 | tee $(SIGNOFF_STEPS_DIR)/signoff-port.out
 	tail -n 1 $(SIGNOFF_STEPS_DIR)/signoff-port.out | grep -q '^SIGNOFF PASS '
 signoff-step-signoff-top:
-	signoff run $(TOP_SIGNOFF) -D stage=eco -D abstract=$(TOP)/partition -j $(SIGNOFF_WHOLE_JOBS) 2>&1 | \
+	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_WHOLE_JOBS) 2>&1 | \
 		tee $(SIGNOFF_STEPS_DIR)/signoff-top.out
 	tail -n 1 $(SIGNOFF_STEPS_DIR)/signoff-top.out | grep -q '^SIGNOFF PASS '
 signoff-step-check-layout-top:
@@ -683,4 +683,4 @@ ci-early-port: ci-check-scan-shift
 # the top is placed on the partition's abstract, so that taps and the paths into the partitions are judged too
 ci-early-top: ci-flow-port
 	$(call ci_step,early-top,$(MAKE) --no-print-directory place-top && \
-		$(call signoff_run,$(TOP_SIGNOFF),$(CI)/early_top,--early $(TOP)/place.def))
+		$(call signoff_run,$(TOP_SIGNOFF),$(CI)/early_top,--early $(TOP)/place.def -D abstract=$(PORT)))

@@ -109,11 +109,10 @@ from = ["u_ring_node.u_cfg_queue.entry_address", "u_ring_node.u_cfg_queue.entry_
 to = ["u_ring_node.u_cfg_queue.pop_address", "u_ring_node.u_cfg_queue.pop_data", "u_ring_node.u_cfg_queue.pop_after_drop"]
 reason = "queue entries, held from the request toggle until the acknowledge returns, and taken by the core only when the synchronized request shows them"
 
-# the flow's build folder and its last stage; a whole run takes the routed
-# database: -D stage=route
+# the flow's build folder and its final stage
 [vars]
 layout = "build/ffbr_port"
-stage = "place"
+stage = "route"
 power_run = "test=workload"
 
 [files]

@@ -1,10 +1,13 @@
 include = "signoff/ffbr_top.limits.toml"
 design = "design.json"
 
+# the flow's build folder, its final stage, the routed partition's abstract and timing views that the top's flow
+# keeps, and the partition's build folder for its GDS. An early run of the placed top takes the placed partition's
+# views: -D abstract=build/ffbr_port
 [vars]
 layout = "build/ffbr_top"
-stage = "place"
-abstract = "build/ffbr_port"
+stage = "eco"
+abstract = "build/ffbr_top/partition"
 partition = "build/ffbr_port"
 
 [[macro]]
