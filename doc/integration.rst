@@ -308,8 +308,8 @@ that the top's sign-off read. The kit's extraction rules hold one RC corner,
 so one SPEF serves all three timing corners, as in the sign-off. The SPEF is
 the flow's own extraction, the one that flat timing reads. It holds the same
 nets as the sign-off's extraction of the same layout, with more capacitance
-(11.1% in total in the partition and 6.5% in the top, on the layouts of
-da60d04). The constraints are written in ps and fF, as their first line
+(11.1% in total in the partition and 6.5% in the top, in the release 1.0
+run). The constraints are written in ps and fF, as their first line
 states, and their budgets refer to register clock pins by name, so they
 serve only with the netlist of the same build. The top's
 netlist and parasitics stop at the partition pins, so every use of them at the
@@ -318,40 +318,41 @@ chip level needs the partition's netlist and parasitics too.
 Measured results
 ----------------
 
-=====================================  =========  ================  ============  ================================
+=====================================  =========  ================  ============  ===========
 figure                                 level      measured          limit         run
-=====================================  =========  ================  ============  ================================
-setup slack at SS                      flat       +13.2 ps          0             ``make signoff`` at da60d04
-hold slack at FF                       flat       +10.1 ps          0             ``make signoff`` at da60d04
-core insertion from the pin at SS      flat       575.6 ps          590 ps        ``make signoff`` at da60d04
-core skew across the block             flat       68.8 ps           100 ps        ``make signoff`` at da60d04
-core skew within a partition           flat       19.7 ps           80 ps         ``make signoff`` at da60d04
-core latency to own registers          partition  213.9 ps          --            ``make signoff`` at da60d04
-core latency to own registers          top        502.4 ps          --            ``make signoff`` at da60d04
-static IR drop per rail                partition  0.705%            1.0% share     ``make signoff`` at da60d04
-static IR drop per rail                top        1.33%             1.5% share     ``make signoff`` at da60d04
-hold buffers over standard-cell area   partition  2.00%             under 8%      ``make signoff`` at da60d04
-hold buffers over standard-cell area   top        6.28%             under 10%     ``make signoff`` at da60d04
-idle over full-load cell power         partition  2.04%             15%           ``make signoff`` at da60d04
-idle over full-load cell power         top        4.55%             15%           ``make signoff`` at da60d04
-power under the workload               partition  27.8 mW           --            ``make signoff`` at da60d04
-power under the workload               top        340.3 mW          --            ``make signoff`` at da60d04
-flops a scan chain                     partition  660 to 667        700           ``make signoff`` at da60d04
-flops a scan chain                     top        684 to 687        700           ``make signoff`` at da60d04
-latency from rx pin to tx pin          top        1,472 cycles      1,600         ``make signoff`` at da60d04
-=====================================  =========  ================  ============  ================================
+=====================================  =========  ================  ============  ===========
+setup slack at SS                      flat       +13.2 ps          0             release 1.0
+hold slack at FF                       flat       +10.1 ps          0             release 1.0
+core insertion from the pin at SS      flat       575.6 ps          590 ps        release 1.0
+core skew across the block             flat       68.8 ps           100 ps        release 1.0
+core skew within a partition           flat       19.7 ps           80 ps         release 1.0
+core latency to own registers          partition  213.9 ps          --            release 1.0
+core latency to own registers          top        502.4 ps          --            release 1.0
+static IR drop per rail                partition  0.705%            1.0% share    release 1.0
+static IR drop per rail                top        1.33%             1.5% share    release 1.0
+hold buffers over standard-cell area   partition  2.00%             under 8%      release 1.0
+hold buffers over standard-cell area   top        6.28%             under 10%     release 1.0
+idle over full-load cell power         partition  2.04%             15%           release 1.0
+idle over full-load cell power         top        4.55%             15%           release 1.0
+power under the workload               partition  27.8 mW           --            release 1.0
+power under the workload               top        340.3 mW          --            release 1.0
+flops a scan chain                     partition  660 to 667        700           release 1.0
+flops a scan chain                     top        684 to 687        700           release 1.0
+latency from rx pin to tx pin          top        1,472 cycles      1,600         release 1.0
+=====================================  =========  ================  ============  ===========
 
-The run is recorded in ``runs/closure_signoff.rst``. The rows marked flat
-come from flat timing, which reads both levels' final netlists and parasitics
-together, whereas the top's own sign-off reads the partitions through their
-timing models. Latency to own registers, IR drop and power are the sign-off
-command's figures for each level. Power is taken at the typical corner under
-the testbench's workload run, and the top's counts each partition at its own
-run's power. The hold-buffer share is the area of the cells inserted by hold
-repair, divided by the level's own standard-cell area. The idle ratio is
-standard-cell power in the testbench's idle run, with every port disabled and
-the clocks running, over that in its workload run, both on the level's final
-netlist with its parasitics at the typical corner. The latency is measured in core cycles at
+The release 1.0 run, at commit 91c0bde, is recorded in
+``runs/release_1.0.rst``. The rows marked flat come from flat timing, which
+reads both levels' final netlists and parasitics together, whereas the top's
+own sign-off reads the partitions through their timing models. Latency to own
+registers, IR drop and power are the sign-off command's figures for each
+level. Power is taken at the typical corner under the testbench's workload
+run, and the top's counts each partition at its own run's power. The hold-
+buffer share is the area of the cells inserted by hold repair, divided by the
+level's own standard-cell area. The idle ratio is standard-cell power in the
+testbench's idle run, with every port disabled and the clocks running, over
+that in its workload run, both on the level's final netlist with its
+parasitics at the typical corner. The latency is measured in core cycles at
 TAPS = 6 by the workload run, with the strobe placed for no alignment wait.
 
 Estimates

@@ -126,7 +126,9 @@ stage did not run, and their other figures were not kept. ``make signoff``
 from a clean checkout rebuilt runs V and AA with the same figures. Run AB is
 run AA with the top's scan chains walked again leaf by leaf once the clock
 tree stands, which took the top's hold buffers from 10.42% to 6.28% of its
-cell area.
+cell area. The release 1.0 run at 91c0bde rebuilt runs V and AB from a fresh
+clone, to the same DEF files, and wrote the hand-off views from them
+(``runs/release_1.0.rst``).
 
 Polyphase taps
 --------------
