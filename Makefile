@@ -483,6 +483,7 @@ signoff-step-build-port:
 	$(MAKE) --no-print-directory route-port spef-port
 signoff-step-build-top:
 	$(MAKE) --no-print-directory eco-top spef-top PORT_ABSTRACT=route
+include flow/ffbr_top/status_eco.mk
 signoff-step-signoff-port:
 	signoff run $(PORT_SIGNOFF) -j $(SIGNOFF_WHOLE_JOBS) 2>&1 | tee $(SIGNOFF_STEPS_DIR)/signoff-port.out
 	tail -n 1 $(SIGNOFF_STEPS_DIR)/signoff-port.out | grep -q '^SIGNOFF PASS '
