@@ -112,6 +112,68 @@ the active bank and the latched frames stay as they were. A swap that is
 armed while every beam is disabled is therefore taken, and counted, at the
 next strobe.
 
+The switch samples ``frame_strobe`` on each rising edge of the core clock at
+which it is open, and takes the strobe at the next edge. In release 1.0 a
+strobe that was sampled on the last edge before the switch closed stayed in
+the sampling register while the switch was closed, and was taken at the first
+edge after it opened again. A swap armed while every beam was disabled then
+opened the switch and was taken at once, without a strobe. From release 1.1 a
+sampled strobe keeps the switch open for the edge that takes it, and a
+strobe that comes while the switch is held open only for that edge is
+ignored, so a swap armed while every beam is disabled waits for the next
+strobe.
+
+Frame strobe supervision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds two sticky bits to STATUS, which show strobes that come
+early or not at all. A counter of core cycles supervises the strobes that the
+switch takes. A strobe that is high on ``frame_strobe`` at rising edge n of
+the core clock, while the switch takes strobes, is taken at edge n + 1, and
+the counter then restarts at 1. At every later edge without a strobe taken
+it counts on by one.
+
+* A strobe taken while the count is 1 to 79 sets STROBE_EARLY at the edge
+  that takes it, which is edge n + 1 for a strobe high at edge n. A strobe
+  80 cycles after the one before is on time.
+* When the count reaches 80 and no strobe is taken at the next edge,
+  STROBE_MISSING is set at that edge, which is 81 edges after the edge at
+  which the last strobe was high. The count then stops until the next strobe
+  taken, which restarts it, so a stopped strobe sets the bit once.
+* Supervision starts at the first strobe taken after a core reset, so neither
+  bit can be set before it. While the switch takes no strobes (every beam
+  disabled for 12 core cycles or more and no swap armed) the count is
+  cleared, and supervision starts again at the first strobe taken after the
+  switch opens, as after a core reset.
+* A STATUS_CLEAR write with a 1 in bit 5 or 6 clears that bit when the write
+  leaves the ring queue in the core domain, as for bit 1. A bit that is set
+  and cleared at the same edge stays set. A core reset clears both bits and
+  the count, and a ring reset leaves them.
+* Reads see both bits through the ring-domain status copy, two ring clock
+  edges after the core edge that sets them, as for the other status bits.
+
+The table gives the bits after each pattern of strobes, with the beams
+enabled throughout unless the case says otherwise. Strobe times are the
+rising core edges at which ``frame_strobe`` is high, counted from the first
+strobe after the core reset, and each bit is set at the edge given.
+
+=============================================  ====================  =======================================
+strobes on ``frame_strobe``                    bits set              edge at which the bit is set
+=============================================  ====================  =======================================
+0, 80, 160 and on every 80                     none
+0, 79                                          STROBE_EARLY          80
+0, 80                                          none
+0, 81                                          STROBE_MISSING        81
+high at 0 to 9 (one strobe held ten cycles)    STROBE_EARLY          2
+0, 79, 80, 160 (an extra pulse)                STROBE_EARLY          80 (and again at 81)
+0, 80, then none (a stopped strobe)            STROBE_MISSING        161, once
+every 80; every beam disabled for 12 cycles    none
+or more and enabled again at any phase of the
+strobe
+every 80; every beam disabled, then a swap     none                  the swap is taken at the first strobe
+armed while every beam is disabled                                   after it is armed
+=============================================  ====================  =======================================
+
 Frame m of a beam is complete in the switch from 276 + 80 m to 290 + 80 m core
 cycles after the rising rx edge on which its port took x[0]. A strobe latches
 the newest complete frame of each beam. A strobe that is high on
@@ -196,8 +258,10 @@ addr           name             access  bits
                                         addr / 20, slot addr mod 20, in the shadow bank
 0xF0           BEAM_ENABLE      RW      7:0 the top's enable of each beam, 0 after core reset
 0xF1           STATUS           R       0 SWAP_ARMED, 1 SWAP_REFUSED (sticky), 2 MAP_DROPPED,
-                                        3 RING_OVERRUN (sticky), 4 ACTIVE_BANK
-0xF2           STATUS_CLEAR     W       a 1 clears bit 1 or 3
+                                        3 RING_OVERRUN (sticky), 4 ACTIVE_BANK,
+                                        5 STROBE_MISSING (sticky, release 1.1),
+                                        6 STROBE_EARLY (sticky, release 1.1)
+0xF2           STATUS_CLEAR     W       a 1 clears bit 1, 3, 5 or 6 (5 and 6 from release 1.1)
 0xF3           MAP_CMD          W       0 SWAP, 1 CLEAR_DROP
 0xFF           ID               R       0x4654
 =============  ===============  ======  ====================================================
