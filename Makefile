@@ -253,6 +253,38 @@ test-flat-timing:
 	done
 	@echo "the flat timing summary refused every planted fault"
 
+# total ground and coupling capacitance of SPEF files
+SPEF_TOTAL = python3 scripts/spef_total.py
+SPEF_TOTAL_BAD := tests/cases/spef_total_bad
+SPEF_TOTAL_TEST = $(CHECKS)/spef_total_bad
+
+.PHONY: test-spef-total
+
+# every bad file must be refused with exactly its expected line, a file short of one net must fail against the
+# whole one, and the good file must give its committed totals
+test-spef-total:
+	@rm -rf $(SPEF_TOTAL_TEST) && mkdir -p $(SPEF_TOTAL_TEST)
+	@for case in $$(cd $(SPEF_TOTAL_BAD) && ls *.spef); do test $$case = good.spef || test $$case = missing_net.spef || \
+		grep -q "^$$case:" $(SPEF_TOTAL_BAD)/expected_messages.txt || \
+		{ echo "$(SPEF_TOTAL_BAD)/$$case has no expected message"; exit 1; }; done
+	@while IFS= read -r expected; do \
+		case=$${expected%%:*}; \
+		if $(SPEF_TOTAL) $(SPEF_TOTAL_BAD)/$$case > $(SPEF_TOTAL_TEST)/$${case%.spef}.log 2>&1; then \
+			echo "the SPEF total passed $$case"; exit 1; fi; \
+		grep -qxF "spef_total: $(SPEF_TOTAL_BAD)/$$expected" $(SPEF_TOTAL_TEST)/$${case%.spef}.log || \
+			{ echo "the SPEF total of $$case did not report: $$expected"; cat $(SPEF_TOTAL_TEST)/$${case%.spef}.log; exit 1; }; \
+		echo "$$expected"; \
+	done < $(SPEF_TOTAL_BAD)/expected_messages.txt
+	@if $(SPEF_TOTAL) --same-nets $(SPEF_TOTAL_BAD)/good.spef $(SPEF_TOTAL_BAD)/missing_net.spef \
+		> $(SPEF_TOTAL_TEST)/missing_net.log 2>&1; then echo "the SPEF total passed missing_net.spef"; exit 1; fi
+	@grep -qxF "spef_total: $(SPEF_TOTAL_BAD)/missing_net.spef and $(SPEF_TOTAL_BAD)/good.spef differ in 1 net, such as data_out" \
+		$(SPEF_TOTAL_TEST)/missing_net.log || { echo "missing_net.spef was not refused for its net"; \
+		cat $(SPEF_TOTAL_TEST)/missing_net.log; exit 1; }
+	@$(SPEF_TOTAL) $(SPEF_TOTAL_BAD)/good.spef > $(SPEF_TOTAL_TEST)/good.log
+	@grep -qxF "$(SPEF_TOTAL_BAD)/$$(cat $(SPEF_TOTAL_BAD)/good.txt)" $(SPEF_TOTAL_TEST)/good.log || \
+		{ echo "the totals of good.spef differ from good.txt"; cat $(SPEF_TOTAL_TEST)/good.log; exit 1; }
+	@echo "the SPEF total refused every planted fault and gave the totals of good.spef"
+
 # idle standard-cell power against the workload's at each level, from gate-level runs of the top bench on the
 # level's netlist as it stands, without a rule that could rebuild it. IDLE_NETLIST names another netlist.
 IDLE_BAD := tests/cases/idle_ratio_bad

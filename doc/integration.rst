@@ -307,13 +307,79 @@ in a session that loads its corner alone. The partition's models are the ones
 that the top's sign-off read. The kit's extraction rules hold one RC corner,
 so one SPEF serves all three timing corners, as in the sign-off. The SPEF is
 the flow's own extraction, the one that flat timing reads. It holds the same
-nets as the sign-off's extraction of the same layout, with more capacitance
-(11.1% in total in the partition and 6.5% in the top, in the release 1.0
-run). The constraints are written in ps and fF, as their first line
+nets as the sign-off's extraction of the same layout, with more capacitance,
+as the next section describes. The constraints are written in ps and fF, as their first line
 states, and their budgets refer to register clock pins by name, so they
 serve only with the netlist of the same build. The top's
 netlist and parasitics stop at the partition pins, so every use of them at the
 chip level needs the partition's netlist and parasitics too.
+
+Parasitics of the hand-off SPEF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SPEF comes from the router's own extractor
+(``flow/common/write_spef.tcl``), while the sign-off command extracts the
+same layout with OpenROAD's. Both read the kit's ``rcx_patterns.rules``,
+whose single model serves every corner, and both ground a coupling below
+0.1 fF. The totals below add every capacitance of every net, so a coupling
+capacitor counts once in each of its two nets, as the per-net totals of the
+file and the timer count it (``scripts/spef_total.py``).
+
+=========  ===========  ===========  ==========  ===========  ===========  ==========  ==========
+level      hand-off     ground       coupling    sign-off     ground       coupling    difference
+           total                                 total
+=========  ===========  ===========  ==========  ===========  ===========  ==========  ==========
+partition  30.46 pF     25.87 pF     4.58 pF     27.41 pF     16.04 pF     11.37 pF    +11.1%
+top        78.30 pF     43.77 pF     34.52 pF    73.53 pF     29.55 pF     43.98 pF    +6.5%
+=========  ===========  ===========  ==========  ===========  ===========  ==========  ==========
+
+The difference lies in the extractors, not in their settings. The router's
+extraction with the sign-off's via resistances, process corner, single
+thread and OpenROAD's defaults for coupling reach, context depth and
+resistance limit gives the same totals to the last digit. OpenROAD with the
+flow's settings gives the sign-off's totals, and with the sign-off's settings
+it writes the sign-off's file again, apart from the date. The router's
+extractor counts metal that OpenROAD's leaves out: the obstructions inside
+the standard cells, which it takes as grounded metal below the M2 wiring,
+and the via cuts and the patches at pins. Taking these out of copies of the
+layouts accounts for the following parts. The copies without vias have open
+nets, so the via part is approximate.
+
+========================================  ==========  ==========
+part of the difference                    partition   top
+========================================  ==========  ==========
+obstructions inside the standard cells    1.07 pF     0.95 pF
+via cuts and pin patches                  0.84 pF     0.92 pF
+rest of the wiring, not traced            1.13 pF     2.90 pF
+========================================  ==========  ==========
+
+Note that OpenROAD's total rises to 27.98 pF in the partition and 75.86 pF
+in the top when its coupling threshold is zero, whereas the router's stays
+the same at 0, 0.1 and 1 fF. The flat timing session grounds every coupling,
+so only the per-net totals reach the slacks.
+
+Flat timing was run with the sign-off's parasitics in place of the hand-off
+SPEF, on the same netlists. The sign-off command writes one file per corner,
+and for these layouts the three are the same file, so its SS file served
+every session.
+
+=========================================  ================  ================
+figure, worst over both modes              hand-off SPEF     sign-off SPEF
+=========================================  ================  ================
+setup slack at SS                          +13.2 ps          +16.5 ps
+hold slack at FF                           +10.1 ps          +9.9 ps
+hold slack at TT                           +16.2 ps          +16.1 ps
+core insertion from the pin at SS          575.6 ps          582.3 ps
+core skew across the block at SS           68.8 ps           64.4 ps
+=========================================  ================  ================
+
+The hand-off column is the release 1.0 run, which run AC of
+``runs/README.rst`` repeated to the same figures, and the sign-off column is
+run AC (``runs/f2_parasitics.rst``). Setup against the hand-off SPEF is the
+more cautious figure, while hold is 0.2 ps lower with the sign-off's
+parasitics, and every figure stays within its limit. The extraction of release
+1.0 stays as it is, since the partition's timing views and the top's stages
+were built on it.
 
 Measured results
 ----------------

@@ -70,6 +70,8 @@ AA     ``eco-top``, c283d39        ECO        +68.2     0.0       +11.5 at   0  
                                                                   FF
 AB     ``eco-top``, c283d39        ECO        +70.2     0.0       +13.7 at   0         0      122,738 (82%)
                                                                   FF
+AC     ``flat-timing``, 91c0bde    flat       +16.5     0.0       +9.9 at    not run   not    release layouts
+       with sign-off SPEF          timing                         FF                   run
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
 The area is that of all instances, macros and partitions included, over the
@@ -129,6 +131,11 @@ tree stands, which took the top's hold buffers from 10.42% to 6.28% of its
 cell area. The release 1.0 run at 91c0bde rebuilt runs V and AB from a fresh
 clone, to the same DEF files, and wrote the hand-off views from them
 (``runs/release_1.0.rst``).
+
+Run AC is flat timing of the release layouts (runs V and AB) with the sign-off
+command's parasitics in place of the flow's. Its setup and hold are flat
+figures, the worst over both modes, where the other rows give each level's
+own. ``runs/f2_parasitics.rst`` has the record.
 
 Polyphase taps
 --------------
