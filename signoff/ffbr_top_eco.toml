@@ -172,3 +172,26 @@ from = ["scan_in"]
 to = ["u_port_*.scan_in"]
 modes = ["func"]
 reason = "the chain inputs pass straight to the partitions, where each chain's first flop takes its scan input only while scan_en is 1; in the functional mode scan_en holds every chain input at 0 inside the partition"
+
+# the release 1.0 top is patched in place: every placed cell, the pins and the clock tree stay, and the new
+# flops join the clock tree at leaves of their own branches
+[frozen]
+start = "build/ffbr_top/eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_top_ctrl.strobe_count*", "u_top_ctrl.strobe_missing*", "u_top_ctrl.strobe_early*", "u_top_ctrl.u_status_sync.stage_1?1[23]*", "u_top_ctrl.u_status_sync.q?1[23]*"]
+reason = "the thirteen registers of the strobe supervision are new and join the clock tree at leaves of their own branches: the ungated core clock of u_top_ctrl and ring_clk"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "nets_rerouted"
