@@ -96,8 +96,7 @@
       "+test=idle",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_rx",
-      "+test=reset_tx",
+      "+test=reset_link",
       "+test=edge_tone",
       "+test=disable_mapped",
       "+test=strobe_sweep",

@@ -178,7 +178,7 @@ reason = "the chain inputs pass straight to the partitions, where each chain's f
 [frozen]
 start = "build/ffbr_top/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_top_ctrl.strobe_count*", "u_top_ctrl.strobe_missing*", "u_top_ctrl.strobe_early*", "u_top_ctrl.u_status_sync.stage_1?1[23]*", "u_top_ctrl.u_status_sync.q?1[23]*"]
+except = ["u_top_ctrl.strobe_count*", "u_top_ctrl.strobe_missing*", "u_top_ctrl.strobe_early*", "u_top_ctrl.u_status_sync.stage_1[12]*", "u_top_ctrl.u_status_sync.stage_1[13]*", "u_top_ctrl.u_status_sync.q[12]*", "u_top_ctrl.u_status_sync.q[13]*"]
 reason = "the thirteen registers of the strobe supervision are new and join the clock tree at leaves of their own branches: the ungated core clock of u_top_ctrl and ring_clk"
 
 [[goal]]
@@ -195,3 +195,57 @@ max = 200
 
 [[goal]]
 figure = "nets_rerouted"
+
+# the mutant draw reaches no line that the release 1.1 patch adds or changes, so each of these faults, planted in
+# the patched sources, must fail the bench
+[[fault]]
+patch = "tests/cases/eco_faults/gate_without_strobe.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/supervision_always_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/strobe_sampled_closing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/strobe_never_taken.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/clear_bit5_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/status_copy_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/status_read_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/early_on_time.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/missing_on_time.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/count_kept_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/count_runs_on.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/clear_before_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_faults/missing_cleared_by_bit6.patch"
+fails = "bench"

@@ -21,6 +21,14 @@ module ffbr_tb;
   localparam int LINK_MARK = 8;
   localparam int QUIET_FROM = 600;
   localparam int RESUME_AT = 900;
+  localparam int RING_PS = 10000;
+  localparam int RING_FIRST_PS = 3137;
+  localparam int CUT_PHASE = 68;
+  localparam int CUT_SPREAD = 2;
+  localparam int CUT_FLUSH = 1400;
+  localparam int CUT_QUIET = 1000;
+  localparam int CUT_LEAD = 5 * FRAME + 3;
+  localparam int HOLD_PULSE = 16;
 
   // partition registers
   localparam logic [7:0] CTRL = 8'h00;
@@ -288,7 +296,7 @@ module ffbr_tb;
   function automatic int rx_phase(input int port);
     if (test == "enable_toggle")
       return (5 * port + 3) % 8;
-    if (test == "reset_rx" || test == "reset_tx")
+    if (test == "reset_link")
       return (3 * port + 1) % 8;
     return (2 * port) % 8;
   endfunction
@@ -398,12 +406,12 @@ module ffbr_tb;
   // the ring clock is left free-running at 10 ns, so its phase drifts against the core
   initial begin
     ring_clk = 1'b0;
-    #3.137;
+    #(RING_FIRST_PS / 1000.0);
     forever begin
       ring_clk = 1'b1;
-      #5.0;
+      #(RING_PS / 2000.0);
       ring_clk = 1'b0;
-      #5.0;
+      #(RING_PS / 2000.0);
     end
   end
 
@@ -441,18 +449,22 @@ module ffbr_tb;
   longint strobe_next;
   int     strobe_period;
   logic   strobe_on;
+  logic   strobe_high;
   int     strobe_count;
 
   initial begin
     frame_strobe = 1'b0;
     strobe_on = 1'b0;
+    strobe_high = 1'b0;
     strobe_period = FRAME;
     strobe_next = 0;
     strobe_count = 0;
   end
 
   always @(negedge core_clk) begin
-    if (strobe_on && cycle == strobe_next) begin
+    if (strobe_high) begin
+      frame_strobe = 1'b1;
+    end else if (strobe_on && cycle == strobe_next) begin
       frame_strobe = 1'b1;
       strobe_count++;
       strobe_next = strobe_next + strobe_period;
@@ -460,6 +472,14 @@ module ffbr_tb;
       frame_strobe = 1'b0;
     end
   end
+
+  // one strobe alone, high at the rising edge that ends core cycle at
+  task automatic single_strobe(input longint at);
+    strobe_next = at;
+    strobe_on = 1'b1;
+    wait_cycle(at + 1);
+    strobe_on = 1'b0;
+  endtask
 
   // a new phase only ever delays the next strobe, since an early strobe cuts short the output frame in progress
   task automatic set_strobe_phase(input int phase);
@@ -477,6 +497,7 @@ module ffbr_tb;
   logic [15:0] packet_header [PACKETS];
   logic [15:0] packet_data [PACKETS];
   longint      packet_start [PACKETS];
+  longint      packet_cycle [PACKETS];
   logic [15:0] read_value [PACKETS];
   int          queued;
   int          driven;
@@ -517,6 +538,11 @@ module ffbr_tb;
       ring_in_data = '0;
     end
   end
+
+  // core cycle count at the ring edge that takes each header
+  always @(posedge ring_clk)
+    if (driver_data_next)
+      packet_cycle[driven] = cycle;
 
   function automatic logic [15:0] returned_header(input logic [15:0] header);
     logic [3:0] hop;
@@ -600,6 +626,39 @@ module ffbr_tb;
     int serial;
     ring_send(node, OP_WRITE, address, data, 1'b1, serial);
   endtask
+
+  // a write whose header meets the ring edge that sets ring_cycle to start
+  task automatic ring_write_at(input int node, input logic [7:0] address, input logic [15:0] data, input longint start,
+                               output int serial);
+    if (start < ring_cycle + 2 || start < last_start + 2 || start < node_free[node])
+      fail($sformatf("ring write to node %0d address %02h cannot start at ring cycle %0d", node, address, start));
+    node_free[node] = start + 3;
+    last_start = start;
+    serial = queued;
+    packet_header[queued] = {4'(node), OP_WRITE, 2'b00, address};
+    packet_data[queued] = data;
+    packet_start[queued] = start;
+    queued++;
+    while (driven <= serial)
+      @(negedge ring_clk);
+  endtask
+
+  // rising core edges before a time, and the distance to the nearest one
+  function automatic longint core_cycle_at(input longint ps);
+    if (ps <= core_low_ps)
+      return 0;
+    return (ps - core_low_ps - 1) / core_ps + 1;
+  endfunction
+
+  function automatic int core_edge_distance(input longint ps);
+    int offset;
+    offset = int'((ps - core_low_ps) % core_ps);
+    return (offset < core_ps - offset) ? offset : core_ps - offset;
+  endfunction
+
+  function automatic longint ring_edge_ps(input longint index);
+    return RING_FIRST_PS + (index - 1) * RING_PS;
+  endfunction
 
   task automatic ring_broadcast(input logic [7:0] address, input logic [15:0] data);
     int serial;
@@ -1390,9 +1449,10 @@ module ffbr_tb;
     expect_sticky_clear("after the ring reset");
   endtask
 
-  // reset of one beam's rx domain in mid-traffic
+  // rx reset of one beam and tx reset of another in the same traffic
 
-  task automatic test_reset_rx();
+  task automatic test_reset_link();
+    longint released;
     bring_up(-1, 1'b0);
     reset_at[3] = 380;
     reset_length[3] = 30;
@@ -1401,39 +1461,21 @@ module ffbr_tb;
     other_region[3] = 2'd1;
     wait (sent[3] >= 392);
     expect_field(node_of(3), STATUS, RUNNING | 16'h0003, RUNNING, "port 3 status during its rx reset");
-    wait_cycle(cycle + (800 - sent[3]) * 8 + 1600);
-    other_used = 0;
-    judge_ports(8'hFF, 400, "rx reset");
-    if (other_used != 0)
-      $display("reset_rx: port 3 resumed one sample later than before the reset");
-    else
-      $display("reset_rx: port 3 resumed at its former alignment");
-    expect_sticky_clear("after the rx reset");
-    expect_field(node_of(3), STATUS, RUNNING, RUNNING, "port 3 running after its rx reset");
-  endtask
-
-  // reset of one beam's tx domain in mid-traffic
-
-  task automatic test_reset_tx();
-    longint released;
-    bring_up(-1, 1'b0);
-    start_streams(8'hFF, 2'd0);
-    arm_checkers(8'hFF, 2'd0, 2'd0);
-    wait_cycles(1500 + 25 * FRAME);
 
     // the checker reads at the falling edge what the rising edge before launched, so
     // setting the requirement after the first edge judges tx_valid as the second edge samples it
+    wait (sent[5] >= 440);
     @(negedge tx_clk[5]);
     compare[5] = 1'b0;
     count_gaps[5] = 1'b0;
     tx_rst_n[5] = 1'b0;
-    $display("reset_tx: tx_rst_n_5 low at %0t", $realtime);
+    $display("reset_link: tx_rst_n_5 low at %0t", $realtime);
     @(posedge tx_clk[5]);
     require_invalid[5] = 1'b1;
     repeat (20) @(negedge tx_clk[5]);
     tx_rst_n[5] = 1'b1;
     released = cycle;
-    $display("reset_tx: tx_rst_n_5 high at %0t", $realtime);
+    $display("reset_link: tx_rst_n_5 high at %0t", $realtime);
 
     // low up to the synchronizer's release on the second rising edge
     repeat (3) @(posedge tx_clk[5]);
@@ -1442,14 +1484,20 @@ module ffbr_tb;
     while (tx_valid[5] !== 1'b1 && cycle < released + 400)
       @(negedge tx_clk[5]);
     if (tx_valid[5] !== 1'b1)
-      fail("reset_tx: port 5 did not send again within 400 core cycles of the reset");
-    $display("reset_tx: port 5 sent again %0d core cycles after the reset ended", cycle - released);
+      fail("reset_link: port 5 did not send again within 400 core cycles of the tx reset");
+    $display("reset_link: port 5 sent again %0d core cycles after the tx reset ended", cycle - released);
     count_gaps[5] = 1'b1;
 
-    wait_cycles(30 * FRAME);
-    judge_ports(8'hFF, 400, "tx reset");
+    wait_cycle(cycle + (800 - sent[3]) * 8 + 1600);
+    other_used = 0;
+    judge_ports(8'hFF, 400, "rx and tx reset");
+    if (other_used != 0)
+      $display("reset_link: port 3 resumed one sample later than before its rx reset");
+    else
+      $display("reset_link: port 3 resumed at its former alignment");
     judge_pins("tx reset");
-    expect_sticky_clear("after the tx reset");
+    expect_sticky_clear("after the rx and tx resets");
+    expect_field(node_of(3), STATUS, RUNNING, RUNNING, "port 3 running after its rx reset");
   endtask
 
   // R1: channel-edge tone, identity and cross-beam routes, and odd shifts whose sign the frame parities fix
@@ -1534,6 +1582,7 @@ module ffbr_tb;
 
   task automatic test_disable_mapped();
     longint disabled;
+    longint origin_ps;
     bring_up(0, 1'b1);
 
     // the map goes into the other bank too, so that the run reads bank 0 after a second swap
@@ -1543,6 +1592,7 @@ module ffbr_tb;
 
     start_streams(8'hFF, 2'd0);
     arm_checkers(8'hFF, 2'd0, 2'd0);
+    origin_ps = start_ps[0];
     wait_cycles(1500 + 20 * FRAME);
 
     // port 5 is disabled, and output 0 loses its top enable in mid-frame while its partition runs on
@@ -1582,6 +1632,103 @@ module ffbr_tb;
     judge_ports(8'h01, 150, "after the top enable of output 0 returned");
     judge_ports(8'hDA, 1000, "beside the disabled source");
     expect_sticky_clear("after the disable");
+    cut_sweep(origin_ps);
+  endtask
+
+  // the clear of output 0's top enable meets each core cycle within CUT_SPREAD of the one in which the output
+  // frame's last sample is due, with the same two frames of beam 0 each time; the cut frame must never follow,
+  // so the output stays zero after the bit is set again
+  int cut_samples;
+
+  always @(negedge tx_clk[0])
+    if (tx_valid[0] === 1'b1 && tx_data[0] !== '0)
+      cut_samples++;
+
+  task automatic cut_sweep(input longint origin_ps);
+    int samples [2 * CUT_SPREAD + 1];
+    int fewest;
+    int sent_from;
+    int cut_to;
+
+    for (int b = 0; b < PORTS; b++)
+      keep_valid[b] = 1'b1;
+    stop_streams(8'hFF);
+    hold_checkers(8'hFF);
+    wait_cycles(2 * CUT_FLUSH);
+    for (int offset = -CUT_SPREAD; offset <= CUT_SPREAD; offset++) begin
+      longint start;
+      longint header;
+      longint strobe_cut;
+      longint first_ps;
+      real    lead;
+      int     serial;
+
+      // the header's ring edge fixes the cycle in which the write takes effect, and the strobe phase places the
+      // frame's last sample against it. Beam 0 restarts on a frame boundary of its port, so that every clear
+      // meets the same frames, and the cut strobe latches frame 1, half a frame from its completion window
+      start = ring_cycle + 70;
+      forever begin
+        header = core_cycle_at(ring_edge_ps(start));
+        strobe_cut = header - CUT_PHASE - offset;
+        lead = real'(strobe_cut - CUT_LEAD) - to_cycles(origin_ps);
+        lead = lead - FRAME * $floor(lead / FRAME + 0.5);
+        if (core_edge_distance(ring_edge_ps(start)) >= 100 && lead >= -4.0 && lead < 4.0)
+          break;
+        start++;
+      end
+      set_strobe_phase(int'(strobe_cut % FRAME));
+      first_ps = origin_ps + longint'($floor((real'(strobe_cut - CUT_LEAD) - to_cycles(origin_ps)) / FRAME + 0.5)) * FRAME * core_ps;
+      if (strobe_next > strobe_cut - 3 * FRAME || to_cycles(first_ps) < real'(cycle + 16))
+        fail($sformatf("enable cut %0d: the clear was planned too late", offset));
+
+      while ($realtime * 1000.0 < real'(first_ps - 8 * core_ps))
+        @(negedge core_clk);
+      cut_samples = 0;
+      start_streams(8'h01, 2'd0);
+      ring_write_at(0, BEAM_ENABLE, 16'h00FE, start, serial);
+      if (packet_cycle[serial] != header)
+        fail($sformatf("enable cut %0d: BEAM_ENABLE header met core cycle %0d, planned %0d", offset, packet_cycle[serial], header));
+      stop_streams(8'h01);
+      if (start_ps[0] < first_ps - 1000 || start_ps[0] > first_ps + 1000)
+        fail($sformatf("enable cut %0d: beam 0 started at %0d ps, planned %0d ps", offset, start_ps[0], first_ps));
+      lead = real'(strobe_cut) - to_cycles(start_ps[0]);
+      if (lead < COMPLETE_LATEST + FRAME || lead >= COMPLETE_EARLIEST + 2 * FRAME)
+        fail($sformatf("enable cut %0d: the strobe comes %0.1f cycles after the stream starts, so it does not latch frame 1",
+                       offset, lead));
+
+      wait_cycle(header + CUT_FLUSH);
+      samples[offset + CUT_SPREAD] = cut_samples;
+      $display("enable cut %0d: clear sent at core cycle %0d, %0d cycles after the strobe, output 0 sent %0d non-zero samples",
+               offset, header, header - strobe_cut, cut_samples);
+      require_zero[0] = 1'b1;
+      ring_write(0, BEAM_ENABLE, 16'h00FF);
+      wait_cycles(CUT_QUIET);
+      require_zero[0] = 1'b0;
+    end
+
+    // a sent frame adds at least one frame of ten samples to the fewest; the sweep must hold the last clear
+    // that drops the frame and the first that does not
+    fewest = samples[0];
+    for (int i = 1; i <= 2 * CUT_SPREAD; i++)
+      if (samples[i] < fewest)
+        fewest = samples[i];
+    cut_to = -CUT_SPREAD - 1;
+    sent_from = CUT_SPREAD + 1;
+    for (int i = 2 * CUT_SPREAD; i >= 0; i--)
+      if (samples[i] < fewest + 10 && cut_to < -CUT_SPREAD)
+        cut_to = i - CUT_SPREAD;
+    for (int i = 0; i <= 2 * CUT_SPREAD; i++)
+      if (samples[i] >= fewest + 10 && sent_from > CUT_SPREAD)
+        sent_from = i - CUT_SPREAD;
+    if (fewest == 0)
+      fail("enable cut: output 0 carried no data before a clear");
+    else if (sent_from != cut_to + 1 || cut_to == -CUT_SPREAD - 1 || sent_from == CUT_SPREAD + 1)
+      fail($sformatf("enable cut: the frame is dropped up to clear %0d and sent from clear %0d, so the sweep misses the last sample",
+                     cut_to, sent_from));
+    else
+      $display("enable cut: the frame in progress is dropped up to clear %0d and sent from clear %0d", cut_to, sent_from);
+    judge_pins("enable cut");
+    expect_sticky_clear("after the enable cuts");
   endtask
 
   // R5: the strobe walks through every phase against the sources
@@ -1872,6 +2019,72 @@ module ffbr_tb;
     expect_sticky_clear("after the map run");
   endtask
 
+  // a swap armed while every beam is disabled, after the switch closed on an edge that sampled a strobe, must
+  // wait for the next strobe; the strobe is first held high across the closing, then sent as one pulse at each
+  // cycle around the last edge at which the switch is open
+
+  task automatic strobe_hold_case(input int pulse, input string what);
+    longint      start;
+    longint      header;
+    logic [15:0] value;
+    logic        bank;
+    int          serial;
+
+    start = ring_cycle + 20;
+    if (start < last_start + 20)
+      start = last_start + 20;
+    while (core_edge_distance(ring_edge_ps(start)) < 100)
+      start++;
+    header = core_cycle_at(ring_edge_ps(start));
+    wait_cycle(header - 2 * FRAME);
+    strobe_on = 1'b0;
+    fork
+      ring_write_at(0, BEAM_ENABLE, 16'h0000, start, serial);
+      if (pulse < 0) begin
+        wait_cycle(header - 8);
+        strobe_high = 1'b1;
+      end else begin
+        single_strobe(header + pulse);
+      end
+    join
+    if (pulse < 0) begin
+      ring_wait_return(serial, "beam disable");
+      wait_cycles(2 * FRAME);
+      strobe_high = 1'b0;
+    end
+    if (packet_cycle[serial] != header)
+      fail($sformatf("%s: BEAM_ENABLE header met core cycle %0d, planned %0d", what, packet_cycle[serial], header));
+    ring_settle();
+    wait_ring(20);
+
+    ring_read(0, TOP_STATUS, value);
+    bank = value[4];
+    if ((value & SWAP_ARMED) != 16'h0000)
+      fail($sformatf("%s: top status %04h before the swap", what, value));
+    ring_write(0, MAP_CMD, 16'h0001);
+    ring_settle();
+    wait_ring(4);
+    expect_field(0, TOP_STATUS, SWAP_ARMED | ACTIVE_BANK, SWAP_ARMED | (bank ? ACTIVE_BANK : 16'h0000),
+                 {what, ", swap armed with every beam disabled and no strobe since"});
+    single_strobe(cycle + 40);
+    wait_ring(20);
+    expect_field(0, TOP_STATUS, SWAP_ARMED | ACTIVE_BANK, bank ? 16'h0000 : ACTIVE_BANK, {what, ", after the next strobe"});
+
+    ring_write(0, BEAM_ENABLE, 16'h00FF);
+    ring_settle();
+    set_strobe_phase(37);
+    strobe_on = 1'b1;
+    wait_cycles(4 * FRAME);
+  endtask
+
+  task automatic test_strobe_hold();
+    enable_ports(8'hFF);
+    strobe_hold_case(-1, "strobe held across the closing");
+    for (int pulse = HOLD_PULSE - 2; pulse <= HOLD_PULSE + 2; pulse++)
+      strobe_hold_case(pulse, $sformatf("strobe pulse %0d cycles after the disable's header", pulse));
+    expect_sticky_clear("after the strobe hold cases");
+  endtask
+
   // serial, watchdog and verdict
 
   initial begin
@@ -1882,14 +2095,14 @@ module ffbr_tb;
       "idle":           test_idle();
       "reset_core":     test_reset_core();
       "reset_ring":     test_reset_ring();
-      "reset_rx":       test_reset_rx();
-      "reset_tx":       test_reset_tx();
+      "reset_link":     test_reset_link();
       "edge_tone":      test_edge_tone();
       "disable_mapped": test_disable_mapped();
       "strobe_sweep":   test_strobe_sweep();
       "tone_gain":      test_tone_gain();
       "enable_toggle":  test_enable_toggle();
       "map_overrun":    test_map_overrun();
+      "strobe_hold":    test_strobe_hold();
       default:          fail({"unknown test ", test});
     endcase
     judge_pins(test);

@@ -179,8 +179,9 @@ def run_reset_ring():
     return {"rx": [data], "tx": [channelizer(data, identity())], "maps": []}
 
 
-def run_reset_rx():
-    # port 3 is reset from sample 380 to 409; 410 to 412 meet the release edges, 413 is the first sample taken
+def run_reset_link():
+    # port 3 is reset from sample 380 to 409; 410 to 412 meet the release edges, 413 is the first sample taken.
+    # The tx reset of port 5 in the same run needs no change to the streams
     data = [noise(500 + port, 1000) for port in range(PORTS)]
     played = list(data[3])
     for n in range(360, 480):
@@ -195,11 +196,6 @@ def run_reset_rx():
     expected = data[:3] + [kept] + data[4:]
     second = only(data[:3] + [late] + data[4:], [3])
     return {"rx": rx, "tx": [channelizer(expected, identity()), channelizer(second, identity())], "maps": []}
-
-
-def run_reset_tx():
-    data = [noise(600 + port, 800) for port in range(PORTS)]
-    return {"rx": [data], "tx": [channelizer(data, identity())], "maps": []}
 
 
 def run_edge_tone():
@@ -285,8 +281,7 @@ RUNS = {
     "idle": run_idle,
     "reset_core": run_reset_core,
     "reset_ring": run_reset_ring,
-    "reset_rx": run_reset_rx,
-    "reset_tx": run_reset_tx,
+    "reset_link": run_reset_link,
     "edge_tone": run_edge_tone,
     "disable_mapped": run_disable_mapped,
     "strobe_sweep": run_strobe_sweep,

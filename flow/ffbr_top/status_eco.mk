@@ -29,7 +29,7 @@ $(ECO)/src.done: $(ECO)/src.inputs
 eco_rtl = $$(python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if "/wrap/models/" not in f))' $(ECO)/design.json)
 
 $(ECO)/synth.inputs: $(ECO)/src.done FORCE
-	$(call hash_inputs,$(ECO)/design.json $(eco_rtl) $(TOP_SDC) tools/synth.tcl /opt/signoff/sdc.tcl,$(TOP_MACROS) $(TOOL_VERSIONS))
+	$(call hash_inputs,$(eco_rtl) $(TOP_SDC) tools/synth.tcl /opt/signoff/sdc.tcl,$(TOP_MACROS) $(TOOL_VERSIONS))
 
 $(ECO)/synth.done: $(ECO)/synth.inputs
 	@rm -rf $(ECO)/synth && mkdir -p $(ECO)/synth
