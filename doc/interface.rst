@@ -113,15 +113,22 @@ armed while every beam is disabled is therefore taken, and counted, at the
 next strobe.
 
 The switch samples ``frame_strobe`` on each rising edge of the core clock at
-which it is open, and takes the strobe at the next edge. In release 1.0 a
-strobe that was sampled on the last edge before the switch closed stayed in
-the sampling register while the switch was closed, and was taken at the first
-edge after it opened again. A swap armed while every beam was disabled then
-opened the switch and was taken at once, without a strobe. From release 1.1 a
-sampled strobe keeps the switch open for the edge that takes it, and a
-strobe that comes while the switch is held open only for that edge is
-ignored, so a swap armed while every beam is disabled waits for the next
-strobe.
+which it is open, takes the strobe at the next edge, and passes its launch to
+the output columns at the edge after. While the switch is closed, a strobe
+that is high at the edge at which a swap is armed or a BEAM_ENABLE bit is set
+is ignored, since the switch opens from the next edge on.
+
+In release 1.0 the switch could close with this pipeline part full. A strobe
+sampled on the last open edge then stayed in the sampling register and was
+taken at the first edge after the switch opened again, so a swap armed while
+every beam was disabled was taken at once, without a strobe. A launch left in
+the pipeline started an output frame at the next BEAM_ENABLE set without a
+strobe, and could send the frame that the clear had cut. From release 1.1 the
+switch stays open until a sampled strobe has been taken and its launch has
+reached the columns, and it samples no strobe while it is held open only for
+that. A swap armed while every beam is disabled waits for the next strobe,
+and the output sends its first frame from the first strobe after the
+BEAM_ENABLE set.
 
 Frame strobe supervision
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -149,13 +156,17 @@ it counts on by one.
   leaves the ring queue in the core domain, as for bit 1. A bit that is set
   and cleared at the same edge stays set. A core reset clears both bits and
   the count, and a ring reset leaves them.
-* Reads see both bits through the ring-domain status copy, two ring clock
-  edges after the core edge that sets them, as for the other status bits.
+* Reads see both bits through the ring-domain status copy, as for the other
+  status bits. A bit set at a core edge reaches the copy at the second or the
+  third ring clock edge after it, the third where the core edge falls within
+  the synchronizer's setup window.
 
 The table gives the bits after each pattern of strobes, with the beams
 enabled throughout unless the case says otherwise. Strobe times are the
 rising core edges at which ``frame_strobe`` is high, counted from the first
-strobe after the core reset, and each bit is set at the edge given.
+strobe taken after the core reset, and each bit is set at the edge given.
+After its last listed strobe each pattern goes on with a strobe every 80
+cycles, except the stopped strobe, so that no other bit is set.
 
 =============================================  ====================  =======================================
 strobes on ``frame_strobe``                    bits set              edge at which the bit is set
@@ -329,7 +340,11 @@ core            Every core-domain register returns to its reset value: CTRL and
                 passing; writes to core registers wait in the queue until the reset ends.
 ring            The ring registers, the queue and both sides of the handshake are reset.
                 Words in flight are lost; ``ring_out_valid`` is low until new words
-                arrive. Core registers keep their values.
+                arrive. Core registers keep their values. The ring-domain copies that
+                reads of STATUS and BEAM_ENABLE return are reset too, so a read whose
+                header meets the third rising edge after ``ring_rst_n`` rises returns
+                zero in every bit of both registers, and a read one edge later
+                returns the core values.
 rx (partition)  Both sides of the rx FIFO are reset. Samples are not taken while rx
                 reset is asserted. The core reads zeros, without the underflow bit,
                 until the FIFO holds four entries again; the frame counter keeps

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/band_switch.sv b/rtl/band_switch.sv
---- a/rtl/band_switch.sv	2026-12-21 03:28:47.553410040 +0000
-+++ b/rtl/band_switch.sv	2026-12-21 03:28:58.479821737 +0000
+--- a/rtl/band_switch.sv	2026-12-21 05:14:24.256557737 +0000
++++ b/rtl/band_switch.sv	2026-12-21 05:14:24.426879092 +0000
 @@ -7,6 +7,8 @@
    input  logic             swap_armed,
    output logic             swap_taken,
@@ -18,18 +18,21 @@ diff -ruN a/rtl/band_switch.sv b/rtl/band_switch.sv
    logic [1:0]        bus_phase;
    logic              load;
  
-@@ -66,7 +69,9 @@
+@@ -65,8 +68,11 @@
+     end
  
    // write buses, strobe pipeline and buffers
-   // the gate also waits for the buses and the completion register to empty, so no word or completion is held over
+-  // the gate also waits for the buses and the completion register to empty, so no word or completion is held over
 -  assign bus_enable = |beam_enable || |enable_previous || swap_armed || !rst_n || |bus_busy || tracker_busy;
++  // the gate also waits for the buses and the completion register to empty, so no word or completion is held over,
++  // and for a sampled strobe to pass to the columns, so that no strobe or launch waits behind a closed gate
 +  assign switch_busy = |beam_enable || |enable_previous || swap_armed || !rst_n || |bus_busy || tracker_busy;
-+  assign bus_enable = switch_busy || strobe_taken;
++  assign bus_enable = switch_busy || strobe_taken || launch || |column_launch;
 +  assign switch_open = bus_enable;
  
    clock_gate u_switch_gate (
      .clk_in      (clk),
-@@ -139,6 +144,7 @@
+@@ -139,6 +145,7 @@
      .clk             (switch_clk),
      .rst_n           (rst_n),
      .frame_strobe    (frame_strobe),
@@ -37,7 +40,7 @@ diff -ruN a/rtl/band_switch.sv b/rtl/band_switch.sv
      .beam_enable     (beam_enable),
      .swap_armed      (swap_armed),
      .swap_taken      (swap_taken),
-@@ -152,7 +158,8 @@
+@@ -152,7 +159,8 @@
      .latched_slot    (latched_slot),
      .latched_parity  (latched_parity),
      .latched_valid   (latched_valid),
@@ -48,8 +51,8 @@ diff -ruN a/rtl/band_switch.sv b/rtl/band_switch.sv
  
    assign active_bank = bank_select;
 diff -ruN a/rtl/ffbr_top.sv b/rtl/ffbr_top.sv
---- a/rtl/ffbr_top.sv	2026-12-21 03:28:47.553651403 +0000
-+++ b/rtl/ffbr_top.sv	2026-12-21 03:28:48.097907575 +0000
+--- a/rtl/ffbr_top.sv	2026-12-21 05:14:24.256825609 +0000
++++ b/rtl/ffbr_top.sv	2026-12-21 05:14:24.267140060 +0000
 @@ -85,6 +85,8 @@
    logic              swap_armed;
    logic              swap_taken;
@@ -78,8 +81,8 @@ diff -ruN a/rtl/ffbr_top.sv b/rtl/ffbr_top.sv
      .map_write_address (map_write_address),
      .map_write_data    (map_write_data),
 diff -ruN a/rtl/slot_tracker.sv b/rtl/slot_tracker.sv
---- a/rtl/slot_tracker.sv	2026-12-21 03:28:47.554262709 +0000
-+++ b/rtl/slot_tracker.sv	2026-12-21 03:28:58.475206913 +0000
+--- a/rtl/slot_tracker.sv	2026-12-21 05:14:24.257367295 +0000
++++ b/rtl/slot_tracker.sv	2026-12-21 05:14:24.427276847 +0000
 @@ -2,6 +2,7 @@
    input  logic            clk,
    input  logic            rst_n,
@@ -102,8 +105,8 @@ diff -ruN a/rtl/slot_tracker.sv b/rtl/slot_tracker.sv
    logic [7:0]      this_period;
  
    // strobe and completion registers at the west end
-+  // a strobe is captured only while the switch is open for other reasons, and a captured strobe keeps the gate
-+  // open for the edge that takes it, so that no strobe waits behind a closed gate
++  // a strobe is sampled only while the switch is open for other reasons; the gate stays open until a sampled strobe
++  // has been taken and its launch has reached the columns
    always_ff @(posedge clk)
      if (!rst_n) begin
        strobe <= 1'b0;
@@ -122,8 +125,8 @@ diff -ruN a/rtl/slot_tracker.sv b/rtl/slot_tracker.sv
  
  endmodule
 diff -ruN a/rtl/top_ctrl.sv b/rtl/top_ctrl.sv
---- a/rtl/top_ctrl.sv	2026-12-21 03:28:47.554436214 +0000
-+++ b/rtl/top_ctrl.sv	2026-12-21 03:28:48.100097752 +0000
+--- a/rtl/top_ctrl.sv	2026-12-21 05:14:24.257526423 +0000
++++ b/rtl/top_ctrl.sv	2026-12-21 05:14:24.267711181 +0000
 @@ -15,6 +15,8 @@
    output logic        swap_armed,
    input  logic        swap_taken,

@@ -262,14 +262,21 @@ proc apply_status_patch {cones} {
     set ::eco_anchor [list [expr {$anchor_x / $count}] [expr {$anchor_y / $count}]]
 
     # switch gate
-    # a sampled strobe keeps the gate open for the edge that takes it, and a strobe is sampled only while the
-    # switch is open for other reasons, so that no strobe waits behind a closed gate
+    # the gate stays open until a sampled strobe has been taken and its launch has reached the columns, and a
+    # strobe is sampled only while the switch is open for other reasons, so that no strobe or launch waits behind
+    # a closed gate
     set gate [eco_instance u_band_switch.u_switch_gate.u_icg]
     set busy [[eco_pin_net $gate ENA] getName]
     set strobe [eco_register u_band_switch.u_tracker.strobe]
     set sampled [[eco_pin_net $strobe D] getName]
-    eco_gate eco_strobe_taken INVx1_ASAP7_75t_R A [[eco_pin_net $strobe QN] getName] Y eco_strobe_taken_net
-    eco_gate eco_switch_open OR2x2_ASAP7_75t_R A $busy B eco_strobe_taken_net Y eco_switch_open_net
+    set pipeline {}
+    foreach register {u_band_switch.u_tracker.strobe u_band_switch.u_tracker.launch u_band_switch.column_launch[0]
+        u_band_switch.column_launch[1] u_band_switch.column_launch[2] u_band_switch.column_launch[3]} {
+        lappend pipeline [[eco_pin_net [eco_register $register] QN] getName] 1
+    }
+    set pipeline_empty [eco_and eco_pipeline_empty $pipeline]
+    eco_gate eco_pipeline_busy INVx1_ASAP7_75t_R A $pipeline_empty Y eco_pipeline_busy_net
+    eco_gate eco_switch_open OR2x2_ASAP7_75t_R A $busy B eco_pipeline_busy_net Y eco_switch_open_net
     eco_connect $gate ENA eco_switch_open_net
     eco_gate eco_strobe_sample AND2x2_ASAP7_75t_R A $sampled B $busy Y eco_strobe_sample_net
     eco_connect $strobe D eco_strobe_sample_net
