@@ -523,6 +523,8 @@ SIGNOFF_STEPS := build-port build-top check-release-databases build-eco signoff-
 	test-check-scan-shift-top test-handoff-check test-pin-order test-release-databases test-spef-total
 SIGNOFF_STEPS_DIR := build/signoff_steps
 SIGNOFF_WHOLE_JOBS := 8
+# --release holds each whole run to the release bars, so that a release needs no second run of the command
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
@@ -545,16 +547,16 @@ signoff-step-build-port:
 signoff-step-build-top:
 	$(MAKE) --no-print-directory eco-top spef-top PORT_ABSTRACT=route
 signoff-step-signoff-port:
-	signoff run $(PORT_SIGNOFF) -j $(SIGNOFF_WHOLE_JOBS) 2>&1 | tee $(SIGNOFF_STEPS_DIR)/signoff-port.out
+	signoff run $(PORT_SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_WHOLE_JOBS) 2>&1 | tee $(SIGNOFF_STEPS_DIR)/signoff-port.out
 	tail -n 1 $(SIGNOFF_STEPS_DIR)/signoff-port.out | grep -q '^SIGNOFF PASS '
 signoff-step-signoff-top:
-	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_WHOLE_JOBS) 2>&1 | \
+	signoff run $(TOP_SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_WHOLE_JOBS) 2>&1 | \
 		tee $(SIGNOFF_STEPS_DIR)/signoff-top.out
 	tail -n 1 $(SIGNOFF_STEPS_DIR)/signoff-top.out | grep -q '^SIGNOFF PASS '
 signoff-step-build-eco:
 	$(MAKE) --no-print-directory eco-status
 signoff-step-signoff-top-eco:
-	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_WHOLE_JOBS) 2>&1 | tee $(SIGNOFF_STEPS_DIR)/signoff-top-eco.out
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_WHOLE_JOBS) 2>&1 | tee $(SIGNOFF_STEPS_DIR)/signoff-top-eco.out
 	tail -n 1 $(SIGNOFF_STEPS_DIR)/signoff-top-eco.out | grep -q '^SIGNOFF PASS '
 signoff-step-check-layout-top:
 	$(MAKE) --no-print-directory check-layout-top PORT_ABSTRACT=route
@@ -707,12 +709,14 @@ ci-bench-port:
 ci-bench-top:
 	$(call ci_step,bench-top,$(call signoff_run,$(TOP_SIGNOFF),$(CI)/bench_top,--only $(BENCH_CHECKS)))
 
-# the bench's strobe_hold run shows a bug of release 1.0, which takes a swap armed with every beam disabled at once
-# when the switch closed on an edge that sampled a strobe. The run is left out of design.json, and the target
-# passes only while the run fails with that bug alone
+# the bench's strobe_hold run shows two bugs of release 1.0, where the switch closes with a strobe or its launch in
+# its pipeline: a swap armed with every beam disabled is taken at once, and the frame latched before the closing is
+# sent at the next BEAM_ENABLE set. The run is left out of design.json, and the target passes only while the run
+# fails with both bugs and nothing else
 STROBE_HOLD := build/bench_strobe_hold
 STROBE_HOLD_SRC ?= .
 STROBE_HOLD_BUG := swap armed with every beam disabled and no strobe since
+STROBE_HOLD_LAUNCH_BUG := the frame latched before the closing was sent
 
 .PHONY: bench-strobe-hold
 
@@ -727,11 +731,12 @@ bench-strobe-hold:
 	@grep '^ERROR' $(STROBE_HOLD)/run.log > $(STROBE_HOLD)/errors.txt || true
 	@errors=$$(wc -l < $(STROBE_HOLD)/errors.txt); \
 		if ! grep -qx "BENCH FAIL ($$errors errors)" $(STROBE_HOLD)/run.log || \
-		grep -v '$(STROBE_HOLD_BUG)' $(STROBE_HOLD)/errors.txt || \
-		! grep -q '^ERROR: strobe held across the closing, $(STROBE_HOLD_BUG)' $(STROBE_HOLD)/errors.txt; then \
-		echo "strobe_hold did not fail with the release 1.0 swap bug alone, see $(STROBE_HOLD)/run.log"; exit 1; fi
+		grep -v -e '$(STROBE_HOLD_BUG)' -e '$(STROBE_HOLD_LAUNCH_BUG)$$' $(STROBE_HOLD)/errors.txt || \
+		! grep -q '^ERROR: strobe held across the closing, $(STROBE_HOLD_BUG)' $(STROBE_HOLD)/errors.txt || \
+		! grep -q '^ERROR: launch: .*, $(STROBE_HOLD_LAUNCH_BUG)$$' $(STROBE_HOLD)/errors.txt; then \
+		echo "strobe_hold did not fail with the release 1.0 swap and launch bugs alone, see $(STROBE_HOLD)/run.log"; exit 1; fi
 	@cat $(STROBE_HOLD)/errors.txt
-	@echo "strobe_hold fails with the release 1.0 swap bug"
+	@echo "strobe_hold fails with the release 1.0 swap and launch bugs"
 
 # release 1.1's bench, coverage and mutants on the patched sources
 ci-bench-top-eco:

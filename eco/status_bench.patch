@@ -1,17 +1,30 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json	2026-12-21 05:29:09.842579979 +0000
++++ b/design.json	2026-12-21 05:29:09.851857426 +0000
+@@ -228,7 +228,8 @@
+       "+test=strobe_sweep",
+       "+test=tone_gain",
+       "+test=enable_toggle",
+-      "+test=map_overrun"
++      "+test=map_overrun",
++      "+test=strobe_supervision"
+     ]
+   },
+   "spec": "doc/specification.rst",
 diff -ruN a/tb/ffbr_tb.sv b/tb/ffbr_tb.sv
---- a/tb/ffbr_tb.sv	2026-12-21 04:27:58.704496257 +0000
-+++ b/tb/ffbr_tb.sv	2026-12-21 04:27:58.711066246 +0000
-@@ -29,6 +29,9 @@
-   localparam int CUT_QUIET = 1000;
-   localparam int CUT_LEAD = 5 * FRAME + 3;
-   localparam int HOLD_PULSE = 16;
+--- a/tb/ffbr_tb.sv	2026-12-21 05:29:09.840985309 +0000
++++ b/tb/ffbr_tb.sv	2026-12-21 05:29:15.710972822 +0000
+@@ -32,6 +32,9 @@
+   localparam int LAUNCH_FILL = 600;
+   localparam int LAUNCH_TRAFFIC = 8;
+   localparam string LAUNCH_BUG = "the frame latched before the closing was sent";
 +  localparam int WRITE_LAG = 15;
 +  localparam real SUPERVISION_WATCHDOG_NS = 80000.0;
 +  localparam int IDLE_PHASES [6] = '{0, 1, 2, 40, 78, 79};
  
    // partition registers
    localparam logic [7:0] CTRL = 8'h00;
-@@ -58,6 +61,9 @@
+@@ -61,6 +64,9 @@
    localparam logic [15:0] MAP_DROPPED = 16'h0004;
    localparam logic [15:0] TOP_OVERRUN = 16'h0008;
    localparam logic [15:0] ACTIVE_BANK = 16'h0010;
@@ -21,7 +34,7 @@ diff -ruN a/tb/ffbr_tb.sv b/tb/ffbr_tb.sv
  
    string  test;
    int     errors;
-@@ -451,6 +457,7 @@
+@@ -454,6 +460,7 @@
    logic   strobe_on;
    logic   strobe_high;
    int     strobe_count;
@@ -29,7 +42,7 @@ diff -ruN a/tb/ffbr_tb.sv b/tb/ffbr_tb.sv
  
    initial begin
      frame_strobe = 1'b0;
-@@ -464,6 +471,9 @@
+@@ -467,6 +474,9 @@
    always @(negedge core_clk) begin
      if (strobe_high) begin
        frame_strobe = 1'b1;
@@ -39,7 +52,7 @@ diff -ruN a/tb/ffbr_tb.sv b/tb/ffbr_tb.sv
      end else if (strobe_on && cycle == strobe_next) begin
        frame_strobe = 1'b1;
        strobe_count++;
-@@ -627,6 +637,19 @@
+@@ -630,6 +640,19 @@
      ring_send(node, OP_WRITE, address, data, 1'b1, serial);
    endtask
  
@@ -59,7 +72,7 @@ diff -ruN a/tb/ffbr_tb.sv b/tb/ffbr_tb.sv
    // a write whose header meets the ring edge that sets ring_cycle to start
    task automatic ring_write_at(input int node, input logic [7:0] address, input logic [15:0] data, input longint start,
                                 output int serial);
-@@ -2029,6 +2052,7 @@
+@@ -2032,6 +2055,7 @@
      logic [15:0] value;
      logic        bank;
      int          serial;
@@ -67,7 +80,7 @@ diff -ruN a/tb/ffbr_tb.sv b/tb/ffbr_tb.sv
  
      start = ring_cycle + 20;
      if (start < last_start + 20)
-@@ -2047,9 +2071,13 @@
+@@ -2050,9 +2074,13 @@
          single_strobe(header + pulse);
        end
      join
@@ -81,7 +94,7 @@ diff -ruN a/tb/ffbr_tb.sv b/tb/ffbr_tb.sv
        strobe_high = 1'b0;
      end
      if (packet_cycle[serial] != header)
-@@ -2057,19 +2085,25 @@
+@@ -2060,19 +2088,25 @@
      ring_settle();
      wait_ring(20);
  
@@ -109,7 +122,7 @@ diff -ruN a/tb/ffbr_tb.sv b/tb/ffbr_tb.sv
      ring_write(0, BEAM_ENABLE, 16'h00FF);
      ring_settle();
      set_strobe_phase(37);
-@@ -2085,6 +2119,444 @@
+@@ -2178,6 +2212,455 @@
      expect_sticky_clear("after the strobe hold cases");
    endtask
  
@@ -494,7 +507,18 @@ diff -ruN a/tb/ffbr_tb.sv b/tb/ffbr_tb.sv
 +    strobe_hold_case(-1, "strobe held across the closing");
 +    for (int pulse = HOLD_PULSE - 1; pulse <= HOLD_PULSE + 1; pulse++)
 +      strobe_hold_case(pulse, $sformatf("strobe pulse %0d cycles after the disable's header", pulse));
++
++    // a launch taken on the last edges before the switch closes, with the partitions running on beam 0's data
++    load_coefficients();
++    ring_broadcast(CTRL, 16'h0001);
++    ring_settle();
++    launch_hold_cases();
++    ring_broadcast(CTRL, 16'h0000);
 +    strobe_on = 1'b0;
++    wait_cycles(2 * FRAME);
++    ring_write(0, TOP_STATUS_CLEAR, 16'h0060);
++    ring_settle();
++    expect_top_bits(16'h0000, "after the launch cases");
 +
 +    // each bit cleared alone, in both orders, and a clear of bits 1 and 3 leaves both
 +    for (int order = 0; order < 2; order++) begin
@@ -554,7 +578,7 @@ diff -ruN a/tb/ffbr_tb.sv b/tb/ffbr_tb.sv
    // serial, watchdog and verdict
  
    initial begin
-@@ -2103,6 +2575,7 @@
+@@ -2196,6 +2679,7 @@
        "enable_toggle":  test_enable_toggle();
        "map_overrun":    test_map_overrun();
        "strobe_hold":    test_strobe_hold();
@@ -562,7 +586,7 @@ diff -ruN a/tb/ffbr_tb.sv b/tb/ffbr_tb.sv
        default:          fail({"unknown test ", test});
      endcase
      judge_pins(test);
-@@ -2115,7 +2588,8 @@
+@@ -2208,7 +2692,8 @@
    end
  
    initial begin
@@ -572,15 +596,16 @@ diff -ruN a/tb/ffbr_tb.sv b/tb/ffbr_tb.sv
      fail($sformatf("watchdog: test %s still running at %0t", test, $realtime));
      $display("BENCH FAIL (watchdog)");
      $finish;
---- a/design.json	2026-12-21 04:27:58.705861607 +0000
-+++ b/design.json	2026-12-21 04:27:58.711181312 +0000
-@@ -228,7 +228,8 @@
-       "+test=strobe_sweep",
-       "+test=tone_gain",
-       "+test=enable_toggle",
--      "+test=map_overrun"
-+      "+test=map_overrun",
-+      "+test=strobe_supervision"
-     ]
-   },
-   "spec": "doc/specification.rst",
+diff -ruN a/tb/rx_source.sv b/tb/rx_source.sv
+--- a/tb/rx_source.sv	2026-12-21 05:29:09.841361004 +0000
++++ b/tb/rx_source.sv	2026-12-21 05:29:15.711355019 +0000
+@@ -34,7 +34,8 @@
+       stream[i] = '0;
+     loaded = 1'b0;
+     if ($value$plusargs("test=%s", test)) begin
+-      path = {"tests/cases/bench/", test, "_rx.hex"};
++      // strobe_supervision plays the vectors of the strobe_hold cases that it repeats
++      path = {"tests/cases/bench/", (test == "strobe_supervision") ? "strobe_hold" : test, "_rx.hex"};
+       file = $fopen(path, "r");
+       if (file != 0) begin
+         $fclose(file);

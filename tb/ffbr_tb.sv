@@ -29,6 +29,9 @@ module ffbr_tb;
   localparam int CUT_QUIET = 1000;
   localparam int CUT_LEAD = 5 * FRAME + 3;
   localparam int HOLD_PULSE = 16;
+  localparam int LAUNCH_FILL = 600;
+  localparam int LAUNCH_TRAFFIC = 8;
+  localparam string LAUNCH_BUG = "the frame latched before the closing was sent";
 
   // partition registers
   localparam logic [7:0] CTRL = 8'h00;
@@ -2077,11 +2080,101 @@ module ffbr_tb;
     wait_cycles(4 * FRAME);
   endtask
 
+  // a strobe taken on the last edges before the switch closes must not leave its launch behind the gate, where it
+  // would start the latched output frame at the next BEAM_ENABLE set without a strobe. Beam 0 alone carries data,
+  // started so that its write bus is idle when the switch closes, and stops after the clear. The strobe stops while
+  // the beams are enabled again, so that a frame without a strobe is read whole, and every output must stay zero
+  int launch_samples [PORTS];
+
+  for (genvar b = 0; b < PORTS; b++) begin : gen_launch
+    always @(negedge tx_clk[b])
+      if (tx_valid[b] === 1'b1 && tx_data[b] !== '0)
+        launch_samples[b]++;
+  end
+
+  task automatic launch_hold_case(input int pulse, input int traffic, input string what);
+    longint start;
+    longint header;
+    longint strobe_cut;
+    longint first_ps;
+    real    lead;
+    int     serial;
+    int     sent_samples;
+
+    start = ring_cycle + (LAUNCH_FILL + 3 * FRAME) / 12;
+    if (start < last_start + 20)
+      start = last_start + 20;
+    while (core_edge_distance(ring_edge_ps(start)) < 100)
+      start++;
+    header = core_cycle_at(ring_edge_ps(start));
+    strobe_cut = header + pulse;
+    set_strobe_phase(int'(strobe_cut % FRAME));
+    strobe_on = 1'b1;
+
+    // the strobe comes traffic to traffic + 7 cycles after a frame boundary of beam 0
+    first_ps = rx_first_ps[0];
+    while (to_cycles(first_ps) < real'(cycle + 16))
+      first_ps += 8 * core_ps;
+    forever begin
+      lead = real'(strobe_cut) - to_cycles(first_ps);
+      lead = lead - FRAME * $floor(lead / FRAME);
+      if (lead >= traffic && lead < traffic + 8)
+        break;
+      first_ps += 8 * core_ps;
+    end
+    if (real'(strobe_cut) - to_cycles(first_ps) < LAUNCH_FILL)
+      fail($sformatf("%s: the clear was planned too late", what));
+    while ($realtime * 1000.0 < real'(first_ps - 8 * core_ps))
+      @(negedge core_clk);
+    start_streams(8'h01, 2'd0);
+    ring_write_at(0, BEAM_ENABLE, 16'h0000, start, serial);
+    if (packet_cycle[serial] != header)
+      fail($sformatf("%s: BEAM_ENABLE header met core cycle %0d, planned %0d", what, packet_cycle[serial], header));
+    wait_cycle(strobe_cut + 2);
+    stop_streams(8'h01);
+    if (start_ps[0] < first_ps - 1000 || start_ps[0] > first_ps + 1000)
+      fail($sformatf("%s: beam 0 started at %0d ps, planned %0d ps", what, start_ps[0], first_ps));
+    wait_cycle(header + CUT_FLUSH);
+
+    strobe_on = 1'b0;
+    for (int b = 0; b < PORTS; b++)
+      launch_samples[b] = 0;
+    ring_write(0, BEAM_ENABLE, 16'h00FF);
+    ring_settle();
+    wait_cycles(2 * FRAME);
+    set_strobe_phase(37);
+    strobe_on = 1'b1;
+    wait_cycles(CUT_QUIET);
+    sent_samples = 0;
+    for (int b = 0; b < PORTS; b++)
+      if (launch_samples[b] != 0) begin
+        sent_samples += launch_samples[b];
+        fail($sformatf("%s, beams enabled again with beam 0 stopped: port %0d sent %0d non-zero samples, %s",
+                       what, b, launch_samples[b], LAUNCH_BUG));
+      end
+    if (sent_samples == 0)
+      $display("%s: every output zero after the beams were enabled again", what);
+  endtask
+
+  // the strobe on the three edges before the last one that the switch samples, each at two phases of beam 0's frames
+  task automatic launch_hold_cases();
+    if (!source_loaded[0])
+      fail($sformatf("rx vectors of %s missing (run tb/make_vectors.py)", test));
+    keep_valid[0] = 1'b1;
+    for (int traffic = LAUNCH_TRAFFIC; traffic <= LAUNCH_TRAFFIC + 8; traffic += 8)
+      for (int pulse = HOLD_PULSE - 3; pulse <= HOLD_PULSE - 1; pulse++)
+        launch_hold_case(pulse, traffic, $sformatf("launch: strobe %0d cycles after the disable's header, %0d after a frame boundary",
+                                                   pulse, traffic));
+    keep_valid[0] = 1'b0;
+  endtask
+
   task automatic test_strobe_hold();
+    load_coefficients();
     enable_ports(8'hFF);
     strobe_hold_case(-1, "strobe held across the closing");
     for (int pulse = HOLD_PULSE - 2; pulse <= HOLD_PULSE + 2; pulse++)
       strobe_hold_case(pulse, $sformatf("strobe pulse %0d cycles after the disable's header", pulse));
+    launch_hold_cases();
     expect_sticky_clear("after the strobe hold cases");
   endtask
 

@@ -276,6 +276,11 @@ def run_map_overrun():
     return {"rx": [data], "tx": [spliced(data, identity(), rewrite_map(), 58)], "maps": [identity(), rewrite_map()]}
 
 
+def run_strobe_hold():
+    # data in every frame that a strobe latches around the closing of the switch; the run checks zeros alone
+    return {"rx": [[noise(1100 + port, STREAM) for port in range(PORTS)]], "tx": [], "maps": []}
+
+
 RUNS = {
     "workload": run_workload,
     "idle": run_idle,
@@ -288,6 +293,7 @@ RUNS = {
     "tone_gain": run_tone_gain,
     "enable_toggle": run_enable_toggle,
     "map_overrun": run_map_overrun,
+    "strobe_hold": run_strobe_hold,
 }
 
 
