@@ -145,3 +145,64 @@ P3    medium    The output frame parity after a core reset was not  Stated in th
                 with an odd shift, and two of the top's control
                 mutants survived for want of a statement.
 ====  ========  ==================================================  ==================================================  ========================
+
+Release 1.1
+-----------
+
+Release 1.1 adds the strobe supervision bits to STATUS as an ECO on the
+release 1.0 top. The review of release 1.0 raised F1 to F3. The change itself
+was then read against the interface manual, the RTL patch and the layout
+patch by working the cases of the manual's table, idle periods ended at every
+phase, swaps armed while every beam is disabled, resets of each domain and
+clears meeting sets, which found E1 to E7. The cases checked and passed in
+that reading were every row of the table at its stated edge, 6,400
+combinations of strobe and traffic phase around a disable and an enable with
+neither bit set, the 12-cycle rule after the fix, the F3 fix, identical
+``band_in`` traces against release 1.0 with any beam enabled, clears of bits
+1 and 5 in one write and of bit 6 alone, the queue's handling of clears, the
+core and ring resets, and the new flops' clock leaves, scan chains and slacks.
+
+====  ========  ==================================================  ==================================================  ========================
+id    severity  failing case                                        fix                                                 covered by
+====  ========  ==================================================  ==================================================  ========================
+F1    low       Top control mutant 102 survived, with a reason      ``disable_mapped`` ends with five BEAM_ENABLE       bench run ``disable_mapped``;
+                that blamed the bench's watchdog: the mutant shows  clears of output 0 placed by calculation around     top control mutants 16 of 20
+                only when the clear meets the one core cycle of 80  the cycle of the frame's last sample and checked
+                that holds the frame's last sample.                 from the pins. Mutant 102 is caught.
+F2    low       The hand-off SPEF holds 11.1% (partition) and 6.5%  None in release 1.1, since release 1.0's           ``runs/f2_parasitics.rst``,
+                (top) more wire capacitance than the sign-off's     extraction must rebuild exactly. The gap lies in    ``doc/integration.rst``
+                extraction of the same layouts.                     the extractors: cell obstructions, via cuts and
+                                                                    pin patches. Flat timing on the sign-off's
+                                                                    parasitics passes (setup +16.5 ps, hold +9.9 ps).
+F3    medium    A strobe sampled on the last edge before the        The gate stays open until a sampled strobe is       bench run ``strobe_hold``
+                switch's gate closes waits in its register; a swap  taken, and a strobe is sampled only while the       (fails on release 1.0,
+                armed while every beam is disabled reopens the gate switch is open for other reasons. Release 1.0 bug.  ``make bench-strobe-hold``);
+                and is taken at once, without a strobe.                                                                 ``strobe_supervision``
+E1    medium    The gate can close with the launch of a taken       The gate also waits until the launch has reached    ``strobe_hold`` and
+                strobe in its pipeline. At the next beam enable     the columns. Release 1.0 bug (160 of 6,400 phase    ``strobe_supervision``
+                the output starts a frame that no strobe started,   pairs in a sweep; 240 with the first form of the
+                and can send the frame that the clear cut.          F3 fix).
+E2    medium    A read of STATUS or BEAM_ENABLE whose header meets  Stated in the interface manual (Reset of one        this document
+                the third ring edge after a ring reset returns      clock domain); release 1.0 behaves alike for bits
+                zero, since the ring-domain copies are reset too.   0 to 4.
+E3    low       The table's finite patterns end with a stopped      The manual states that each pattern goes on every   ``strobe_supervision``
+                strobe, which sets STROBE_MISSING 81 edges after    80 cycles after its last strobe.
+                the last.
+E4    low       A strobe high at the edge that arms a swap while    Stated: while the switch is closed such a strobe    ``strobe_supervision``
+                the switch is closed is ignored, which the manual   is ignored.
+                did not say.
+E5    low       A new bit reaches the ring-domain copy at the       Stated: the second or third edge.                   none, a synchronizer's
+                second or third ring edge, not always the second.                                                       timing
+E6    medium    The change had no bench of its own.                 ``eco/status_bench.patch`` adds the                 ``strobe_supervision``; 13
+                                                                    ``strobe_supervision`` run and the model's          planted faults
+                                                                    supervision; the mutant draw reaches none of the
+                                                                    new lines, so planted faults stand in.
+E7    low       The ECO configuration's frozen check failed: its    The four flops are named as the check prints them.  the ECO's whole sign-off
+                exceptions did not match the four new
+                synchronizer flops.
+====  ========  ==================================================  ==================================================  ========================
+
+The cases of the manual's table, the idle periods ended at several phases of
+the strobe, a swap armed while every beam is disabled, the strobe held across
+the gate's closing, the clears and the resets are the cases of
+``strobe_supervision`` (``tests/cases/bench/README.rst``).

@@ -210,6 +210,34 @@ and an early one cuts short the output frame in progress. Which
 frame of each beam a strobe takes depends on its phase against the beam's
 start, as given in ``doc/interface.rst`` (Frame parity).
 
+Release 1.1
+-----------
+
+Release 1.1 changes the top's layout by an ECO on release 1.0 and leaves the
+partition as it was. For chip integration the block keeps its outline, its
+pins with their places and layers, its clocks, its port budgets and its
+latency, so release 1.1 drops into the place of release 1.0 without a
+change at the chip level. The views of ``ffbr_top`` must be taken again,
+since its netlist, parasitics and timing models changed. Those of
+``ffbr_port`` are the same files.
+
+The host sees two new sticky bits in the top's STATUS register, bit 5
+STROBE_MISSING and bit 6 STROBE_EARLY, which show a frame strobe that did not
+come within 80 core cycles of the one before or came sooner. STATUS_CLEAR
+clears them with a 1 in the same bit, and they pass through the ring queue
+as a clear of bit 1 does. The interface manual gives the rules and the edge at
+which each bit rises (Frame strobe supervision). A host that polls STATUS can
+clear both bits once the strobe runs, after a core reset or after a period
+with every beam disabled, and then take either bit as a fault of the strobe
+source. Supervision starts again after every period in which the switch takes
+no strobes, so a disable and enable of every beam sets neither bit.
+
+Two behaviours of release 1.0 with every beam disabled are corrected. A swap
+armed while every beam is disabled is taken at the next strobe, as the
+interface manual always stated, and not at once, and the first output frame
+after a beam is enabled again starts at a strobe. With any beam enabled the
+switch behaves cycle for cycle as in release 1.0.
+
 Bring-up
 --------
 
