@@ -35,3 +35,21 @@ ffbr_top,setup_slack_ns,0.073872
 ffbr_top,synth_cells,20147
 ffbr_top,timed_endpoints,26943
 ffbr_top,wire_length_um,437675
+ffbr_top_eco,bench_latency_cycles,1472
+ffbr_top_eco,bench_power_from_ns,15162
+ffbr_top_eco,bench_power_to_ns,18833
+ffbr_top_eco,bench_sample_cycles,8
+ffbr_top_eco,bench_transform_cycles,80
+ffbr_top_eco,cell_area_um2,4217.54
+ffbr_top_eco,core_area_um2,150347
+ffbr_top_eco,die_area_um2,150997
+ffbr_top_eco,excepted_endpoints,630
+ffbr_top_eco,exceptions,17
+ffbr_top_eco,hold_slack_ns,0.013634
+ffbr_top_eco,max_delays_ns,18.1333
+ffbr_top_eco,period_ns,0.8333
+ffbr_top_eco,power_mw,340.35
+ffbr_top_eco,setup_slack_ns,0.053938
+ffbr_top_eco,synth_cells,19841
+ffbr_top_eco,timed_endpoints,26995
+ffbr_top_eco,wire_length_um,441185

@@ -27,7 +27,6 @@ def main():
     bench = design.get("bench")
     if bench:
         bench["files"] = [relocate(path, arguments.tree) for path in bench["files"]]
-        bench["data"] = [relocate(path, arguments.tree) for path in bench.get("data", [])]
 
     missing = [path for path in design["files"] + (bench["files"] if bench else []) if not os.path.exists(path)]
     if missing:

@@ -4,7 +4,7 @@
 ECO := build/ffbr_top_eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := design.json rtl tb model
+ECO_COPIED := design.json rtl tb model tests/cases
 
 .PHONY: eco-sources synth-eco
 
@@ -16,7 +16,7 @@ $(ECO)/src.inputs: FORCE
 
 $(ECO)/src.done: $(ECO)/src.inputs
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
 		echo "applying $$patch"; \
 		patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
@@ -43,10 +43,12 @@ $(ECO)/synth.done: $(ECO)/synth.inputs
 # stand in.
 
 PINS_DOC ?= doc
+RELEASE_PORT_DEF ?= $(PORT)/route.def
+RELEASE_TOP_DEF ?= $(TOP)/eco.def
 
 .PHONY: check-release-databases test-release-databases
 check-release-databases:
-	@for level in ffbr_port:$(PORT)/route.def ffbr_top:$(TOP)/eco.def; do \
+	@for level in ffbr_port:$(RELEASE_PORT_DEF) ffbr_top:$(RELEASE_TOP_DEF); do \
 		name=$${level%%:*}; def=$${level#*:}; \
 		expected=$$(sed -n 's/.*(sha256 \([0-9a-f]*\)).*/\1/p' $(PINS_DOC)/$${name}_pins.rst); \
 		test -n "$$expected" || { echo "$(PINS_DOC)/$${name}_pins.rst gives no sha256"; exit 1; }; \
@@ -56,23 +58,34 @@ check-release-databases:
 		else echo "$$def: sha256 $$actual, not release 1.0's $$expected"; exit 1; fi; \
 	done
 
-# the check must refuse a top whose pin order document names another layout, and a document without a sha256
+# on two stand-in layouts with documents that name them, the check must pass, and it must refuse a document that
+# names another layout, a document without a sha256 and a missing layout
 RELEASE_TEST = $(CHECKS)/release_databases
+release_check = $(MAKE) --no-print-directory check-release-databases PINS_DOC=$(RELEASE_TEST)/$(1) \
+	RELEASE_PORT_DEF=$(RELEASE_TEST)/port.def RELEASE_TOP_DEF=$(RELEASE_TEST)/$(2)
 
 test-release-databases:
-	@rm -rf $(RELEASE_TEST) && mkdir -p $(RELEASE_TEST)/other $(RELEASE_TEST)/none
-	@cp doc/ffbr_port_pins.rst doc/ffbr_top_pins.rst $(RELEASE_TEST)/other/
-	@cp doc/ffbr_port_pins.rst doc/ffbr_top_pins.rst $(RELEASE_TEST)/none/
+	@rm -rf $(RELEASE_TEST) && mkdir -p $(RELEASE_TEST)/good $(RELEASE_TEST)/other $(RELEASE_TEST)/none
+	@echo 'DESIGN ffbr_port ;' > $(RELEASE_TEST)/port.def && echo 'DESIGN ffbr_top ;' > $(RELEASE_TEST)/top.def
+	@for level in port top; do \
+		echo "Generated from $(RELEASE_TEST)/$$level.def (sha256 $$(sha256sum $(RELEASE_TEST)/$$level.def | cut -c1-16))" \
+			> $(RELEASE_TEST)/good/ffbr_$${level}_pins.rst; done
+	@cp $(RELEASE_TEST)/good/*.rst $(RELEASE_TEST)/other/ && cp $(RELEASE_TEST)/good/*.rst $(RELEASE_TEST)/none/
 	@sed -i 's/(sha256 \([0-9a-f]\)/(sha256 0\1/' $(RELEASE_TEST)/other/ffbr_top_pins.rst
 	@sed -i 's/(sha256 [0-9a-f]*)//' $(RELEASE_TEST)/none/ffbr_port_pins.rst
-	@for case in other:"$(TOP)/eco.def: sha256 " none:"$(RELEASE_TEST)/none/ffbr_port_pins.rst gives no sha256"; do \
-		folder=$${case%%:*}; expected=$${case#*:}; \
-		if $(MAKE) --no-print-directory check-release-databases PINS_DOC=$(RELEASE_TEST)/$$folder \
-			> $(RELEASE_TEST)/$$folder.log 2>&1; then echo "the check passed the $$folder case"; exit 1; fi; \
-		grep -F "$$expected" $(RELEASE_TEST)/$$folder.log | grep -v "release 1.0's$$" || \
-			{ echo "the $$folder case did not fail as expected"; cat $(RELEASE_TEST)/$$folder.log; exit 1; }; \
+	@$(call release_check,good,top.def) > $(RELEASE_TEST)/good.log 2>&1 || \
+		{ echo "the check refused the stand-in layouts"; cat $(RELEASE_TEST)/good.log; exit 1; }
+	@for case in "other top.def:$(RELEASE_TEST)/top.def: sha256 " \
+		"none top.def:$(RELEASE_TEST)/none/ffbr_port_pins.rst gives no sha256" \
+		"good missing.def:$(RELEASE_TEST)/missing.def is missing"; do \
+		arguments=$${case%%:*}; expected=$${case#*:}; folder=$${arguments%% *}; def=$${arguments#* }; \
+		if $(call release_check,$$folder,$$def) > $(RELEASE_TEST)/$$folder-$$def.log 2>&1; then \
+			echo "the check passed the case $$arguments"; exit 1; fi; \
+		grep -F "$$expected" $(RELEASE_TEST)/$$folder-$$def.log | grep -v "release 1.0's$$" || \
+			{ echo "the case $$arguments did not fail as expected"; cat $(RELEASE_TEST)/$$folder-$$def.log; exit 1; }; \
 	done
-	@echo "the release database check refused another layout's sha256 and a document without one"
+	@echo "the release database check passed the stand-in layouts and refused another layout's sha256, a document"\
+		"without one and a missing layout"
 
 $(ECO)/start.inputs: FORCE
 	$(call hash_inputs,$(TOP)/eco.odb $(TOP)/eco.def $(TOP)/eco.v doc/ffbr_top_pins.rst doc/ffbr_port_pins.rst,)
