@@ -72,6 +72,14 @@ AB     ``eco-top``, c283d39        ECO        +70.2     0.0       +13.7 at   0  
                                                                   FF
 AC     ``flat-timing``, 91c0bde    flat       +16.5     0.0       +9.9 at    not run   not    release layouts
        with sign-off SPEF          timing                         FF                   run
+AD     netlist patch of 73be03a    patched    not       not run   not run    not run   not    not placed
+       reusing layout logic        netlist    timed                                    run
+AE     netlist patch of 73be03a    patched    not       not run   not run    not run   not    not placed
+                                   netlist    timed                                    run
+AF     ``eco-status``, 73be03a     ECO        +52.3     0.0       +13.6 at   0         0      not kept
+                                                                  FF
+AG     ``eco-status``, e558ce5     ECO        +53.9     0.0       +13.6 at   0         0      122,751 (82%)
+                                                                  FF
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
 The area is that of all instances, macros and partitions included, over the
@@ -136,6 +144,15 @@ Run AC is flat timing of the release layouts (runs V and AB) with the sign-off
 command's parasitics in place of the flow's. Its setup and hold are flat
 figures, the worst over both modes, where the other rows give each level's
 own. ``runs/f2_parasitics.rst`` has the record.
+
+Runs AD to AG are release 1.1's ECO on run AB (``runs/eco_status.rst``). AD
+and AE applied the netlist patch to AB's database without placement and were
+judged by the equivalence and RTL checks alone: AD, which reused nets of the
+layout, failed both, and AE, which copies every gate of the new logic,
+passed. AF and AG are the whole stage; their setup and hold are the sign-off
+command's, from a run without the bench (AF) and from the whole run that
+recorded the patched top (AG). The release 1.1 run rebuilt V, AB and AG from
+a fresh clone, to the same DEF files (``runs/release_1.1.rst``).
 
 Polyphase taps
 --------------
