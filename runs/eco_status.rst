@@ -78,6 +78,12 @@ hold buffers added                        --          0
 router violations                         0           0
 ========================================  ==========  ==========
 
+Setup was judged at global route: the patched nets on global routes gave
+-267.4 ps at SS before repair, on the unbuffered new logic, and +50.5 ps
+after ``repair_design`` and ``repair_timing`` of the patch's own cells and
+nets. Hold was judged only after detailed routing and extraction, where no
+end of a new path was under the 10 ps margin, so no hold buffer was added.
+
 The worst setup path of the top is now the new one from ``frame_strobe``
 through the sampling AND into ``u_band_switch.u_tracker.strobe``. Of the 114
 cells, 104 are the patch's and 10 are buffers that repair added on the new
