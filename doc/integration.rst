@@ -308,7 +308,11 @@ they are missing. It fails if any view is missing or empty, names another
 design or lacks its main content (a fast model equal to the slow one, a
 netlist without supply connections, constraints that still source a file).
 No view is committed. ``make pin-order`` writes the pin order of both levels
-from the same layouts and fails if it differs from the copies in ``doc/``.
+from the same layouts and fails if it differs from the copies in ``doc/``. In
+release 1.1 the top's views come from its patched layout
+(``build/ffbr_top_eco``), the partition's are release 1.0's, and ``make
+pin-order`` also fails if the patched top's pin order differs from release
+1.0's.
 
 =====================  ===================================================================
 view                   content
@@ -415,30 +419,33 @@ Measured results
 =====================================  =========  ================  ============  ===========
 figure                                 level      measured          limit         run
 =====================================  =========  ================  ============  ===========
-setup slack at SS                      flat       +13.2 ps          0             release 1.0
-hold slack at FF                       flat       +10.1 ps          0             release 1.0
-core insertion from the pin at SS      flat       575.6 ps          590 ps        release 1.0
-core skew across the block             flat       68.8 ps           100 ps        release 1.0
-core skew within a partition           flat       19.7 ps           80 ps         release 1.0
-core latency to own registers          partition  213.9 ps          --            release 1.0
-core latency to own registers          top        502.4 ps          --            release 1.0
-static IR drop per rail                partition  0.705%            1.0% share    release 1.0
-static IR drop per rail                top        1.33%             1.5% share    release 1.0
-hold buffers over standard-cell area   partition  2.00%             under 8%      release 1.0
-hold buffers over standard-cell area   top        6.28%             under 10%     release 1.0
-idle over full-load cell power         partition  2.04%             15%           release 1.0
-idle over full-load cell power         top        4.55%             15%           release 1.0
-power under the workload               partition  27.8 mW           --            release 1.0
-power under the workload               top        340.3 mW          --            release 1.0
-flops a scan chain                     partition  660 to 667        700           release 1.0
-flops a scan chain                     top        684 to 687        700           release 1.0
-latency from rx pin to tx pin          top        1,472 cycles      1,600         release 1.0
+setup slack at SS                      flat       +13.2 ps          0             release 1.1
+hold slack at FF                       flat       +10.1 ps          0             release 1.1
+core insertion from the pin at SS      flat       575.8 ps          590 ps        release 1.1
+core skew across the block             flat       69.0 ps           100 ps        release 1.1
+core skew within a partition           flat       19.7 ps           80 ps         release 1.1
+setup slack at SS                      top        +53.9 ps          0             release 1.1
+hold slack at FF                       top        +13.6 ps          0             release 1.1
+core latency to own registers          partition  213.9 ps          --            release 1.1
+core latency to own registers          top        502.6 ps          --            release 1.1
+static IR drop per rail                partition  0.705%            1.0% share    release 1.1
+static IR drop per rail                top        1.33%             1.5% share    release 1.1
+hold buffers over standard-cell area   partition  2.00%             under 8%      release 1.1
+hold buffers over standard-cell area   top        6.26%             under 10%     release 1.1
+idle over full-load cell power         partition  2.04%             15%           release 1.1
+idle over full-load cell power         top        4.66%             15%           release 1.1
+power under the workload               partition  27.8 mW           --            release 1.1
+power under the workload               top        340.4 mW          --            release 1.1
+flops a scan chain                     partition  660 to 667        700           release 1.1
+flops a scan chain                     top        685 to 693        700           release 1.1
+latency from rx pin to tx pin          top        1,472 cycles      1,600         release 1.1
 =====================================  =========  ================  ============  ===========
 
-The release 1.0 run, at commit 91c0bde, is recorded in
-``runs/release_1.0.rst``. The rows marked flat come from flat timing, which
-reads both levels' final netlists and parasitics together, whereas the top's
-own sign-off reads the partitions through their timing models. Latency to own
+The release 1.1 run, at commit 933f3c1, is recorded in
+``runs/release_1.1.rst``, which also gives release 1.0's top beside the
+patched one. The rows marked flat come from flat timing, which reads both
+levels' final netlists and parasitics together, whereas the top's own
+sign-off reads the partitions through their timing models. Latency to own
 registers, IR drop and power are the sign-off command's figures for each
 level. Power is taken at the typical corner under the testbench's workload
 run, and the top's counts each partition at its own run's power. The hold-
