@@ -228,7 +228,8 @@
       "+test=strobe_sweep",
       "+test=tone_gain",
       "+test=enable_toggle",
-      "+test=map_overrun"
+      "+test=map_overrun",
+      "+test=strobe_supervision"
     ]
   },
   "spec": "doc/specification.rst",

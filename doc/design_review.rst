@@ -169,15 +169,15 @@ F1    low       Top control mutant 102 survived, with a reason      ``disable_ma
                 that blamed the bench's watchdog: the mutant shows  clears of output 0 placed by calculation around     top control mutants 16 of 20
                 only when the clear meets the one core cycle of 80  the cycle of the frame's last sample and checked
                 that holds the frame's last sample.                 from the pins. Mutant 102 is caught.
-F2    low       The hand-off SPEF holds 11.1% (partition) and 6.5%  None in release 1.1, since release 1.0's           ``runs/f2_parasitics.rst``,
+F2    low       The hand-off SPEF holds 11.1% (partition) and 6.5%  None in release 1.1, since release 1.0's            ``runs/f2_parasitics.rst``,
                 (top) more wire capacitance than the sign-off's     extraction must rebuild exactly. The gap lies in    ``doc/integration.rst``
                 extraction of the same layouts.                     the extractors: cell obstructions, via cuts and
                                                                     pin patches. Flat timing on the sign-off's
                                                                     parasitics passes (setup +16.5 ps, hold +9.9 ps).
 F3    medium    A strobe sampled on the last edge before the        The gate stays open until a sampled strobe is       bench run ``strobe_hold``
-                switch's gate closes waits in its register; a swap  taken, and a strobe is sampled only while the       (fails on release 1.0,
-                armed while every beam is disabled reopens the gate switch is open for other reasons. Release 1.0 bug.  ``make bench-strobe-hold``);
-                and is taken at once, without a strobe.                                                                 ``strobe_supervision``
+                switch's gate closes waits in its register; a swap  taken, and a strobe is sampled only while the       (failed on release 1.0,
+                armed while every beam is disabled reopens the      switch is open for other reasons. Release 1.0 bug.  ``make bench-strobe-hold``);
+                gate and is taken at once, without a strobe.                                                            ``strobe_supervision``
 E1    medium    The gate can close with the launch of a taken       The gate also waits until the launch has reached    ``strobe_hold`` and
                 strobe in its pipeline. At the next beam enable     the columns. Release 1.0 bug (160 of 6,400 phase    ``strobe_supervision``
                 the output starts a frame that no strobe started,   pairs in a sweep; 240 with the first form of the
@@ -193,10 +193,11 @@ E4    low       A strobe high at the edge that arms a swap while    Stated: whil
                 did not say.
 E5    low       A new bit reaches the ring-domain copy at the       Stated: the second or third edge.                   none, a synchronizer's
                 second or third ring edge, not always the second.                                                       timing
-E6    medium    The change had no bench of its own.                 ``eco/status_bench.patch`` adds the                 ``strobe_supervision``; 13
-                                                                    ``strobe_supervision`` run and the model's          planted faults
-                                                                    supervision; the mutant draw reaches none of the
-                                                                    new lines, so planted faults stand in.
+E6    medium    The change had no bench of its own.                 The bench's ``strobe_supervision`` run and the      ``strobe_supervision``; 13
+                                                                    model's supervision (in ``eco/`` for release 1.1,   planted faults
+                                                                    in ``tb/`` and ``model/`` since); the mutant draw
+                                                                    reached none of the new lines, so planted faults
+                                                                    stand in.
 E7    low       The ECO configuration's frozen check failed: its    The four flops are named as the check prints them.  the ECO's whole sign-off
                 exceptions did not match the four new
                 synchronizer flops.

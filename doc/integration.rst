@@ -308,11 +308,8 @@ they are missing. It fails if any view is missing or empty, names another
 design or lacks its main content (a fast model equal to the slow one, a
 netlist without supply connections, constraints that still source a file).
 No view is committed. ``make pin-order`` writes the pin order of both levels
-from the same layouts and fails if it differs from the copies in ``doc/``. In
-release 1.1 the top's views come from its patched layout
-(``build/ffbr_top_eco``), the partition's are release 1.0's, and ``make
-pin-order`` also fails if the patched top's pin order differs from release
-1.0's.
+from the same layouts and fails if it differs from the released pin orders
+in ``doc/`` in any line but the one that names the source layout.
 
 =====================  ===================================================================
 view                   content

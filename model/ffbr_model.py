@@ -218,6 +218,37 @@ def switch(frames_by_beam, route_map, lag=0, negation=realigned, first_strobe=No
     return outputs
 
 
+# frame strobe supervision (release 1.1)
+
+def strobes_taken(strobes, taking):
+    # a strobe high at edge n is taken at edge n + 1 when the switch takes strobes at edge n; taking holds the
+    # (first, last) edges of each interval in which it does
+    return sorted({n + 1 for n in strobes if any(first <= n <= last for first, last in taking)})
+
+
+def strobe_supervision(strobes, taking, end, frame=80):
+    # the edges up to end at which STROBE_MISSING and STROBE_EARLY are set. The count restarts at 1 at each strobe
+    # taken, counts on at every edge without one, is cleared while the switch takes no strobes and stops once a
+    # missing strobe is flagged; 0 stands for a count that is cleared or stopped
+    taken = set(strobes_taken(strobes, taking))
+    missing = []
+    early = []
+    count = 0
+    for n in range(min(strobes) + 1, end + 1):
+        if n in taken:
+            if 1 <= count < frame:
+                early.append(n)
+            count = 1
+        elif not any(first <= n <= last for first, last in taking):
+            count = 0
+        elif count == frame:
+            missing.append(n)
+            count = 0
+        elif count > 0:
+            count += 1
+    return {"missing": missing, "early": early}
+
+
 # synthesis bank
 
 def output_samples(history, h, taps):

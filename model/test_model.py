@@ -256,6 +256,50 @@ def check_parity_compensation(chain):
     return "even-shift routes identical one frame later in all %d samples, odd-shift route negated within %d LSB" % (2 * (LENGTH - 10), odd)
 
 
+# frame strobe supervision: the cases of the interface manual, strobes counted from the first after a core reset,
+# with the switch taking strobes throughout unless a case closes it
+SUPERVISION_END = 1000
+ALWAYS = [(0, SUPERVISION_END)]
+
+
+def every_frame(first, last):
+    return list(range(first, last + 1, 80))
+
+
+def supervision_cases():
+    cases = [
+        ("every 80", every_frame(0, 960), ALWAYS, [], []),
+        ("0, 79", [0] + every_frame(79, 959), ALWAYS, [], [80]),
+        ("0, 80", every_frame(0, 960), ALWAYS, [], []),
+        ("0, 81", [0] + every_frame(81, 961), ALWAYS, [81], []),
+        ("held 0 to 9", list(range(10)) + every_frame(89, 969), ALWAYS, [], list(range(2, 11))),
+        ("0, 79, 80, 160", [0, 79] + every_frame(80, 960), ALWAYS, [], [80, 81]),
+        ("0, 80, then none", [0, 80], ALWAYS, [161], []),
+    ]
+    # every beam disabled from edge 205, the switch closed from 12 edges on, and enabled again at each phase
+    for phase in (0, 1, 2, 40, 78, 79):
+        cases.append(("enabled again %d edges after a strobe" % phase, every_frame(0, 960),
+                      [(0, 216), (400 + phase, SUPERVISION_END)], [], []))
+    # a swap armed at edge 350 with every beam disabled opens the switch until the strobe that takes it
+    swap_strobe = min(n for n in every_frame(0, 960) if n >= 350)
+    cases.append(("swap armed with every beam disabled", every_frame(0, 960),
+                  [(0, 216), (350, swap_strobe), (700, SUPERVISION_END)], [], []))
+    # the count is cleared while the switch is closed, so neither an early nor a late strobe after it is flagged
+    cases.append(("0, 75, closed between them", [0, 75] + every_frame(155, 955), [(0, 30), (60, SUPERVISION_END)], [], []))
+    cases.append(("0, 150, closed between them", [0] + every_frame(150, 950), [(0, 30), (60, SUPERVISION_END)], [], []))
+    return cases
+
+
+def check_supervision(supervision=model.strobe_supervision):
+    for name, strobes, taking, missing, early in supervision_cases():
+        bits = supervision(strobes, taking, SUPERVISION_END)
+        assert bits["missing"] == missing, "%s: STROBE_MISSING at %s, expected %s" % (name, bits["missing"], missing)
+        assert bits["early"] == early, "%s: STROBE_EARLY at %s, expected %s" % (name, bits["early"], early)
+    swap = model.strobes_taken(every_frame(0, 960), [(0, 216), (350, 400)])
+    assert [n for n in swap if n > 216][0] == 401, "the swap armed at edge 350 is taken at edge %d" % [n for n in swap if n > 216][0]
+    return "%d cases" % len(supervision_cases())
+
+
 def full_band_chirp(level_db, length=800):
     n = np.arange(length)
     signal = sum(np.exp(1j * (2 * np.pi * (k / 20 + 0.004) * n + np.pi * k * k / 20)) for k in range(20))
@@ -439,6 +483,12 @@ def main():
     run_flagged("parity check on the rotation after the inverse transform", check_parity_compensation, rotated_after_transform)
     run_flagged("parity check on the source negation alone", check_parity_compensation, parity_chain(source_negation_only))
     run_flagged("parity check without any negation", check_parity_compensation, parity_chain(lambda *arguments: False))
+
+    run("frame strobe supervision", check_supervision)
+    run_flagged("supervision check on a count of 79", check_supervision,
+                lambda strobes, taking, end: model.strobe_supervision(strobes, taking, end, frame=79))
+    run_flagged("supervision check on a count that runs on while the switch is closed", check_supervision,
+                lambda strobes, taking, end: model.strobe_supervision(strobes, [(0, end)], end))
 
     run("saturation onset", check_saturation_onset, h)
     run_flagged("saturation check on a prototype of twice the gain", check_saturation_onset, [2 * value for value in h])

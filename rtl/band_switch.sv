@@ -7,6 +7,8 @@ module band_switch (
   input  logic             swap_armed,
   output logic             swap_taken,
   output logic             active_bank,
+  output logic             strobe_taken,
+  output logic             switch_open,
   input  logic [1:0]       map_write,
   input  logic [7:0]       map_write_address,
   input  logic [7:0]       map_write_data,
@@ -22,6 +24,7 @@ module band_switch (
   logic              switch_clk;
   logic [7:0]        enable_previous;
   logic              bus_enable;
+  logic              switch_busy;
   logic [1:0]        bus_phase;
   logic              load;
 
@@ -65,8 +68,11 @@ module band_switch (
     end
 
   // write buses, strobe pipeline and buffers
-  // the gate also waits for the buses and the completion register to empty, so no word or completion is held over
-  assign bus_enable = |beam_enable || |enable_previous || swap_armed || !rst_n || |bus_busy || tracker_busy;
+  // the gate also waits for the buses and the completion register to empty, so no word or completion is held over,
+  // and for a sampled strobe to pass to the columns, so that no strobe or launch waits behind a closed gate
+  assign switch_busy = |beam_enable || |enable_previous || swap_armed || !rst_n || |bus_busy || tracker_busy;
+  assign bus_enable = switch_busy || strobe_taken || launch || |column_launch;
+  assign switch_open = bus_enable;
 
   clock_gate u_switch_gate (
     .clk_in      (clk),
@@ -139,6 +145,7 @@ module band_switch (
     .clk             (switch_clk),
     .rst_n           (rst_n),
     .frame_strobe    (frame_strobe),
+    .switch_busy     (switch_busy),
     .beam_enable     (beam_enable),
     .swap_armed      (swap_armed),
     .swap_taken      (swap_taken),
@@ -152,7 +159,8 @@ module band_switch (
     .latched_slot    (latched_slot),
     .latched_parity  (latched_parity),
     .latched_valid   (latched_valid),
-    .busy            (tracker_busy)
+    .busy            (tracker_busy),
+    .strobe_taken    (strobe_taken)
   );
 
   assign active_bank = bank_select;

@@ -85,6 +85,8 @@ module ffbr_top (
   logic              swap_armed;
   logic              swap_taken;
   logic              active_bank;
+  logic              strobe_taken;
+  logic              switch_open;
   logic [1:0]        map_write;
   logic [7:0]        map_write_address;
   logic [7:0]        map_write_data;
@@ -135,6 +137,8 @@ module ffbr_top (
     .swap_armed        (swap_armed),
     .swap_taken        (swap_taken),
     .active_bank       (active_bank),
+    .strobe_taken      (strobe_taken),
+    .switch_open       (switch_open),
     .map_write         (map_write),
     .map_write_address (map_write_address),
     .map_write_data    (map_write_data)
@@ -150,6 +154,8 @@ module ffbr_top (
     .swap_armed        (swap_armed),
     .swap_taken        (swap_taken),
     .active_bank       (active_bank),
+    .strobe_taken      (strobe_taken),
+    .switch_open       (switch_open),
     .map_write         (map_write),
     .map_write_address (map_write_address),
     .map_write_data    (map_write_data),

@@ -2,6 +2,7 @@ module slot_tracker (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            frame_strobe,
+  input  logic            switch_busy,
   input  logic [7:0]      beam_enable,
   input  logic            swap_armed,
   output logic            swap_taken,
@@ -15,7 +16,8 @@ module slot_tracker (
   output logic [7:0][1:0] latched_slot,
   output logic [7:0]      latched_parity,
   output logic [7:0]      latched_valid,
-  output logic            busy
+  output logic            busy,
+  output logic            strobe_taken
 );
 
   logic            strobe;
@@ -29,12 +31,14 @@ module slot_tracker (
   logic [7:0]      this_period;
 
   // strobe and completion registers at the west end
+  // a strobe is sampled only while the switch is open for other reasons; the gate stays open until a sampled strobe
+  // has been taken and its launch has reached the columns
   always_ff @(posedge clk)
     if (!rst_n) begin
       strobe <= 1'b0;
       completion_valid <= 2'd0;
     end else begin
-      strobe <= frame_strobe;
+      strobe <= frame_strobe && switch_busy;
       completion_valid <= complete_valid;
     end
 
@@ -90,5 +94,6 @@ module slot_tracker (
 
   assign swap_taken = strobe && swap_armed;
   assign busy = |completion_valid;
+  assign strobe_taken = strobe;
 
 endmodule

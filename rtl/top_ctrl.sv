@@ -15,6 +15,8 @@ module top_ctrl (
   output logic        swap_armed,
   input  logic        swap_taken,
   input  logic        active_bank,
+  input  logic        strobe_taken,
+  input  logic        switch_open,
   output logic [1:0]  map_write,
   output logic [7:0]  map_write_address,
   output logic [7:0]  map_write_data
@@ -26,6 +28,7 @@ module top_ctrl (
   localparam logic [7:0] STATUS_CLEAR = 8'hF2;
   localparam logic [7:0] MAP_CMD = 8'hF3;
   localparam logic [7:0] ID = 8'hFF;
+  localparam logic [6:0] FRAME_CYCLES = 7'd80;
 
   logic        access_valid;
   logic        access_write;
@@ -42,7 +45,7 @@ module top_ctrl (
   logic        pop_after_drop;
 
   logic        ring_overrun;
-  logic [11:0] status_ring;
+  logic [13:0] status_ring;
 
   logic        swap_refused;
   logic        map_dropped;
@@ -55,6 +58,11 @@ module top_ctrl (
   logic        dropped_cleared;
   logic        swap_accept;
   logic        swap_refuse;
+  logic [6:0]  strobe_count;
+  logic        strobe_early_set;
+  logic        strobe_missing_set;
+  logic        strobe_missing;
+  logic        strobe_early;
 
   // ring node, hop 0
   ring_hop #(
@@ -86,7 +94,8 @@ module top_ctrl (
 
   // core registers through the queue
   assign core_register = access_address < MAP_END || access_address == BEAM_ENABLE || access_address == MAP_CMD;
-  assign push_valid = access_valid && access_write && (core_register || (access_address == STATUS_CLEAR && access_wdata[1]));
+  assign push_valid = access_valid && access_write && (core_register || (access_address == STATUS_CLEAR &&
+                      (access_wdata[1] || access_wdata[5] || access_wdata[6])));
 
   cfg_queue u_cfg_queue (
     .clk_ring       (ring_clk),
@@ -114,18 +123,18 @@ module top_ctrl (
 
   // status copies in the ring domain
   sync_2ff #(
-    .WIDTH (12)
+    .WIDTH (14)
   ) u_status_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
-    .d     ({active_bank, map_dropped, swap_refused, status_busy, beam_enable}),
+    .d     ({strobe_early, strobe_missing, active_bank, map_dropped, swap_refused, status_busy, beam_enable}),
     .q     (status_ring)
   );
 
   always_comb
     case (access_address)
       BEAM_ENABLE: access_rdata = {8'd0, status_ring[7:0]};
-      STATUS: access_rdata = {11'd0, status_ring[11], ring_overrun, status_ring[10:8]};
+      STATUS: access_rdata = {9'd0, status_ring[13:11], ring_overrun, status_ring[10:8]};
       ID: access_rdata = 16'h4654;
       default: access_rdata = 16'd0;
     endcase
@@ -184,5 +193,37 @@ module top_ctrl (
     map_write_address <= pop_address;
     map_write_data <= pop_data[7:0];
   end
+
+  // frame strobe supervision over the strobes that the switch takes
+  // a count of 0 means no strobe taken since the last core reset, since the switch last stopped taking strobes or
+  // since a missing strobe was flagged
+  assign strobe_early_set = strobe_taken && strobe_count != 7'd0 && strobe_count != FRAME_CYCLES;
+  assign strobe_missing_set = switch_open && !strobe_taken && strobe_count == FRAME_CYCLES;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      strobe_count <= 7'd0;
+    end else if (strobe_taken) begin
+      strobe_count <= 7'd1;
+    end else if (!switch_open || strobe_count == FRAME_CYCLES) begin
+      strobe_count <= 7'd0;
+    end else if (strobe_count != 7'd0) begin
+      strobe_count <= strobe_count + 7'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      strobe_missing <= 1'b0;
+      strobe_early <= 1'b0;
+    end else begin
+      if (strobe_missing_set)
+        strobe_missing <= 1'b1;
+      else if (pop_valid && pop_address == STATUS_CLEAR && pop_data[5])
+        strobe_missing <= 1'b0;
+      if (strobe_early_set)
+        strobe_early <= 1'b1;
+      else if (pop_valid && pop_address == STATUS_CLEAR && pop_data[6])
+        strobe_early <= 1'b0;
+    end
 
 endmodule

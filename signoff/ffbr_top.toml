@@ -143,9 +143,9 @@ reason = "the synchronized ring reset reaches the core side of the configuration
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_band_switch.u_tracker.bank_select", "u_top_ctrl.map_dropped", "u_top_ctrl.swap_refused", "u_top_ctrl.status_busy", "u_top_ctrl.beam_enable"]
+from = ["u_band_switch.u_tracker.bank_select", "u_top_ctrl.map_dropped", "u_top_ctrl.swap_refused", "u_top_ctrl.status_busy", "u_top_ctrl.beam_enable", "u_top_ctrl.strobe_missing", "u_top_ctrl.strobe_early"]
 to = ["u_top_ctrl.u_status_sync.stage_1"]
-reason = "status flags for ring reads, each a core register with a synchronizer bit of its own. The flags are independent, so a read may take them from neighbouring core cycles"
+reason = "status flags for ring reads, each a core register with a synchronizer bit of its own, the frame strobe supervision bits included. The flags are independent, so a read may take them from neighbouring core cycles"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -171,3 +171,57 @@ from = ["scan_in"]
 to = ["u_port_*.scan_in"]
 modes = ["func"]
 reason = "the chain inputs pass straight to the partitions, where each chain's first flop takes its scan input only while scan_en is 1; in the functional mode scan_en holds every chain input at 0 inside the partition"
+
+# the frame strobe supervision of release 1.1: the mutant draw reached none of its lines when they were added, so each
+# of these faults, planted in the sources, must fail the bench
+[[fault]]
+patch = "tests/cases/status_faults/gate_without_strobe.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_faults/supervision_always_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_faults/strobe_sampled_closing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_faults/strobe_never_taken.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_faults/clear_bit5_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_faults/status_copy_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_faults/status_read_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_faults/early_on_time.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_faults/missing_on_time.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_faults/count_kept_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_faults/count_runs_on.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_faults/clear_before_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_faults/missing_cleared_by_bit6.patch"
+fails = "bench"

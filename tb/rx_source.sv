@@ -34,7 +34,8 @@ module rx_source (
       stream[i] = '0;
     loaded = 1'b0;
     if ($value$plusargs("test=%s", test)) begin
-      path = {"tests/cases/bench/", test, "_rx.hex"};
+      // strobe_supervision plays the vectors of the strobe_hold cases that it repeats
+      path = {"tests/cases/bench/", (test == "strobe_supervision") ? "strobe_hold" : test, "_rx.hex"};
       file = $fopen(path, "r");
       if (file != 0) begin
         $fclose(file);
