@@ -485,15 +485,17 @@ clean-port:
 	rm -rf $(PORT)
 
 include flow/ffbr_top/stages.mk
+include scripts/power.mk
 
 # sign-off of every level
 # both levels are built to GDS, the sign-off command runs whole on each, the partition first since the top's run
 # needs its verdict, and then the project's own checks run on the final layouts. Every step runs past a failure, and
 # the last line counts the steps that passed and failed.
 SIGNOFF_STEPS := build-port build-top signoff-port signoff-top check-layout-port check-layout-top flat-timing \
-	idle-ratio-port idle-ratio-top check-scan-shift check-scan-shift-top check-unknown test-floorplan-check \
-	test-layout-check test-flat-timing test-idle-ratio test-check-unknown test-check-scan-shift \
-	test-check-scan-shift-top test-handoff-check test-pin-order test-spef-total
+	idle-ratio-port idle-ratio-top power-breakdown-port power-breakdown-top check-power check-scan-shift \
+	check-scan-shift-top check-unknown test-floorplan-check test-layout-check test-flat-timing test-idle-ratio \
+	test-power-breakdown test-check-unknown test-check-scan-shift test-check-scan-shift-top test-handoff-check \
+	test-pin-order test-spef-total
 SIGNOFF_STEPS_DIR := build/signoff_steps
 SIGNOFF_WHOLE_JOBS := 8
 # --release holds each whole run to the release bars, so that a release needs no second run of the command
@@ -631,8 +633,8 @@ SIGNOFF_JOBS := 4
 BENCH_CHECKS := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 TEST_STEPS := model unit-port unit-banks unit-fft unit-top bench-port bench-top flow-port check-floorplan \
 	test-floorplan-check equivalence-port early-port early-top check-unknown test-check-unknown check-scan-shift \
-	test-check-scan-shift test-layout-check test-flat-timing test-idle-ratio test-handoff-check test-pin-order \
-	test-spef-total
+	test-check-scan-shift test-layout-check test-flat-timing test-idle-ratio test-power-breakdown test-handoff-check \
+	test-pin-order test-spef-total
 
 .PHONY: $(TEST_STEPS:%=ci-%)
 
@@ -717,6 +719,9 @@ ci-test-flat-timing:
 
 ci-test-idle-ratio:
 	$(call ci_step,test-idle-ratio,$(MAKE) --no-print-directory test-idle-ratio)
+
+ci-test-power-breakdown:
+	$(call ci_step,test-power-breakdown,$(MAKE) --no-print-directory test-power-breakdown)
 
 ci-test-handoff-check:
 	$(call ci_step,test-handoff-check,$(MAKE) --no-print-directory test-handoff-check)
