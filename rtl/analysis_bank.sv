@@ -3,6 +3,7 @@ module analysis_bank #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        run,
   input  logic [6:0]  frame_cycle,
   input  logic        sample_valid,
@@ -93,15 +94,32 @@ module analysis_bank #(
 
   logic        write_low;
   logic        write_last;
+  logic        ram_data_clk;
+  logic        transform_load;
+  logic        transform_clk;
 
   assign sample_number = frame_cycle[6:3];
   assign write_low = run && frame_cycle >= WRITE_FIRST_CYCLE - 7'd1 && frame_cycle <= WRITE_FIRST_CYCLE + 7'd2;
   assign write_last = run && frame_cycle == WRITE_LAST_CYCLE - 7'd1;
 
   // stage samples 0 to 8, as sample 9 is written in the cycle after it arrives
-  always_ff @(posedge clk) begin
-    if (sample_valid && sample_number < 4'd9) begin
-      staged[sample_number] <= sample_data;
+  for (genvar i = 0; i < 9; i++) begin : g_staged
+    logic staged_load;
+    logic staged_clk;
+
+    assign staged_load = sample_valid && sample_number == 4'(i);
+
+    clock_gate u_staged_gate (
+      .clk_in      (clk),
+      .enable      (staged_load),
+      .test_enable (test_mode),
+      .clk_out     (staged_clk)
+    );
+
+    always_ff @(posedge staged_clk) begin
+      if (staged_load) begin
+        staged[i] <= sample_data;
+      end
     end
   end
 
@@ -201,7 +219,14 @@ module analysis_bank #(
   end
 
   // the low words are decoded at cycles 60 to 63, so frame_cycle[1:0] is the word number
-  always_ff @(posedge clk) begin
+  clock_gate u_ram_data_gate (
+    .clk_in      (clk),
+    .enable      (write_low || write_last),
+    .test_enable (test_mode),
+    .clk_out     (ram_data_clk)
+  );
+
+  always_ff @(posedge ram_data_clk) begin
     if (write_last) begin
       ram_write_data <= {sample_data, staged[8]};
     end else if (write_low) begin
@@ -279,6 +304,7 @@ module analysis_bank #(
   ) u_lane_even (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .clear        (!run),
     .in_first     (lane_first),
     .in_last      (lane_last),
@@ -293,6 +319,7 @@ module analysis_bank #(
   ) u_lane_odd (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .clear        (!run),
     .in_first     (lane_first),
     .in_last      (lane_last),
@@ -319,20 +346,38 @@ module analysis_bank #(
     end else if (even_valid) begin
       fft_in_valid <= 1'b1;
       fft_in_done <= 1'b0;
-      fft_in_index <= even_index;
-      fft_in_data <= even_result;
       odd_pending <= 1'b1;
     end else if (odd_pending) begin
       fft_in_valid <= 1'b1;
       fft_in_done <= output_group == 4'd9;
-      fft_in_index <= even_index == 5'd0 ? 5'd19 : even_index - 5'd1;
-      fft_in_data <= odd_result;
       odd_pending <= 1'b0;
       output_group <= output_group + 4'd1;
       even_index <= even_index < 5'd2 ? even_index + 5'd18 : even_index - 5'd2;
     end else begin
       fft_in_valid <= 1'b0;
       fft_in_done <= 1'b0;
+    end
+  end
+
+  // transform word, two cycles in each group of six
+  assign transform_load = even_valid || odd_pending;
+
+  clock_gate u_transform_gate (
+    .clk_in      (clk),
+    .enable      (transform_load),
+    .test_enable (test_mode),
+    .clk_out     (transform_clk)
+  );
+
+  always_ff @(posedge transform_clk) begin
+    if (rst_n && run && frame_cycle != SEQUENCE_CYCLE - 7'd1) begin
+      if (even_valid) begin
+        fft_in_index <= even_index;
+        fft_in_data <= even_result;
+      end else if (odd_pending) begin
+        fft_in_index <= even_index == 5'd0 ? 5'd19 : even_index - 5'd1;
+        fft_in_data <= odd_result;
+      end
     end
   end
 

@@ -2,6 +2,7 @@ module async_fifo #(
   parameter int ADDRESS_BITS = 3,
   parameter int WIDTH = 32
 ) (
+  input  logic                  test_mode,
   input  logic                  write_clk,
   input  logic                  write_rst_n,
   input  logic                  write_valid,
@@ -71,9 +72,24 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_take && write_rst_n)
-      storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+  // the gate leaves out write_full, which is too deep for the enable, so a word is also clocked on a refused write
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic word_select;
+    logic word_clk;
+
+    assign word_select = write_valid && write_pointer[ADDRESS_BITS-1:0] == ADDRESS_BITS'(i);
+
+    clock_gate u_word_gate (
+      .clk_in      (write_clk),
+      .enable      (word_select),
+      .test_enable (test_mode),
+      .clk_out     (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (write_take && write_rst_n && word_select)
+        storage[i] <= write_data;
+    end
   end
 
   // read side

@@ -1,6 +1,7 @@
 module coef_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        run,
   input  logic [6:0]  frame_cycle,
   input  logic        coef_wr_req,
@@ -34,9 +35,18 @@ module coef_store (
   logic [5:0]  read_address;
   logic        read_done;
   logic [63:0] read_data;
+  logic        pending_clk;
+  logic        write_clk;
 
   // a later request replaces a pending one
-  always_ff @(posedge clk) begin
+  clock_gate u_pending_gate (
+    .clk_in      (clk),
+    .enable      (coef_wr_req),
+    .test_enable (test_mode),
+    .clk_out     (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (coef_wr_req) begin
       pending_address <= coef_wr_addr;
       pending_data <= coef_wr_data;
@@ -66,7 +76,15 @@ module coef_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // coef_pending stands in for the deeper coef_issue, which it always accompanies
+  clock_gate u_write_gate (
+    .clk_in      (clk),
+    .enable      (stage_write || coef_pending),
+    .test_enable (test_mode),
+    .clk_out     (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (stage_write) begin
       write_address <= stage_write_address;
       write_data <= stage_write_data;

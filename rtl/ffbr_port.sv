@@ -137,6 +137,7 @@ module ffbr_port #(
 
   // analysis path
   rx_link u_rx_link (
+    .test_mode    (test_mode),
     .rx_clk       (rx_gated_clk),
     .rx_rst_n     (rx_write_rst_n),
     .rx_valid     (rx_valid),
@@ -158,6 +159,7 @@ module ffbr_port #(
   ) u_analysis_bank (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .run           (run),
     .frame_cycle   (frame_cycle),
     .sample_valid  (sample_valid),
@@ -175,6 +177,7 @@ module ffbr_port #(
   coef_store u_coef_store (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .test_mode              (test_mode),
     .run                    (run),
     .frame_cycle            (frame_cycle),
     .coef_wr_req            (coef_wr_req),
@@ -195,6 +198,7 @@ module ffbr_port #(
   fft20 u_fft20 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .fft_in_valid    (fft_in_valid),
     .fft_in_index    (fft_in_index),
     .fft_in_data     (fft_in_data),
@@ -230,6 +234,7 @@ module ffbr_port #(
   ifft20 u_ifft20 (
     .clk             (clk),
     .rst_n           (ifft_rst_n),
+    .test_mode       (test_mode),
     .band_in_valid   (band_valid),
     .band_in_first   (band_first),
     .band_in_data    (band_data),
@@ -244,6 +249,7 @@ module ffbr_port #(
   ) u_synthesis_bank (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_mode           (test_mode),
     .run                 (run),
     .frame_cycle         (frame_cycle),
     .ifft_out_valid      (ifft_out_valid),
@@ -262,6 +268,7 @@ module ffbr_port #(
   );
 
   tx_link u_tx_link (
+    .test_mode   (test_mode),
     .clk         (clk),
     .write_rst_n (tx_write_rst_n),
     .y_valid     (y_valid),

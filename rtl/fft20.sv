@@ -3,6 +3,7 @@ module fft20
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        fft_in_valid,
   input  logic [4:0]  fft_in_index,
   input  logic [31:0] fft_in_data,
@@ -78,6 +79,8 @@ module fft20
   logic [1:0]         hold_pair;
   logic               output_parity;
   logic [63:0]        output_data;
+  logic               output_load;
+  logic               output_clk;
 
   // group completion
   for (genvar g = 0; g < 5; g++) begin : g_complete
@@ -115,9 +118,24 @@ module fft20
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accepted) begin
-      sample[fft_in_index] <= fft_in_data;
+  // each sample word loads once a frame
+  for (genvar n = 0; n < 20; n++) begin : g_sample
+    logic sample_load;
+    logic sample_clk;
+
+    assign sample_load = accepted && fft_in_index == 5'(n);
+
+    clock_gate u_sample_gate (
+      .clk_in      (clk),
+      .enable      (sample_load),
+      .test_enable (test_mode),
+      .clk_out     (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      if (sample_load) begin
+        sample[n] <= fft_in_data;
+      end
     end
   end
 
@@ -164,10 +182,24 @@ module fft20
 
   for (genvar r = 0; r < 5; r++) begin : g_store_row
     for (genvar c = 0; c < 4; c++) begin : g_store_column
-      always_ff @(posedge clk) begin
-        if (stage_valid && stage_row == 3'(r)) begin
+      logic radix4_load;
+      logic result_load;
+      logic store_clk;
+
+      assign radix4_load = stage_valid && stage_row == 3'(r);
+      assign result_load = result_valid && result_row == 3'(r) && result_column == 2'(c);
+
+      clock_gate u_store_gate (
+        .clk_in      (clk),
+        .enable      (radix4_load || result_load),
+        .test_enable (test_mode),
+        .clk_out     (store_clk)
+      );
+
+      always_ff @(posedge store_clk) begin
+        if (radix4_load) begin
           store[r][c] <= radix4_result[c];
-        end else if (result_valid && result_row == 3'(r) && result_column == 2'(c)) begin
+        end else if (result_load) begin
           store[r][c] <= result_first;
         end
       end
@@ -175,9 +207,23 @@ module fft20
   end
 
   // rows 3 and 4 of the results wait in the hold, so that their rows can take the next frame
-  always_ff @(posedge clk) begin
-    if (result_valid && result_pair) begin
-      hold[{result_row == 3'd1, result_column}] <= result_second;
+  for (genvar h = 0; h < 8; h++) begin : g_hold
+    logic hold_load;
+    logic hold_clk;
+
+    assign hold_load = result_valid && result_pair && {result_row == 3'd1, result_column} == 3'(h);
+
+    clock_gate u_hold_gate (
+      .clk_in      (clk),
+      .enable      (hold_load),
+      .test_enable (test_mode),
+      .clk_out     (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      if (hold_load) begin
+        hold[h] <= result_second;
+      end
     end
   end
 
@@ -301,6 +347,8 @@ module fft20
   ) u_engine (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .op_valid      (pass_active),
     .op_code       (op_code),
     .op_row        (op_row),
     .op_twiddle    (op_twiddle),
@@ -352,7 +400,20 @@ module fft20
     if (pass_active && step == 6'(OUTPUT_STEP)) begin
       output_parity <= pass_parity;
     end
-    if (output_active && output_count[1:0] == 2'd0) begin
+  end
+
+  // output word, one cycle in four of the output window
+  assign output_load = output_active && output_count[1:0] == 2'd0;
+
+  clock_gate u_output_gate (
+    .clk_in      (clk),
+    .enable      (output_load),
+    .test_enable (test_mode),
+    .clk_out     (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (output_load) begin
       band_out_data <= output_data;
     end
   end

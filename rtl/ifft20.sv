@@ -3,6 +3,7 @@ module ifft20
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        band_in_valid,
   input  logic        band_in_first,
   input  logic [31:0] band_in_data,
@@ -20,6 +21,7 @@ module ifft20
   logic [4:0]         arriving;
   logic               accepted;
   logic [31:0]        line [16];
+  logic               line_clk;
 
   // radix-4 stage, one output a cycle for four cycles after each of samples 15 to 19
   logic               butterfly_active;
@@ -95,7 +97,14 @@ module ifft20
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_line_gate (
+    .clk_in      (clk),
+    .enable      (band_in_valid),
+    .test_enable (test_mode),
+    .clk_out     (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
     if (band_in_valid) begin
       line[0] <= band_in_data;
       for (int i = 1; i < 16; i++) begin
@@ -153,10 +162,24 @@ module ifft20
 
   for (genvar r = 0; r < 5; r++) begin : g_store_row
     for (genvar c = 0; c < 4; c++) begin : g_store_column
-      always_ff @(posedge clk) begin
-        if (write_valid && write_row == 3'(r) && write_column == 2'(c)) begin
+      logic radix4_load;
+      logic twiddle_load;
+      logic store_clk;
+
+      assign radix4_load = write_valid && write_row == 3'(r) && write_column == 2'(c);
+      assign twiddle_load = twiddle_result && result_row == 3'(r) && result_column == 2'(c);
+
+      clock_gate u_store_gate (
+        .clk_in      (clk),
+        .enable      (radix4_load || twiddle_load),
+        .test_enable (test_mode),
+        .clk_out     (store_clk)
+      );
+
+      always_ff @(posedge store_clk) begin
+        if (radix4_load) begin
           store[r][c] <= write_data;
-        end else if (twiddle_result && result_row == 3'(r) && result_column == 2'(c)) begin
+        end else if (twiddle_load) begin
           store[r][c] <= result_first;
         end
       end
@@ -229,6 +252,8 @@ module ifft20
   ) u_engine (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .op_valid      (pass_active),
     .op_code       (op_code),
     .op_row        (op_row),
     .op_twiddle    (op_twiddle),
@@ -244,21 +269,55 @@ module ifft20
   // output: word j = 2 n2 + column / 2 holds z[4 n2 + column - 1] and z[4 n2 + column]
   logic radix5_result;
   logic final_result;
+  logic waiting_load;
+  logic later_load;
+  logic waiting_clk;
+  logic later_clk;
+  logic output_clk;
 
   assign radix5_result = result_valid && (result_pair || result_row == 3'd0);
   assign final_result = result_valid && result_pair && result_row == 3'd2 && result_column == 2'd3;
+  assign waiting_load = radix5_result && !result_column[0];
+  assign later_load = radix5_result && result_column[0];
 
-  always_ff @(posedge clk) begin
-    if (radix5_result && !result_column[0]) begin
+  clock_gate u_waiting_gate (
+    .clk_in      (clk),
+    .enable      (waiting_load),
+    .test_enable (test_mode),
+    .clk_out     (waiting_clk)
+  );
+
+  clock_gate u_later_gate (
+    .clk_in      (clk),
+    .enable      (later_load),
+    .test_enable (test_mode),
+    .clk_out     (later_clk)
+  );
+
+  clock_gate u_output_gate (
+    .clk_in      (clk),
+    .enable      (later_load || later_valid),
+    .test_enable (test_mode),
+    .clk_out     (output_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
+    if (waiting_load) begin
       waiting_first <= result_first;
       waiting_second <= result_second;
     end
-    if (radix5_result && result_column[0]) begin
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (later_load) begin
       ifft_out_data <= {result_first, waiting_first};
     end else if (later_valid) begin
       ifft_out_data <= {later_data, waiting_second};
     end
-    if (radix5_result && result_column[0]) begin
+  end
+
+  always_ff @(posedge later_clk) begin
+    if (later_load) begin
       later_data <= result_second;
       later_index <= {3'd5 - result_row, result_column[1]};
     end

@@ -3,6 +3,7 @@ module mac_lane #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               clear,
   input  logic               in_first,
   input  logic               in_last,
@@ -29,6 +30,7 @@ module mac_lane #(
   logic               first_2;
   logic               last_2;
   logic               last_3;
+  logic               result_clk;
 
   function automatic logic [15:0] saturate(input logic signed [35-SHIFT:0] scaled);
     if (scaled > 32767) begin
@@ -64,7 +66,14 @@ module mac_lane #(
   end
 
   // scale and saturate
-  always_ff @(posedge clk) begin
+  clock_gate u_result_gate (
+    .clk_in      (clk),
+    .enable      (last_3),
+    .test_enable (test_mode),
+    .clk_out     (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (last_3) begin
       result <= {saturate(accumulator_real[35:SHIFT]), saturate(accumulator_imag[35:SHIFT])};
     end

@@ -44,6 +44,7 @@ module ring_node (
   logic [7:0]  pop_address;
   logic [15:0] pop_data;
   logic        pop_after_drop;
+  logic        staging_clk;
 
   reset_sync u_ring_reset_sync (
     .clk       (ring_clk),
@@ -162,7 +163,14 @@ module ring_node (
   end
 
   // coefficient staging
-  always_ff @(posedge core_clk) begin
+  clock_gate u_staging_gate (
+    .clk_in      (core_clk),
+    .enable      (pop_valid),
+    .test_enable (test_mode),
+    .clk_out     (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
     if (pop_valid && pop_address == ADDRESS_COEF_WRITE)
       coef_wr_addr <= pop_data[5:0];
     if (pop_valid && pop_address == ADDRESS_COEF_DATA0)

@@ -1,4 +1,5 @@
 module rx_link (
+  input  logic        test_mode,
   input  logic        rx_clk,
   input  logic        rx_rst_n,
   input  logic        rx_valid,
@@ -47,6 +48,7 @@ module rx_link (
     .ADDRESS_BITS (3),
     .WIDTH        (32)
   ) u_fifo (
+    .test_mode   (test_mode),
     .write_clk   (rx_clk),
     .write_rst_n (rx_rst_n),
     .write_valid (input_valid),

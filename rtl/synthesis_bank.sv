@@ -3,6 +3,7 @@ module synthesis_bank #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        run,
   input  logic [6:0]  frame_cycle,
   input  logic        ifft_out_valid,
@@ -112,6 +113,9 @@ module synthesis_bank #(
   logic [2:0]            output_pair;
   logic                  output_started;
   logic [3:0]            output_index;
+  logic                  output_load;
+  logic                  output_clk;
+  logic                  ram_data_clk;
 
   // word j of a frame goes to store word 32 + 16 area + j as it comes
   assign stage_write = run && ifft_out_valid && ifft_out_index < 4'd10;
@@ -283,7 +287,14 @@ module synthesis_bank #(
   end
 
   // the store's output goes straight to this register, and a period without a frame writes zeros
-  always_ff @(posedge clk) begin
+  clock_gate u_ram_data_gate (
+    .clk_in      (clk),
+    .enable      (write_active),
+    .test_enable (test_mode),
+    .clk_out     (ram_data_clk)
+  );
+
+  always_ff @(posedge ram_data_clk) begin
     if (write_active) begin
       ram_write_data <= stage_take ? stage_read_data : 64'd0;
     end
@@ -358,6 +369,7 @@ module synthesis_bank #(
   ) u_lane_even (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .clear        (!run),
     .in_first     (lane_first),
     .in_last      (lane_last),
@@ -372,6 +384,7 @@ module synthesis_bank #(
   ) u_lane_odd (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .clear        (!run),
     .in_first     (lane_first),
     .in_last      (lane_last),
@@ -382,10 +395,24 @@ module synthesis_bank #(
   );
 
   // hold two pairs per lane, since a pair finishes every 12 cycles and leaves over 16
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      held[0][output_pair[0]] <= even_result;
-      held[1][output_pair[0]] <= odd_result;
+  for (genvar k = 0; k < 2; k++) begin : g_held
+    logic held_load;
+    logic held_clk;
+
+    assign held_load = result_valid && output_pair[0] == 1'(k);
+
+    clock_gate u_held_gate (
+      .clk_in      (clk),
+      .enable      (held_load),
+      .test_enable (test_mode),
+      .clk_out     (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      if (held_load) begin
+        held[0][k] <= even_result;
+        held[1][k] <= odd_result;
+      end
     end
   end
 
@@ -403,11 +430,26 @@ module synthesis_bank #(
       if (result_valid && output_pair == 3'd0) begin
         output_started <= 1'b1;
       end
-      y_valid <= output_started && frame_cycle[2:0] == 3'd7;
-      if (output_started && frame_cycle[2:0] == 3'd7) begin
-        y_data <= held[output_index[0]][output_index[1]];
+      y_valid <= output_load;
+      if (output_load) begin
         output_index <= output_index == 4'd9 ? 4'd0 : output_index + 4'd1;
       end
+    end
+  end
+
+  // output sample, one cycle in eight
+  assign output_load = output_started && frame_cycle[2:0] == 3'd7;
+
+  clock_gate u_output_gate (
+    .clk_in      (clk),
+    .enable      (output_load),
+    .test_enable (test_mode),
+    .clk_out     (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (rst_n && run && output_load) begin
+      y_data <= held[output_index[0]][output_index[1]];
     end
   end
 

@@ -5,6 +5,8 @@ module transform_engine
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
+  input  logic            op_valid,
   input  operation_t      op_code,
   input  logic [2:0]      op_row,
   input  logic [2:0]      op_twiddle,
@@ -94,6 +96,15 @@ module transform_engine
   operation_t         code_5;
   logic [4:0]         tag_5;
 
+  // stage clocks
+  logic [4:0]         recent_activity;
+  logic               stage_load;
+  logic               stage_clk;
+  logic               first_load;
+  logic               first_clk;
+  logic               second_load;
+  logic               second_clk;
+
   function automatic logic signed [15:0] saturate(input logic signed [35:0] value, input int shift);
     logic signed [35:0] scaled;
     scaled = value >>> shift;
@@ -180,8 +191,23 @@ module transform_engine
     endcase
   end
 
-  // pre-add: b0 weighted by 0, 1 or 4, and the two symmetric pairs
+  // The stage registers load on every edge but settle to fixed values five cycles after the last operation or
+  // reset, since op_tag and op_twiddle move only with an issued operation. The gate stays open for those cycles.
   always_ff @(posedge clk) begin
+    recent_activity <= {recent_activity[3:0], op_valid || !rst_n};
+  end
+
+  assign stage_load = op_valid || !rst_n || |recent_activity;
+
+  clock_gate u_stage_gate (
+    .clk_in      (clk),
+    .enable      (stage_load),
+    .test_enable (test_mode),
+    .clk_out     (stage_clk)
+  );
+
+  // pre-add: b0 weighted by 0, 1 or 4, and the two symmetric pairs
+  always_ff @(posedge stage_clk) begin
     head_real <= head_weight == 2'd2 ? 18'(real_part[0]) <<< 2 : head_weight == 2'd1 ? 18'(real_part[0]) : 18'sd0;
     head_imag <= head_weight == 2'd2 ? 18'(imag_part[0]) <<< 2 : head_weight == 2'd1 ? 18'(imag_part[0]) : 18'sd0;
     outer_real <= pair_sum(real_part[1], real_part[4], sign_1, sign_4);
@@ -196,7 +222,7 @@ module transform_engine
   assign operand_real = 20'(head_real) + 20'(outer_real) + 20'(inner_real);
   assign operand_imag = 20'(head_imag) + 20'(outer_imag) + 20'(inner_imag);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     case (code_1)
       OP_TWIDDLE_REAL: begin
         lane_operand[0] <= operand_real;
@@ -228,7 +254,7 @@ module transform_engine
 
   // multiply in two halves of the constant, then join them
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       low_product[lane] <= lane_operand[lane] * $signed({1'b0, lane_constant[lane][7:0]});
       high_product[lane] <= lane_operand[lane] * $signed(lane_constant[lane][15:8]);
       product[lane] <= (36'(high_product[lane]) <<< 8) + 36'(low_product[lane]);
@@ -238,14 +264,31 @@ module transform_engine
                         product[lane] <<< 1 : product[lane];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     tag_3 <= tag_2;
     tag_4 <= tag_3;
     tag_5 <= tag_4;
   end
 
   // accumulate; a load starts from the rounding constant of its result
-  always_ff @(posedge clk) begin
+  assign first_load = code_4 != OP_NONE;
+  assign second_load = code_4 >= OP_BASE;
+
+  clock_gate u_first_gate (
+    .clk_in      (clk),
+    .enable      (first_load),
+    .test_enable (test_mode),
+    .clk_out     (first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk_in      (clk),
+    .enable      (second_load),
+    .test_enable (test_mode),
+    .clk_out     (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     case (code_4)
       OP_TWIDDLE_REAL: begin
         first_real <= TWIDDLE_HALF + term[0];
@@ -255,37 +298,50 @@ module transform_engine
         first_real <= first_real + term[0];
         first_imag <= first_imag + term[1];
       end
-      OP_SUM: begin
+      OP_SUM, OP_BASE: begin
         first_real <= RADIX5_HALF + term[0];
         first_imag <= RADIX5_HALF + term[1];
-      end
-      OP_BASE: begin
-        first_real <= RADIX5_HALF + term[0];
-        first_imag <= RADIX5_HALF + term[1];
-        second_real <= RADIX5_HALF + term[0];
-        second_imag <= RADIX5_HALF + term[1];
       end
       OP_ADD_P: begin
         first_real <= first_real + term[0];
         first_imag <= first_imag + term[1];
-        second_real <= second_real + term[0];
-        second_imag <= second_imag + term[1];
       end
       OP_SUB_P: begin
         first_real <= first_real - term[0];
         first_imag <= first_imag - term[1];
-        second_real <= second_real - term[0];
-        second_imag <= second_imag - term[1];
       end
       OP_ROTATE_M1, OP_ROTATE_M2: begin
         first_real <= ROTATE_FIRST_DOWN ? first_real + term[0] : first_real - term[0];
         first_imag <= ROTATE_FIRST_DOWN ? first_imag - term[1] : first_imag + term[1];
-        second_real <= ROTATE_FIRST_DOWN ? second_real - term[0] : second_real + term[0];
-        second_imag <= ROTATE_FIRST_DOWN ? second_imag + term[1] : second_imag - term[1];
       end
       OP_ROTATE_M3: begin
         first_real <= ROTATE_FIRST_DOWN ? first_real - term[0] : first_real + term[0];
         first_imag <= ROTATE_FIRST_DOWN ? first_imag + term[1] : first_imag - term[1];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge second_clk) begin
+    case (code_4)
+      OP_BASE: begin
+        second_real <= RADIX5_HALF + term[0];
+        second_imag <= RADIX5_HALF + term[1];
+      end
+      OP_ADD_P: begin
+        second_real <= second_real + term[0];
+        second_imag <= second_imag + term[1];
+      end
+      OP_SUB_P: begin
+        second_real <= second_real - term[0];
+        second_imag <= second_imag - term[1];
+      end
+      OP_ROTATE_M1, OP_ROTATE_M2: begin
+        second_real <= ROTATE_FIRST_DOWN ? second_real - term[0] : second_real + term[0];
+        second_imag <= ROTATE_FIRST_DOWN ? second_imag + term[1] : second_imag - term[1];
+      end
+      OP_ROTATE_M3: begin
         second_real <= ROTATE_FIRST_DOWN ? second_real + term[0] : second_real - term[0];
         second_imag <= ROTATE_FIRST_DOWN ? second_imag - term[1] : second_imag + term[1];
       end
@@ -319,5 +375,13 @@ module transform_engine
                         {saturate(first_real, TWIDDLE_SHIFT), saturate(first_imag, TWIDDLE_SHIFT)} :
                         {saturate(first_real, RADIX5_SHIFT), saturate(first_imag, RADIX5_SHIFT)};
   assign result_second = {saturate(second_real, RADIX5_SHIFT), saturate(second_imag, RADIX5_SHIFT)};
+
+  // the stage gate relies on op_valid marking exactly the issued operations
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (op_valid == (op_code != OP_NONE))
+        else $error("transform_engine: op_valid is %0b with operation %0d", op_valid, op_code);
+    end
+  end
 
 endmodule

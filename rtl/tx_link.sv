@@ -1,4 +1,5 @@
 module tx_link (
+  input  logic        test_mode,
   input  logic        clk,
   input  logic        write_rst_n,
   input  logic        y_valid,
@@ -26,6 +27,7 @@ module tx_link (
     .ADDRESS_BITS (4),
     .WIDTH        (32)
   ) u_fifo (
+    .test_mode   (test_mode),
     .write_clk   (clk),
     .write_rst_n (write_rst_n),
     .write_valid (y_valid),

@@ -62,6 +62,7 @@ module analysis_bank_tb;
   analysis_bank #(
     .TAPS (TAPS)
   ) dut (
+    .test_mode     (1'b0),
     .clk           (clk),
     .rst_n         (rst_n),
     .run           (run),
@@ -82,6 +83,7 @@ module analysis_bank_tb;
   synthesis_bank #(
     .TAPS (TAPS)
   ) u_synthesis_bank (
+    .test_mode           (1'b0),
     .clk                 (clk),
     .rst_n               (rst_n),
     .run                 (run),
@@ -102,6 +104,7 @@ module analysis_bank_tb;
   );
 
   coef_store u_coef_store (
+    .test_mode              (1'b0),
     .clk                    (clk),
     .rst_n                  (rst_n),
     .run                    (run),

@@ -52,6 +52,7 @@ module fft20_tb;
   always #0.4165 clk = !clk;
 
   fft20 dut (
+    .test_mode       (1'b0),
     .clk             (clk),
     .rst_n           (rst_n),
     .fft_in_valid    (fft_in_valid),
@@ -78,7 +79,10 @@ module fft20_tb;
   end
 
   // one input or the done pulse, presented for one cycle
+  // inputs change 100 ps after the edge: Verilator takes these assignments as blocking, and a gated clock's edge
+  // would otherwise see the new values
   task automatic present(input int frame, input int index, input bit done);
+    #0.1;
     fft_in_valid <= index >= 0;
     fft_in_index <= index >= 0 ? 5'(index) : 5'd0;
     fft_in_data <= index >= 0 ? inputs[20 * frame + index] : 32'd0;
@@ -89,6 +93,7 @@ module fft20_tb;
       frames_done = frames_done + 1;
     end
     @(posedge clk);
+    #0.1;
     fft_in_valid <= 1'b0;
     fft_in_done <= 1'b0;
   endtask
@@ -280,6 +285,7 @@ module fft20_tb;
     $readmemh({directory, "/fft20_out.hex"}, outputs, 0, 20 * frames - 1);
 
     repeat (4) @(posedge clk);
+    #0.1;
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
 

@@ -37,6 +37,7 @@ module fifo_tb;
     .ADDRESS_BITS (3),
     .WIDTH        (32)
   ) u_rx_fifo (
+    .test_mode   (1'b0),
     .write_clk   (slow_clk),
     .write_rst_n (rx_write_rst_n),
     .write_valid (rx_write_valid),
@@ -65,6 +66,7 @@ module fifo_tb;
     .ADDRESS_BITS (4),
     .WIDTH        (32)
   ) u_tx_fifo (
+    .test_mode   (1'b0),
     .write_clk   (fast_clk),
     .write_rst_n (tx_write_rst_n),
     .write_valid (tx_write_valid),

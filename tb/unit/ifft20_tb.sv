@@ -42,6 +42,7 @@ module ifft20_tb;
   always #0.4165 clk = !clk;
 
   ifft20 dut (
+    .test_mode       (1'b0),
     .clk             (clk),
     .rst_n           (rst_n),
     .band_in_valid   (band_in_valid),
@@ -65,8 +66,10 @@ module ifft20_tb;
   end
 
   // samples 0 to count - 1 of a frame, four cycles apart; only a frame of 20 counts
+  // inputs change 100 ps after the edge, for the gated clocks in Verilator (see fft20_tb)
   task automatic send(input int frame, input int count);
     for (int k = 0; k < count; k++) begin
+      #0.1;
       band_in_valid <= 1'b1;
       band_in_first <= k == 0;
       band_in_data <= inputs[20 * frame + k];
@@ -75,6 +78,7 @@ module ifft20_tb;
         frames_sent = frames_sent + 1;
       end
       @(posedge clk);
+      #0.1;
       band_in_valid <= 1'b0;
       band_in_first <= 1'b0;
       twentieth <= 1'b0;
@@ -168,6 +172,7 @@ module ifft20_tb;
     $readmemh({directory, "/ifft20_out.hex"}, outputs, 0, 20 * frames - 1);
 
     repeat (4) @(posedge clk);
+    #0.1;
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
 

@@ -93,6 +93,7 @@ module link_tb;
   );
 
   rx_link u_rx_link (
+    .test_mode    (1'b0),
     .rx_clk       (rx_gated_clk),
     .rx_rst_n     (rx_write_rst_n),
     .rx_valid     (rx_valid),
@@ -110,6 +111,7 @@ module link_tb;
   );
 
   tx_link u_tx_link (
+    .test_mode   (1'b0),
     .clk         (clk),
     .write_rst_n (tx_write_rst_n),
     .y_valid     (y_valid),

@@ -14,6 +14,8 @@ sources=(
   rtl/wrap/models/fakeregfile_64x64.sv
   rtl/wrap/delay_ram.sv
   rtl/wrap/coef_ram.sv
+  rtl/wrap/clock_gate.sv
+  rtl/wrap/models/ICGx1_ASAP7_75t_R.sv
   rtl/mac_lane.sv
   rtl/coef_store.sv
   rtl/analysis_bank.sv

@@ -16,7 +16,7 @@ passed=0
 failed=0
 failed_names=()
 
-common=(rtl/transform_pkg.sv rtl/transform_engine.sv)
+common=(rtl/transform_pkg.sv rtl/transform_engine.sv rtl/wrap/clock_gate.sv rtl/wrap/models/ICGx1_ASAP7_75t_R.sv)
 
 record() {
   if [ "$2" -eq 0 ]; then

@@ -65,6 +65,7 @@ module synthesis_bank_tb;
   synthesis_bank #(
     .TAPS (TAPS)
   ) dut (
+    .test_mode           (1'b0),
     .clk                 (clk),
     .rst_n               (rst_n),
     .run                 (run),
@@ -88,6 +89,7 @@ module synthesis_bank_tb;
   analysis_bank #(
     .TAPS (TAPS)
   ) u_analysis_bank (
+    .test_mode     (1'b0),
     .clk           (clk),
     .rst_n         (rst_n),
     .run           (run),
@@ -105,6 +107,7 @@ module synthesis_bank_tb;
   );
 
   coef_store u_coef_store (
+    .test_mode              (1'b0),
     .clk                    (clk),
     .rst_n                  (rst_n),
     .run                    (run),
