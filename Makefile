@@ -486,6 +486,7 @@ clean-port:
 
 include flow/ffbr_top/stages.mk
 include scripts/power.mk
+include tb/lockstep/lockstep.mk
 
 # sign-off of every level
 # both levels are built to GDS, the sign-off command runs whole on each, the partition first since the top's run
@@ -493,8 +494,8 @@ include scripts/power.mk
 # the last line counts the steps that passed and failed.
 SIGNOFF_STEPS := build-port build-top signoff-port signoff-top check-layout-port check-layout-top flat-timing \
 	idle-ratio-port idle-ratio-top power-breakdown-port power-breakdown-top check-power check-scan-shift \
-	check-scan-shift-top check-unknown test-floorplan-check test-layout-check test-flat-timing test-idle-ratio \
-	test-power-breakdown test-check-unknown test-check-scan-shift test-check-scan-shift-top test-handoff-check \
+	check-scan-shift-top check-unknown lockstep test-lockstep test-floorplan-check test-layout-check test-flat-timing \
+	test-idle-ratio test-power-breakdown test-check-unknown test-check-scan-shift test-check-scan-shift-top test-handoff-check \
 	test-pin-order test-spef-total
 SIGNOFF_STEPS_DIR := build/signoff_steps
 SIGNOFF_WHOLE_JOBS := 8
@@ -631,7 +632,7 @@ PORT_SIGNOFF ?= signoff/ffbr_port.toml
 TOP_SIGNOFF ?= signoff/ffbr_top.toml
 SIGNOFF_JOBS := 4
 BENCH_CHECKS := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
-TEST_STEPS := model unit-port unit-banks unit-fft unit-top bench-port bench-top flow-port check-floorplan \
+TEST_STEPS := model unit-port unit-banks unit-fft unit-top bench-port bench-top lockstep test-lockstep flow-port check-floorplan \
 	test-floorplan-check equivalence-port early-port early-top check-unknown test-check-unknown check-scan-shift \
 	test-check-scan-shift test-layout-check test-flat-timing test-idle-ratio test-power-breakdown test-handoff-check \
 	test-pin-order test-spef-total
@@ -719,6 +720,12 @@ ci-test-flat-timing:
 
 ci-test-idle-ratio:
 	$(call ci_step,test-idle-ratio,$(MAKE) --no-print-directory test-idle-ratio)
+
+ci-lockstep:
+	$(call ci_step,lockstep,$(MAKE) --no-print-directory lockstep)
+
+ci-test-lockstep:
+	$(call ci_step,test-lockstep,$(MAKE) --no-print-directory test-lockstep)
 
 ci-test-power-breakdown:
 	$(call ci_step,test-power-breakdown,$(MAKE) --no-print-directory test-power-breakdown)

@@ -27,7 +27,7 @@ puts $dump "activity $::env(ACTIVITY)"
 
 proc net_name {pin} {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    if {$net in {"" NULL}} {
         return -
     }
     return [get_full_name $net]
@@ -35,6 +35,9 @@ proc net_name {pin} {
 
 proc clock_names {pin} {
     set names {}
+    if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+        return -
+    }
     foreach clock [get_property $pin clocks] {
         lappend names [get_name $clock]
     }

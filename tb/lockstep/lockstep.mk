@@ -1,0 +1,15 @@
+# lockstep comparison of rtl/ with release 1.1, register by register
+LOCKSTEP := build/lockstep
+LOCKSTEP_SEEDS ?= 1 2 3 4 5 6
+LOCKSTEP_CYCLES ?= 100000
+LOCKSTEP_FAULTS := $(sort $(wildcard tests/cases/lockstep_faults/*.patch))
+
+.PHONY: lockstep test-lockstep
+
+lockstep:
+	scripts/lockstep.sh --build $(LOCKSTEP)/rtl --seeds "$(LOCKSTEP_SEEDS)" --cycles $(LOCKSTEP_CYCLES)
+
+# release 1.1 against itself must pass, each patch in lockstep_faults/ applied to a copy of rtl/ must fail, and a
+# patch marked "expected: pass" must pass
+test-lockstep:
+	tb/lockstep/test_faults.sh $(LOCKSTEP)/faults "$(LOCKSTEP_SEEDS)" $(LOCKSTEP_CYCLES) $(LOCKSTEP_FAULTS)

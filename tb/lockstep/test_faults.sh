@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# the lockstep comparison must pass release 1.1 against itself and fail every planted fault, naming the first
+# mismatching register or the register that the fault took away; a patch marked "expected: pass" is a control that
+# must pass
+# usage: tb/lockstep/test_faults.sh BUILD "SEEDS" CYCLES PATCH...
+set -uo pipefail
+
+build=$1
+seeds=$2
+cycles=$3
+shift 3
+cd "$(dirname "$0")/../.."
+[ $# -gt 0 ] || { echo "test-lockstep: no planted faults in tests/cases/lockstep_faults"; exit 1; }
+rm -rf "$build"
+mkdir -p "$build"
+
+# identical designs, so any mismatch is the bench's own
+scripts/lockstep.sh --rtl tests/fixtures/release_1.1/rtl --build "$build/release_1.1" --seeds "$seeds" \
+  --cycles "$cycles" > "$build/release_1.1.log" 2>&1 &
+
+for patch in "$@"; do
+  name=$(basename "$patch" .patch)
+  copy=$build/$name
+  mkdir -p "$copy"
+  cp -r rtl "$copy/rtl"
+  if ! patch -s -p1 -d "$copy" < "$patch" > "$copy/patch.log" 2>&1 || diff -rq rtl "$copy/rtl" > /dev/null; then
+    echo "FAULT $name: the patch does not apply to rtl/ or changes nothing" > "$build/$name.log"
+    continue
+  fi
+  scripts/lockstep.sh --rtl "$copy/rtl" --build "$copy/run" --seeds "$seeds" --cycles "$cycles" > "$build/$name.log" 2>&1 &
+done
+wait
+
+failed=0
+if grep -qx 'LOCKSTEP PASS' "$build/release_1.1.log"; then
+  echo "release 1.1 against itself: passed"
+else
+  echo "release 1.1 against itself: FAILED, see $build/release_1.1.log"
+  failed=1
+fi
+
+for patch in "$@"; do
+  name=$(basename "$patch" .patch)
+  log=$build/$name.log
+  expected=$(sed -n 's/^expected first mismatch: //p' "$patch")
+  first=$(sed -n -e 's/^FIRST MISMATCH: \([^ ]*\).*/\1/p' \
+    -e 's/^make_compare: FAIL register \([^ ]*\) of release 1.1 is missing.*/\1/p' "$log" | head -1)
+  if grep -q '^FAULT ' "$log"; then
+    cat "$log"
+    failed=1
+  elif grep -qx 'expected: pass' "$patch"; then
+    if grep -qx 'LOCKSTEP PASS' "$log"; then
+      echo "control $name: passed"
+    else
+      echo "CONTROL $name: failed, see $log"
+      grep -m3 '^FIRST MISMATCH\|^LOCKSTEP FAIL' "$log"
+      failed=1
+    fi
+  elif grep -qx 'LOCKSTEP PASS' "$log"; then
+    echo "FAULT $name: not caught, the comparison passed"
+    failed=1
+  elif [ -z "$first" ]; then
+    echo "FAULT $name: the comparison failed without naming a register, see $log"
+    grep '^LOCKSTEP FAIL' "$log" | head -3
+    failed=1
+  elif [ -n "$expected" ] && ! grep -qE "^($expected)$" <<< "$first"; then
+    echo "FAULT $name: first mismatch $first, expected $expected"
+    failed=1
+  else
+    echo "fault $name: caught, first mismatch $first"
+    grep -m1 '^LOCKSTEP MISMATCH' "$log"
+  fi
+done
+exit $failed
