@@ -148,22 +148,22 @@ $(PORT)/scan.done: $(PORT)/scan.inputs
 PORT_CORNERS := flow/common/corners.tcl flow/ffbr_port/settings.tcl
 
 $(PORT)/cts.inputs: $(PORT)/scan.done FORCE
-	$(call hash_inputs,$(PORT)/scan.odb flow/ffbr_port/cts.tcl flow/common/check_supplies.tcl $(PORT_CORNERS) \
+	$(call hash_inputs,$(PORT)/scan.odb flow/ffbr_port/cts.tcl flow/common/gate_clusters.tcl flow/common/check_supplies.tcl $(PORT_CORNERS) \
 		$(PORT_SDC),$(TOOL_VERSIONS))
 
 $(PORT)/cts.done: $(PORT)/cts.inputs
 	$(call run_logged,$(PORT_ENV) $(LAYOUT) flow/ffbr_port/cts.tcl,$(PORT)/logs/cts.log)
-	@grep -h '^worst slack\|^tns\|^Design area' $(PORT)/logs/cts.log
+	@grep -h '^leaf gates: [0-9]* gates\|^worst slack\|^tns\|^Design area' $(PORT)/logs/cts.log
 	@touch $@
 
 # the router's database goes to GDS by KLayout, with the platform's layer map and the memories as black boxes
 $(PORT)/route.inputs: $(PORT)/cts.done FORCE
-	$(call hash_inputs,$(PORT)/cts.odb flow/ffbr_port/route.tcl flow/common/check_supplies.tcl flow/common/merge_gds.py \
+	$(call hash_inputs,$(PORT)/cts.odb flow/ffbr_port/route.tcl flow/common/recover_power.tcl flow/common/reroute.tcl flow/common/check_supplies.tcl flow/common/merge_gds.py \
 		$(PORT_CORNERS) $(PORT_SDC),$(TOOL_VERSIONS))
 
 $(PORT)/route.done: $(PORT)/route.inputs
 	$(call run_logged,$(PORT_ENV) $(LAYOUT) flow/ffbr_port/route.tcl,$(PORT)/logs/route.log)
-	@grep -h '^global route\|^router violations\|^worst slack\|^tns\|^Design area' $(PORT)/logs/route.log
+	@grep -h '^power recovery\|^global route\|^router violations\|^worst slack\|^tns\|^Design area' $(PORT)/logs/route.log
 	$(call run_logged,$(PYTHON_EXE) flow/common/merge_gds.py --def $(PORT)/route.def --platform $(PLATFORM) \
 		$(PORT_MACROS:%=--black-box %) --output $(PORT)/ffbr_port.gds,$(PORT)/logs/gds.log)
 	@touch $@

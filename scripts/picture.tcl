@@ -8,11 +8,21 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(DEF)
 
-# cells and memories, without the supply grid, routing tracks and cell pins
-save_image -width 800 \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    -display_option {Tracks/Pref false} \
-    -display_option {{Tracks/Non Pref} false} \
-    -display_option {Misc/Instances/Pins false} \
-    $::env(IMAGE)
+# cells and memories by their M1 shapes, without the grid, wires or pins, and the clock gates highlighted
+set view {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} { gui::highlight_inst [$inst getName] 1 }
+    }
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Layers/M1" visible true
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Misc/Detailed view" visible true
+    gui::set_display_controls "Misc/Instances/Names" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -width 800 $::env(IMAGE)
+}
+gui::show $view false

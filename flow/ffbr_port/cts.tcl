@@ -13,6 +13,7 @@ set_wire_rc -clock -layer M5
 
 # memory clock pins
 # the tree builder would give the memories a tree of their own, clocked apart from the registers that talk to them.
+# A leaf that drives leaf gates counts as a register leaf, since the gates stand in for their registers there.
 # Their clock pins are taken off before the tree, and after it each gets a buffer of its own beside the nearest
 # register leaf of its branch, driven from that leaf's parent, so that it is clocked with those registers. A pin hung
 # on the leaf itself came 30 ps late, since its 25 fF slows the whole leaf.
@@ -29,6 +30,8 @@ foreach inst [$block getInsts] {
 # clock trees
 # core_clk passes its root gate and is balanced with the ungated branch beside it; rx_clk and tx_clk likewise.
 # SLVT buffers keep the core tree inside its 250 ps of insertion at the slow corner, where LVT ones took 280 ps.
+source flow/common/gate_clusters.tcl
+gate_clusters $block $root_gates $leaf_gate_cell $leaf_gate_sinks
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
     -max_skew 60
 
@@ -41,7 +44,7 @@ proc register_leaves {net} {
         set master [[$inst getMaster] getName]
         if {[regexp {^(BUF|INV)} $master]} {
             lappend leaves {*}[register_leaves [[$inst findITerm Y] getNet]]
-        } elseif {[string match SDF* $master]} {
+        } elseif {[string match SDF* $master] || [string match ICG* $master]} {
             incr registers
         }
     }

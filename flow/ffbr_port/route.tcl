@@ -48,6 +48,23 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 puts "router violations: $violations"
 
+# power recovery
+# hold is repaired again only where the recovery left an end below the margin, since each repair also pads ends
+# that meet it narrowly
+global_route -start_incremental
+estimate_parasitics -global_routing
+source flow/common/recover_power.tcl
+if {[sta::worst_slack -min] < 10} {
+    repair_timing -hold -hold_margin 10
+}
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+source flow/common/reroute.tcl
+detailed_route -output_drc $reports/recover_drc.rpt -verbose 1
+set violations [reroute_violations $reports/recover_drc.rpt 3]
+puts "router violations after recovery: $violations"
+
 # fill
 # plain fillers of every flavour, each for its own implant; decap cells placed after routing can break spacing to
 # the wires

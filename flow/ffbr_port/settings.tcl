@@ -21,3 +21,14 @@ set max_routing_layer M6
 
 # placement
 set placement_density 0.62
+
+# clock tree
+# the root gates of port_ctrl keep their trees; every other gate is copied for clusters of its registers, each copy
+# their leaf driver
+set root_gates {u_port_ctrl.u_core_gate.u_icg u_port_ctrl.u_rx_gate.u_icg u_port_ctrl.u_tx_gate.u_icg}
+set leaf_gate_cell ICGx8DC_ASAP7_75t_SL
+set leaf_gate_sinks 40
+
+# power recovery
+set recover_margin 60
+set recover_keep 35

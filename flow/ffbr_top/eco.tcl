@@ -1,3 +1,4 @@
+source flow/ffbr_top/settings.tcl
 source flow/common/corners.tcl
 read_liberty -corner slow $::env(PORT_LIB)
 read_liberty -corner fast $::env(PORT_FAST_LIB)
@@ -32,6 +33,7 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -case_ports -slew_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+source flow/common/recover_power.tcl
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental

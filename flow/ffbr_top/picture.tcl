@@ -7,8 +7,12 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $::env(PORT_LEF)
 read_def $::env(DEF)
 
-# the view shows blocks, buffers and cells by their M1 shapes, without the grid or signal pins
+# the view shows blocks, buffers and cells by their M1 shapes, without the grid or signal pins, and the clock gates
+# highlighted
 set view {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} { gui::highlight_inst [$inst getName] 1 }
+    }
     gui::fit
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/*" visible true

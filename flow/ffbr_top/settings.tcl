@@ -2,3 +2,7 @@
 set m5_strap_pitch 5.4
 set m5_strap_offset 0.3
 set m5_strap_span 0.312
+
+# power recovery
+set recover_margin 60
+set recover_keep 35

@@ -143,13 +143,13 @@ $(TOP)/route.done: $(TOP)/route.inputs
 eco-top: $(TOP)/eco.done
 
 $(TOP)/eco.inputs: $(TOP)/route.done FORCE
-	$(call hash_inputs,$(TOP)/route.odb $(PORT_LIB) $(PORT_FAST_LIB) $(PORT_LEF) $(PORT)/ffbr_port.gds flow/ffbr_top/eco.tcl \
+	$(call hash_inputs,$(TOP)/route.odb $(PORT_LIB) $(PORT_FAST_LIB) $(PORT_LEF) $(PORT)/ffbr_port.gds flow/ffbr_top/eco.tcl flow/ffbr_top/settings.tcl flow/common/recover_power.tcl \
 		flow/ffbr_top/clock_report.tcl flow/common/corners.tcl flow/common/check_supplies.tcl flow/common/merge_gds.py \
 		flow/common/hooks.tcl flow/common/reroute.tcl $(LAYOUT_HOOK_FILES) $(TOP_SDC),$(TOOL_VERSIONS))
 
 $(TOP)/eco.done: $(TOP)/eco.inputs
 	$(call run_logged,$(TOP_CORNERS_ENV) $(LAYOUT) flow/ffbr_top/eco.tcl,$(TOP)/logs/eco.log)
-	@grep -h '^router violations\|at the partition pins\|reorder buffer clock pins\|^tns\|^Design area' $(TOP)/logs/eco.log
+	@grep -h '^power recovery\|^router violations\|at the partition pins\|reorder buffer clock pins\|^tns\|^Design area' $(TOP)/logs/eco.log
 	$(call run_logged,$(PYTHON_EXE) flow/common/merge_gds.py --def $(TOP)/eco.def --platform $(PLATFORM) \
 		--lef $(PORT_LEF) --gds $(PORT)/ffbr_port.gds $(TOP_MACROS:%=--black-box %) --output $(TOP)/ffbr_top.gds,$(TOP)/logs/gds.log)
 	@touch $@
