@@ -50,7 +50,6 @@ module band_switch (
   logic [7:0]        latched_parity;
   logic [7:0]        latched_valid;
 
-  logic                 column_clk;
   logic [3:0]           column_launch;
   logic [3:0]           column_bank;
   logic [3:0]           column_parity;
@@ -124,7 +123,6 @@ module band_switch (
     write_bus u_bus (
       .clk             (switch_clk),
       .rst_n           (rst_n),
-      .test_mode       (test_mode),
       .load            (load),
       .source_valid    (source_valid[4 * r +: 4]),
       .source_address  (source_address[4 * r +: 4]),
@@ -146,7 +144,6 @@ module band_switch (
   slot_tracker u_tracker (
     .clk             (switch_clk),
     .rst_n           (rst_n),
-    .test_mode       (test_mode),
     .frame_strobe    (frame_strobe),
     .switch_busy     (switch_busy),
     .beam_enable     (beam_enable),
@@ -172,31 +169,17 @@ module band_switch (
   always_ff @(posedge switch_clk)
     if (!rst_n) begin
       column_launch <= 4'd0;
-    end else begin
-      column_launch <= {4{launch}};
-    end
-
-  // the tracker changes its latched state only at a strobe, and launch follows the strobe by one edge, so the
-  // column copies need their clock only then and in reset
-  clock_gate u_column_gate (
-    .clk_in      (switch_clk),
-    .enable      (launch || !rst_n),
-    .test_enable (test_mode),
-    .clk_out     (column_clk)
-  );
-
-  always_ff @(posedge column_clk)
-    if (!rst_n) begin
       column_bank <= 4'd0;
       column_parity <= 4'd0;
       column_source_valid <= '0;
     end else begin
+      column_launch <= {4{launch}};
       column_bank <= {4{bank_select}};
       column_parity <= {4{output_parity}};
       column_source_valid <= {4{latched_valid}};
     end
 
-  always_ff @(posedge column_clk) begin
+  always_ff @(posedge switch_clk) begin
     column_slot <= {4{latched_slot}};
     column_source_parity <= {4{latched_parity}};
   end
@@ -241,7 +224,6 @@ module band_switch (
     read_section u_read (
       .clk            (output_clk),
       .rst_n          (rst_n),
-      .test_mode      (test_mode),
       .enable         (beam_enable[o]),
       .launch         (column_launch[o % 4]),
       .bank_select    (column_bank[o % 4]),

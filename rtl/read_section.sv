@@ -1,7 +1,6 @@
 module read_section (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
   input  logic             enable,
   input  logic             launch,
   input  logic             bank_select,
@@ -26,16 +25,12 @@ module read_section (
   logic [19:0] select_bank0;
   logic [19:0] select_bank1;
   logic        read_now;
-  logic        select_load;
-  logic        select_clk;
 
   logic        entry_valid;
   logic        entry_first;
   logic        entry_slot_odd;
   logic [7:0]  entry;
   logic [7:0]  entry_next;
-  logic        entry_first_next;
-  logic        entry_slot_odd_next;
 
   logic [2:0]  entry_beam;
   logic [4:0]  entry_channel;
@@ -70,20 +65,6 @@ module read_section (
   logic        sample_negate;
   logic [31:0] sample;
 
-  logic        lookup_due;
-  logic        address_due;
-  logic        data_due;
-  logic        sample_due;
-  logic        send_due;
-  logic        lookup_load;
-  logic        address_load;
-  logic        sample_load;
-  logic        send_load;
-  logic        lookup_clk;
-  logic        address_clk;
-  logic        sample_clk;
-  logic        send_clk;
-
   // read sequence, one read every four cycles
   always_ff @(posedge clk)
     if (!rst_n || !enable) begin
@@ -100,16 +81,7 @@ module read_section (
 
   // one-hot slot select per bank
   // the bank is chosen once per frame at the launch, which keeps the bank register out of the entry mux
-  assign select_load = !rst_n || !enable || launch || (reading && read_phase == 2'd3);
-
-  clock_gate u_select_gate (
-    .clk_in      (clk),
-    .enable      (select_load),
-    .test_enable (test_mode),
-    .clk_out     (select_clk)
-  );
-
-  always_ff @(posedge select_clk)
+  always_ff @(posedge clk)
     if (!rst_n || !enable) begin
       select_bank0 <= 20'd0;
       select_bank1 <= 20'd0;
@@ -137,12 +109,9 @@ module read_section (
       entry_valid <= read_now;
     end
 
-  assign entry_first_next = select_bank0[0] || select_bank1[0];
-  assign entry_slot_odd_next = |((select_bank0 | select_bank1) & 20'haaaaa);
-
   always_ff @(posedge clk) begin
-    entry_first <= entry_first_next;
-    entry_slot_odd <= entry_slot_odd_next;
+    entry_first <= select_bank0[0] || select_bank1[0];
+    entry_slot_odd <= |((select_bank0 | select_bank1) & 20'haaaaa);
     entry <= entry_next;
   end
 
@@ -157,54 +126,7 @@ module read_section (
       lookup_valid <= entry_valid;
     end
 
-  // stage clocks
-  // a stage takes a new value only on the edge after one of its sources changed, and each due flop records such a
-  // change one edge ahead. A stop of the section clock counts as a change, because the columns and the map can
-  // move while the section is stopped.
   always_ff @(posedge clk) begin
-    lookup_due <= !rst_n || !enable || {entry_first_next, entry_slot_odd_next, entry_next} !=
-                  {entry_first, entry_slot_odd, entry};
-    address_due <= lookup_load || !enable;
-    data_due <= address_load || !enable;
-    sample_due <= !rst_n || !enable || data_due || read_enable_a || read_enable_b;
-    send_due <= sample_load || !enable;
-  end
-
-  // the columns change only on the edge before a launch
-  assign lookup_load = lookup_due || launch || !rst_n;
-  assign address_load = address_due || !rst_n;
-  assign sample_load = sample_due || !rst_n;
-  assign send_load = send_due || !rst_n;
-
-  clock_gate u_lookup_gate (
-    .clk_in      (clk),
-    .enable      (lookup_load),
-    .test_enable (test_mode),
-    .clk_out     (lookup_clk)
-  );
-
-  clock_gate u_address_gate (
-    .clk_in      (clk),
-    .enable      (address_load),
-    .test_enable (test_mode),
-    .clk_out     (address_clk)
-  );
-
-  clock_gate u_sample_gate (
-    .clk_in      (clk),
-    .enable      (sample_load),
-    .test_enable (test_mode),
-    .clk_out     (sample_clk)
-  );
-
-  clock_gate u_send_gate (
-    .clk_in      (clk),
-    .enable      (send_load),
-    .test_enable (test_mode),
-    .clk_out     (send_clk)
-  );
-
-  always_ff @(posedge lookup_clk) begin
     lookup_first <= entry_first;
     lookup_zero <= !source_valid[entry_beam] || entry_channel >= 5'd20;
     // odd output slots of an odd output frame carry the rotation by ten
@@ -228,7 +150,7 @@ module read_section (
       read_enable_b <= lookup_valid && !lookup_zero && lookup_row;
     end
 
-  always_ff @(posedge address_clk) begin
+  always_ff @(posedge clk) begin
     read_address <= 7'(30 * lookup_position) + 7'(10 * lookup_slot) + 7'(lookup_word);
     address_first <= lookup_first;
     address_zero <= lookup_zero;
@@ -263,7 +185,7 @@ module read_section (
       sample_valid <= data_valid;
     end
 
-  always_ff @(posedge sample_clk) begin
+  always_ff @(posedge clk) begin
     sample_first <= data_first;
     sample_zero <= data_zero;
     sample_negate <= data_negate;
@@ -280,7 +202,7 @@ module read_section (
       band_in_first <= sample_valid && sample_first;
     end
 
-  always_ff @(posedge send_clk) begin
+  always_ff @(posedge clk) begin
     if (sample_zero)
       band_in_data <= 32'd0;
     else if (sample_negate)

@@ -1,7 +1,6 @@
 module slot_tracker (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            test_mode,
   input  logic            frame_strobe,
   input  logic            switch_busy,
   input  logic [7:0]      beam_enable,
@@ -30,8 +29,6 @@ module slot_tracker (
   logic [7:0][1:0] newest_slot;
   logic [7:0]      newest_parity;
   logic [7:0]      this_period;
-  logic            newest_clk;
-  logic            latch_clk;
 
   // strobe and completion registers at the west end
   // a strobe is sampled only while the switch is open for other reasons; the gate stays open until a sampled strobe
@@ -56,14 +53,7 @@ module slot_tracker (
       completed[s] = beam_enable[s] && completion_valid[s / 4] && completion_source[s / 4] == 2'(s % 4);
 
   // newest complete slot per source
-  clock_gate u_newest_gate (
-    .clk_in      (clk),
-    .enable      (|completion_valid),
-    .test_enable (test_mode),
-    .clk_out     (newest_clk)
-  );
-
-  always_ff @(posedge newest_clk)
+  always_ff @(posedge clk)
     for (int s = 0; s < 8; s++)
       if (completed[s]) begin
         newest_slot[s] <= completion_slot[s / 4];
@@ -80,34 +70,22 @@ module slot_tracker (
       end
 
   // latch at the strobe, a frame completing in the strobe cycle included
-  // bank_select is also read as status, so it stays on the switch clock
   always_ff @(posedge clk)
     if (!rst_n) begin
+      latched_valid <= 8'd0;
       launch <= 1'b0;
+      output_parity <= 1'b0;
       bank_select <= 1'b0;
     end else begin
       launch <= strobe;
-      if (strobe)
+      if (strobe) begin
+        latched_valid <= this_period | completed;
+        output_parity <= !output_parity;
         bank_select <= bank_select ^ swap_armed;
+      end
     end
 
-  clock_gate u_latch_gate (
-    .clk_in      (clk),
-    .enable      (strobe || !rst_n),
-    .test_enable (test_mode),
-    .clk_out     (latch_clk)
-  );
-
-  always_ff @(posedge latch_clk)
-    if (!rst_n) begin
-      latched_valid <= 8'd0;
-      output_parity <= 1'b0;
-    end else if (strobe) begin
-      latched_valid <= this_period | completed;
-      output_parity <= !output_parity;
-    end
-
-  always_ff @(posedge latch_clk)
+  always_ff @(posedge clk)
     if (strobe)
       for (int s = 0; s < 8; s++) begin
         latched_slot[s] <= completed[s] ? completion_slot[s / 4] : newest_slot[s];

@@ -1,7 +1,6 @@
 module write_bus (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
   input  logic             load,
   input  logic [3:0]       source_valid,
   input  logic [3:0][6:0]  source_address,
@@ -18,7 +17,6 @@ module write_bus (
   output logic             busy
 );
 
-  logic             gather_clk;
   logic [3:0]       gather_valid;
   logic [3:0][6:0]  gather_address;
   logic [3:0][63:0] gather_data;
@@ -46,32 +44,18 @@ module write_bus (
     end
 
   always_ff @(posedge clk)
-    if (load) begin
-      gather_address[2:0] <= source_address[2:0];
-      gather_data[2:0] <= source_data[2:0];
-      gather_complete[2:0] <= source_complete[2:0];
-      gather_parity[2:0] <= source_parity[2:0];
-    end else begin
-      gather_address[2:0] <= gather_address[3:1];
-      gather_data[2:0] <= gather_data[3:1];
-      gather_complete[2:0] <= gather_complete[3:1];
-      gather_parity[2:0] <= gather_parity[3:1];
-    end
-
-  // east column, loaded at the slot only
-  clock_gate u_gather_gate (
-    .clk_in      (clk),
-    .enable      (load || !rst_n),
-    .test_enable (test_mode),
-    .clk_out     (gather_clk)
-  );
-
-  always_ff @(posedge gather_clk)
-    if (load) begin
-      gather_address[3] <= source_address[3];
-      gather_data[3] <= source_data[3];
-      gather_complete[3] <= source_complete[3];
-      gather_parity[3] <= source_parity[3];
+    for (int c = 0; c < 4; c++) begin
+      if (load) begin
+        gather_address[c] <= source_address[c];
+        gather_data[c] <= source_data[c];
+        gather_complete[c] <= source_complete[c];
+        gather_parity[c] <= source_parity[c];
+      end else if (c < 3) begin
+        gather_address[c] <= gather_address[c + 1];
+        gather_data[c] <= gather_data[c + 1];
+        gather_complete[c] <= gather_complete[c + 1];
+        gather_parity[c] <= gather_parity[c + 1];
+      end
     end
 
   // broadcast eastward
