@@ -535,8 +535,10 @@ signoff-step-flat-timing:
 	$(MAKE) --no-print-directory flat-timing
 signoff-step-idle-ratio-top:
 	$(MAKE) --no-print-directory idle-ratio-top PORT_ABSTRACT=route
+signoff-step-power-breakdown-top:
+	$(MAKE) --no-print-directory power-breakdown-top PORT_ABSTRACT=route
 $(filter-out %-build-port %-build-top %-signoff-port %-signoff-top %-check-layout-top \
-	%-flat-timing %-idle-ratio-top,$(SIGNOFF_STEPS:%=signoff-step-%)): signoff-step-%:
+	%-flat-timing %-idle-ratio-top %-power-breakdown-top,$(SIGNOFF_STEPS:%=signoff-step-%)): signoff-step-%:
 	$(MAKE) --no-print-directory $*
 
 # hand-off views of both levels, from the final layouts that make signoff builds and signs off
