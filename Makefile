@@ -69,7 +69,7 @@ $(PORT)/synth.done: $(PORT)/synth.inputs
 	@touch $@
 
 $(PORT)/floorplan.inputs: $(PORT)/synth.done FORCE
-	$(call hash_inputs,$(PORT)/synth/ffbr_port.v flow/ffbr_port/floorplan.tcl flow/common/scan_swap.tcl \
+	$(call hash_inputs,$(PORT)/synth/ffbr_port.v flow/ffbr_port/floorplan.tcl flow/common/scan_swap.tcl flow/common/released_pins.tcl doc/ffbr_port_pins.rst \
 		$(PORT_LAYOUT) $(PORT_SDC),$(TOOL_VERSIONS))
 
 $(PORT)/floorplan.done: $(PORT)/floorplan.inputs

@@ -121,6 +121,12 @@ set_io_pin_constraint -pin_names [get_ports ring_in_*] -region left:$core_bottom
 set_io_pin_constraint -pin_names [get_ports ring_out_*] -region right:$core_bottom-$ring_top -group -order
 place_pins -hor_layers M4 -ver_layers M5
 
+# released places
+# the pin placer's choice within each region follows the netlist, so every pin then goes to its place in the
+# released pin order, which chip integration has built around
+source flow/common/released_pins.tcl
+released_pins doc/ffbr_port_pins.rst 0.084
+
 # scan flops
 source flow/common/scan_swap.tcl
 

@@ -378,5 +378,11 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $west_pins -region left:[expr {$band_bottom + $step}]-[expr {$band_top - $step}]
 place_pins -hor_layers M4 -ver_layers M5
 
+# released places
+# the pin placer's choice within each region follows the netlist, so every pin then goes to its place in the
+# released pin order, which chip integration has built around
+source flow/common/released_pins.tcl
+released_pins doc/ffbr_top_pins.rst 0.084
+
 write_db $::env(BUILD_DIR)/floorplan.odb
 write_def $::env(BUILD_DIR)/floorplan.def

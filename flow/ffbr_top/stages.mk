@@ -40,7 +40,7 @@ $(TOP)/synth.done: $(TOP)/synth.inputs
 	@touch $@
 
 $(TOP)/floorplan.inputs: $(TOP)/synth.done $(PORT_ABSTRACT_DIR)/abstract.done FORCE
-	$(call hash_inputs,$(TOP)/synth/ffbr_top.v $(PORT_LEF) flow/ffbr_top/floorplan.tcl flow/common/scan_swap.tcl \
+	$(call hash_inputs,$(TOP)/synth/ffbr_top.v $(PORT_LEF) flow/ffbr_top/floorplan.tcl flow/common/scan_swap.tcl flow/common/released_pins.tcl doc/ffbr_top_pins.rst \
 		$(TOP_LAYOUT),$(TOOL_VERSIONS))
 
 $(TOP)/floorplan.done: $(TOP)/floorplan.inputs
