@@ -207,3 +207,45 @@ The cases of the manual's table, the idle periods ended at several phases of
 the strobe, a swap armed while every beam is disabled, the strobe held across
 the gate's closing, the clears and the resets are the cases of
 ``strobe_supervision`` (``tests/cases/bench/README.rst``).
+
+Release 1.2
+-----------
+
+Release 1.2 lowers dynamic power by gating the clocks of register groups that
+load in a minority of cycles. Its change plan was read against the
+requirements, release 1.1's figures and the kit's Liberty files, looking for
+faults in ordinary operation, at resets and mode changes, and against the
+budgets. The findings L1 to L4 and what covers each follow.
+
+====  ========  ==================================================  ==================================================  ========================
+id    severity  failing case                                        fix                                                 covered by
+====  ========  ==================================================  ==================================================  ========================
+L1    high      A gate enabled by a load term alone misses the      Every enable holds its group's synchronous reset    ``make lockstep`` (core
+                synchronous reset of its registers: after a core    term (``!rst_n``, and ``!run`` where a register     resets alone and with
+                reset alone in traffic a read pointer keeps its     clears on it), as the root gates do.                the others);
+                old value, and at power-on it stays unknown.                                                            ``make check-unknown``;
+                                                                                                                        planted fault
+                                                                                                                        ``column_gate_without_
+                                                                                                                        reset``
+L2    high      A sticky bit gated by its set condition misses a    An enable is the OR of every load term of every     ``make lockstep`` with
+                STATUS_CLEAR that arrives in another cycle, and     register of its group. Sticky and status bits,      STATUS_CLEAR writes;
+                the locked bench has no test of its own for it.     synchronizers, handshakes and the strobe capture    planted faults
+                                                                    register stay on ungated clocks.                    ``sticky_under_gate``
+                                                                                                                        and ``lookup_gate_
+                                                                                                                        without_launch``
+L3    medium    An isolation gate on the MAC operands would sit     Data is held only by not clocking its registers.    ``rtl/mac_lane.sv``
+                in the one-cycle accumulate loop, and a gate on     The accumulate loop and the memory pins are         (only ``result`` is
+                memory enables saves nothing that the memory        unchanged.                                          gated); the lockstep
+                model charges.                                                                                          compares the memories
+L4    medium    A smaller leaf driver adds delay to every sink      Each partition gate is copied for clusters of at    ``runs/power_1.2.rst``;
+                below it, and flat insertion stands at 575.8 of     most 40 of its registers before the clock tree is   ``make flat-timing``
+                590 ps.                                             built, and the tree builder balances each copy as
+                                                                    the leaf driver of its cluster. The top trunk is
+                                                                    unchanged, and the top's own new gates were taken
+                                                                    out again after both forms of their tree failed
+                                                                    timing.
+====  ========  ==================================================  ==================================================  ========================
+
+Idle power does not fall with full load, since the root gates already stop the
+idle branches, so the idle ratios rise; ``make idle-ratio-port idle-ratio-top``
+measures them again.

@@ -238,6 +238,32 @@ interface manual always stated, and not at once, and the first output frame
 after a beam is enabled again starts at a strobe. With any beam enabled the
 switch behaves cycle for cycle as in release 1.0.
 
+Release 1.2
+-----------
+
+Release 1.2 is built anew from the RTL to lower dynamic power, with release
+1.1's function, pins, outline, clocks, modes, port budgets and latency. It
+drops into the place of release 1.1 without a change at the chip level, but
+the views of both levels must be taken again, since their netlists,
+parasitics and timing models changed.
+
+Inside each partition, 125 new clock gates stop the clocks of register groups
+while they hold: the analysis bank's sample staging, the transform stores,
+samples and holds, the synthesis bank's held results, the MAC result
+registers, the coefficient staging and every async FIFO storage word. In the
+layout each gate is copied for clusters of at most 40 of its registers. Every
+gate, as every root gate before it, is an ICG whose test enable is
+``test_mode``, so that with ``test_mode`` at 1 every gate passes its clock and
+every flop shifts. ``test_mode`` must therefore be 1 throughout shift mode and
+0 in the functional mode, as in release 1.1. A gate's enable is not tested by
+the shift; no capture mode is constrained (see Estimates). The top's own
+registers are clocked as in release 1.1.
+
+A register by register comparison with release 1.1 in simulation, under
+random traffic, resets of each domain and ring writes, found no cycle in
+which any register or memory of the two releases differs (``make lockstep``,
+``tb/lockstep/README.rst``).
+
 Bring-up
 --------
 
