@@ -9,14 +9,14 @@ ffbr_port,core_area_um2,13723.4
 ffbr_port,die_area_um2,14245.2
 ffbr_port,excepted_endpoints,282
 ffbr_port,exceptions,14
-ffbr_port,hold_slack_ns,0.009879
+ffbr_port,hold_slack_ns,0.00793
 ffbr_port,max_delays_ns,17.5
 ffbr_port,period_ns,0.8333
-ffbr_port,power_mw,27.7917
-ffbr_port,setup_slack_ns,0.009289
-ffbr_port,synth_cells,39032
+ffbr_port,power_mw,23.3277
+ffbr_port,setup_slack_ns,0.019894
+ffbr_port,synth_cells,39512
 ffbr_port,timed_endpoints,32701
-ffbr_port,wire_length_um,190055
+ffbr_port,wire_length_um,195773
 ffbr_top,bench_latency_cycles,1472
 ffbr_top,bench_power_from_ns,15162
 ffbr_top,bench_power_to_ns,18833
@@ -25,31 +25,13 @@ ffbr_top,bench_transform_cycles,80
 ffbr_top,cell_area_um2,4204.1
 ffbr_top,core_area_um2,150347
 ffbr_top,die_area_um2,150997
-ffbr_top,excepted_endpoints,626
+ffbr_top,excepted_endpoints,630
 ffbr_top,exceptions,17
-ffbr_top,hold_slack_ns,0.013634
+ffbr_top,hold_slack_ns,0.01064
 ffbr_top,max_delays_ns,18.1333
 ffbr_top,period_ns,0.8333
-ffbr_top,power_mw,340.315
-ffbr_top,setup_slack_ns,0.073872
-ffbr_top,synth_cells,20147
+ffbr_top,power_mw,118.052
+ffbr_top,setup_slack_ns,0.040537
+ffbr_top,synth_cells,19841
 ffbr_top,timed_endpoints,26943
-ffbr_top,wire_length_um,437675
-ffbr_top_eco,bench_latency_cycles,1472
-ffbr_top_eco,bench_power_from_ns,15162
-ffbr_top_eco,bench_power_to_ns,18833
-ffbr_top_eco,bench_sample_cycles,8
-ffbr_top_eco,bench_transform_cycles,80
-ffbr_top_eco,cell_area_um2,4217.54
-ffbr_top_eco,core_area_um2,150347
-ffbr_top_eco,die_area_um2,150997
-ffbr_top_eco,excepted_endpoints,630
-ffbr_top_eco,exceptions,17
-ffbr_top_eco,hold_slack_ns,0.013634
-ffbr_top_eco,max_delays_ns,18.1333
-ffbr_top_eco,period_ns,0.8333
-ffbr_top_eco,power_mw,340.35
-ffbr_top_eco,setup_slack_ns,0.053938
-ffbr_top_eco,synth_cells,19841
-ffbr_top_eco,timed_endpoints,26995
-ffbr_top_eco,wire_length_um,441185
+ffbr_top,wire_length_um,438538
