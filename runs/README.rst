@@ -80,6 +80,20 @@ AF     ``eco-status``, 73be03a     ECO        +52.3     0.0       +13.6 at   0  
                                                                   FF
 AG     ``eco-status``, e558ce5     ECO        +53.9     0.0       +13.6 at   0         0      122,751 (82%)
                                                                   FF
+AH     ``route-port``, scratch     routed     +9.7      0.0       not kept   not kept  not    7,807 (57%)
+       depth-matched gates                                                             kept
+AI     ``route-port``, scratch     routed     +8.9      0.0       not kept   not kept  not    7,762 (57%)
+       gates per cluster                                                               kept
+AJ     ``eco-top``, scratch        ECO        -17.1     not kept  not kept   not kept  not    122,807 (82%)
+       gates per cluster                                                               kept
+AK     ``eco-top``, scratch        ECO        +29.5     0.0       +12.4 at   not kept  not    122,792 (82%)
+       gates with own trees                                       FF                   kept
+AL     ``make signoff``, d16226e   routed,    +14.9     0.0       +7.5 at    0         0      7,733 (56%),
+                                   ECO, flat  flat                FF flat                     122,701 (82%)
+AM     ``route-port``, 70722dc     routed     +15.1     0.0       +8.5 at    0         0      7,722 (56%)
+                                                                  FF
+AN     ``eco-top``, 70722dc        ECO        +37.5     0.0       +10.9 at   0         0      122,701 (82%)
+                                                                  FF
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
 The area is that of all instances, macros and partitions included, over the
@@ -153,6 +167,20 @@ passed. AF and AG are the whole stage; their setup and hold are the sign-off
 command's, from a run without the bench (AF) and from the whole run that
 recorded the patched top (AG). The release 1.1 run rebuilt V, AB and AG from
 a fresh clone, to the same DEF files (``runs/release_1.1.rst``).
+
+Runs AH to AN are release 1.2's power work (``runs/power_1.2.rst``). AH to AK
+were built in scratch copies with intermediate scripts that are not kept. AH
+took each gate's tree apart after the tree was built and drove copies of the
+gate from the depth of the leaf buffers' parents. From AI on, each partition
+gate is copied for clusters of at most 40 of its registers before the tree,
+and a recovery after routing runs (AI: its first form, swaps to RVT). AJ and AK are the top with gates of its own in
+the switch, in two forms of their tree; AK met timing alone, but flat timing
+with the partition missed setup by 106.0 ps and hold by 93.5 ps, so the top's
+gates were taken out. AL is ``make signoff`` on the top without its gates;
+its setup and hold are flat figures, and its pins had moved from the released
+places, so it is not the release. AM and AN are the flow's own figures of
+the layouts that the release 1.2 run rebuilt (``runs/release_1.2.rst``),
+after the floorplans put every pin at its released place.
 
 Polyphase taps
 --------------

@@ -14,6 +14,23 @@ set reports $::env(BUILD_DIR)/reports
 source flow/ffbr_top/clock_report.tcl
 source flow/common/hooks.tcl
 source flow/common/reroute.tcl
+
+# the nets from an input pin through its port buffer to the first gate
+proc strobe_input_nets {port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
+    set names [list [$net getName]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {![string match input* [$inst getName]]} { continue }
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend names [[$out getNet] getName] }
+        }
+    }
+    if {[llength $names] != 2} { error "strobe_input_nets: expected the pin's net and its port buffer's net, found $names" }
+    return $names
+}
 layout_hook top_route
 
 # slew and hold on extracted wires
@@ -34,7 +51,16 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -case_ports -slew_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 source flow/common/recover_power.tcl
+# frame_strobe's budget counts from the mean clock arrival over all of the block's registers, which flat timing
+# puts about 40 ps after the mean over the top's own registers that this session sees. The pin's path therefore has
+# that much more hold in the block than here and that much less setup. Its hold is +40 ps at FF on the routed
+# stage's extracted wires, yet the estimate on global routes drew a hold buffer onto the pin's net, which left flat
+# setup at -2.2 ps; the nets from the pin to its first gate stay out of the hold repair. Flat timing judges the
+# path's hold at every corner in both modes.
+set strobe_nets [strobe_input_nets frame_strobe]
+set_dont_touch [get_nets $strobe_nets]
 repair_timing -hold -hold_margin 10
+unset_dont_touch [get_nets $strobe_nets]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
