@@ -225,14 +225,14 @@ L1    high      A gate enabled by a load term alone misses the      Every enable
                 reset alone in traffic a read pointer keeps its     clears on it), as the root gates do.                the others);
                 old value, and at power-on it stays unknown.                                                            ``make check-unknown``;
                                                                                                                         planted fault
-                                                                                                                        ``column_gate_without_
+                                                                                                                        ``stage_gate_without_
                                                                                                                         reset``
 L2    high      A sticky bit gated by its set condition misses a    An enable is the OR of every load term of every     ``make lockstep`` with
                 STATUS_CLEAR that arrives in another cycle, and     register of its group. Sticky and status bits,      STATUS_CLEAR writes;
                 the locked bench has no test of its own for it.     synchronizers, handshakes and the strobe capture    planted faults
                                                                     register stay on ungated clocks.                    ``sticky_under_gate``
-                                                                                                                        and ``lookup_gate_
-                                                                                                                        without_launch``
+                                                                                                                        and ``store_gate_
+                                                                                                                        without_result``
 L3    medium    An isolation gate on the MAC operands would sit     Data is held only by not clocking its registers.    ``rtl/mac_lane.sv``
                 in the one-cycle accumulate loop, and a gate on     The accumulate loop and the memory pins are         (only ``result`` is
                 memory enables saves nothing that the memory        unchanged.                                          gated); the lockstep

@@ -264,6 +264,14 @@ random traffic, resets of each domain and ring writes, found no cycle in
 which any register or memory of the two releases differs (``make lockstep``,
 ``tb/lockstep/README.rst``).
 
+Power under the workload at TT (Measured results): each partition's own
+standard cells take 17.29 mW, 29.1% below release 1.1's 24.39 mW, of which
+the new gates take 0.95 mW; the top's own cells take 16.89 mW, as in release
+1.1 (16.89 mW). The memories are unchanged, at an estimated 13.38 mW in each
+partition and 105.58 mW at the top. With the partitions counted at their own
+runs' power, the sign-off command gives 23.3 mW for a partition and 304.7 mW
+for the block, against 27.8 and 340.4 mW in release 1.1.
+
 Bring-up
 --------
 
@@ -442,36 +450,42 @@ Measured results
 =====================================  =========  ================  ============  ===========
 figure                                 level      measured          limit         run
 =====================================  =========  ================  ============  ===========
-setup slack at SS                      flat       +13.2 ps          0             release 1.1
-hold slack at FF                       flat       +10.1 ps          0             release 1.1
-core insertion from the pin at SS      flat       575.8 ps          590 ps        release 1.1
-core skew across the block             flat       69.0 ps           100 ps        release 1.1
-core skew within a partition           flat       19.7 ps           80 ps         release 1.1
-setup slack at SS                      top        +53.9 ps          0             release 1.1
-hold slack at FF                       top        +13.6 ps          0             release 1.1
-core latency to own registers          partition  213.9 ps          --            release 1.1
-core latency to own registers          top        502.6 ps          --            release 1.1
-static IR drop per rail                partition  0.705%            1.0% share    release 1.1
-static IR drop per rail                top        1.33%             1.5% share    release 1.1
-hold buffers over standard-cell area   partition  2.00%             under 8%      release 1.1
-hold buffers over standard-cell area   top        6.26%             under 10%     release 1.1
-idle over full-load cell power         partition  2.04%             15%           release 1.1
-idle over full-load cell power         top        4.66%             15%           release 1.1
-power under the workload               partition  27.8 mW           --            release 1.1
-power under the workload               top        340.4 mW          --            release 1.1
-flops a scan chain                     partition  660 to 667        700           release 1.1
-flops a scan chain                     top        685 to 693        700           release 1.1
-latency from rx pin to tx pin          top        1,472 cycles      1,600         release 1.1
+setup slack at SS                      flat       +15.1 ps          0             release 1.2
+hold slack at FF                       flat       +8.5 ps           0             release 1.2
+core insertion from the pin at SS      flat       538.2 ps          590 ps        release 1.2
+core skew across the block             flat       67.2 ps           100 ps        release 1.2
+core skew within a partition           flat       18.9 ps           80 ps         release 1.2
+setup slack at SS                      partition  +19.9 ps          0             release 1.2
+hold slack at FF                       partition  +7.9 ps           0             release 1.2
+setup slack at SS                      top        +45.4 ps          0             release 1.2
+hold slack at FF                       top        +10.6 ps          0             release 1.2
+core latency to own registers          partition  216.6 ps          --            release 1.2
+core latency to own registers          top        473.0 ps          --            release 1.2
+static IR drop per rail                partition  0.546%            1.0% share    release 1.2
+static IR drop per rail                top        1.117%            1.5% share    release 1.2
+hold buffers over standard-cell area   partition  2.35%             under 8%      release 1.2
+hold buffers over standard-cell area   top        5.19%             under 10%     release 1.2
+idle over full-load cell power         partition  2.35%             15%           release 1.2
+idle over full-load cell power         top        4.98%             15%           release 1.2
+standard-cell power, workload          partition  17.29 mW          21.95 mW      release 1.2
+standard-cell power, workload          top        16.89 mW          15.20 mW      release 1.2
+power under the workload               partition  23.3 mW           --            release 1.2
+power under the workload               top        304.7 mW          --            release 1.2
+flops a scan chain                     partition  659 to 668        700           release 1.2
+flops a scan chain                     top        683 to 689        700           release 1.2
+latency from rx pin to tx pin          top        1,472 cycles      1,600         release 1.2
 =====================================  =========  ================  ============  ===========
 
-The release 1.1 run, at commit 933f3c1, is recorded in
-``runs/release_1.1.rst``, which also gives release 1.0's top beside the
-patched one. The rows marked flat come from flat timing, which reads both
+The release 1.2 run is recorded in ``runs/release_1.2.rst``, and release
+1.1's figures in ``runs/release_1.1.rst``. The rows marked flat come from flat timing, which reads both
 levels' final netlists and parasitics together, whereas the top's own
 sign-off reads the partitions through their timing models. Latency to own
 registers, IR drop and power are the sign-off command's figures for each
 level. Power is taken at the typical corner under the testbench's workload
-run, and the top's counts each partition at its own run's power. The hold-
+run, and the top's counts each partition at its own run's power.
+Standard-cell power is the project's figure of the idle ratio's workload
+run, the level's own cells without memories or partitions, and its limit is
+90% of release 1.1's (``make check-power``); the top misses it. The hold-
 buffer share is the area of the cells inserted by hold repair, divided by the
 level's own standard-cell area. The idle ratio is standard-cell power in the
 testbench's idle run, with every port disabled and the clocks running, over
