@@ -35,7 +35,7 @@ define run_logged
 endef
 
 .PHONY: FORCE synth-port floorplan-port place-port abstract-port equivalence-port check-floorplan \
-	test-floorplan-check pictures test clean-port
+	test-floorplan-check pictures picture-files test clean-port
 FORCE:
 
 # partition
@@ -470,7 +470,11 @@ test-check-scan-shift-top:
 	@grep '^FAIL' $(SCAN_TOP_BAD)_short.log
 	@echo "the scan shift check refused the cut, crossed and mislisted chains at the top, and the short report"
 
-pictures: runs/ffbr_port_place.png runs/ffbr_port_route.png
+# the top's pictures are of the layout that make signoff builds, on the routed partition's views, as in handoff
+pictures:
+	$(MAKE) --no-print-directory picture-files PORT_ABSTRACT=route
+
+picture-files: runs/ffbr_port_place.png runs/ffbr_port_route.png
 
 runs/ffbr_port_route.png: $(PORT)/route.done scripts/picture.tcl scripts/shrink_png.py
 	$(call run_logged,DEF=$(PORT)/route.def IMAGE=$(PORT)/route.png MACROS="$(PORT_MACROS)" $(VIEWER) scripts/picture.tcl,$(PORT)/logs/picture_route.log)

@@ -25,7 +25,7 @@ TOP_ENV := BUILD_DIR=$(TOP) MACROS="$(TOP_MACROS)" THREADS=$(TOP_THREADS) PORT_L
 synth-top: $(TOP)/synth.done
 floorplan-top: $(TOP)/pdn.done
 place-top: $(TOP)/place.done
-pictures: runs/ffbr_top_place.png runs/ffbr_top_route.png runs/ffbr_top_strip.png
+picture-files: runs/ffbr_top_place.png runs/ffbr_top_route.png runs/ffbr_top_strip.png
 
 $(TOP)/synth.inputs: FORCE
 	@test -n "$(TOP_RTL)" || { echo "design.json lists no RTL for ffbr_top"; exit 1; }
