@@ -90,9 +90,9 @@ AK     ``eco-top``, scratch        ECO        +29.5     0.0       +12.4 at   not
        gates with own trees                                       FF                   kept
 AL     ``make signoff``, d16226e   routed,    +14.9     0.0       +7.5 at    0         0      7,733 (56%),
                                    ECO, flat  flat                FF flat                     122,701 (82%)
-AM     ``route-port``, 70722dc     routed     +15.1     0.0       +8.5 at    0         0      7,722 (56%)
+AM     ``route-port``, d33f339     routed     +15.1     0.0       +8.5 at    0         0      7,722 (56%)
                                                                   FF
-AN     ``eco-top``, 70722dc        ECO        +37.5     0.0       +10.9 at   0         0      122,701 (82%)
+AN     ``eco-top``, d33f339        ECO        +38.4     0.0       +10.9 at   0         0      122,701 (82%)
                                                                   FF
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
@@ -180,7 +180,8 @@ gates were taken out. AL is ``make signoff`` on the top without its gates;
 its setup and hold are flat figures, and its pins had moved from the released
 places, so it is not the release. AM and AN are the flow's own figures of
 the layouts that the release 1.2 run rebuilt (``runs/release_1.2.rst``),
-after the floorplans put every pin at its released place.
+after the floorplans put every pin at its released place and the top's ECO
+stage kept ``frame_strobe``'s nets out of its hold repair.
 
 Polyphase taps
 --------------
