@@ -28,6 +28,14 @@ set_thread_count $::env(THREADS)
 # cells
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL*}
 
+# hold repair with delay cells
+# the delay cells stay barred from every other repair, which would take them for buffers on paths that need speed
+proc repair_hold_with {cells margin} {
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $cells
+}
+
 # shift mode
 # the tester runs every clock from one source, so the crossings and the chains' hops between domains have hold checks
 # in the shift mode that the functional mode cuts. Its scenes sit beside the functional ones, so that one hold repair

@@ -108,7 +108,7 @@ report_checks -path_delay min -scenes shift_fast -format slack_only -digits 1
 # timing repair
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold_with $hold_cells 10
 detailed_placement
 check_placement -verbose
 

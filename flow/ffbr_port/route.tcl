@@ -24,7 +24,7 @@ report_checks -path_delay min -scenes shift_fast -format slack_only -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold_with $hold_cells 10
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -55,7 +55,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 source flow/common/recover_power.tcl
 if {[sta::worst_slack -min] < 10} {
-    repair_timing -hold -hold_margin 10
+    repair_hold_with $hold_cells 10
 }
 detailed_placement
 global_route -end_incremental

@@ -29,6 +29,11 @@ set root_gates {u_port_ctrl.u_core_gate.u_icg u_port_ctrl.u_rx_gate.u_icg u_port
 set leaf_gate_cell ICGx8DC_ASAP7_75t_SL
 set leaf_gate_sinks 40
 
+# hold repair
+# three quarters of the partition's hold cells pad the rx and ring inputs, the memories' write data and the scan
+# hops. RVT delay cells give that delay in about half as many cells as BUFx2 (792 against 1,430 at the tree stage)
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # power recovery
 set recover_margin 60
 set recover_keep 35
