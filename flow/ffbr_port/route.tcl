@@ -53,6 +53,7 @@ puts "router violations: $violations"
 # that meet it narrowly
 global_route -start_incremental
 estimate_parasitics -global_routing
+write_verilog $::env(BUILD_DIR)/recover_before.v
 source flow/common/recover_power.tcl
 if {[sta::worst_slack -min] < 10} {
     repair_timing -hold -hold_margin 10
