@@ -490,6 +490,7 @@ clean-port:
 
 include flow/ffbr_top/stages.mk
 include scripts/power.mk
+include scripts/area.mk
 include tb/lockstep/lockstep.mk
 
 # sign-off of every level
@@ -500,7 +501,7 @@ SIGNOFF_STEPS := build-port build-top signoff-port signoff-top check-layout-port
 	idle-ratio-port idle-ratio-top power-breakdown-port power-breakdown-top check-power check-scan-shift \
 	check-scan-shift-top check-unknown lockstep test-lockstep test-floorplan-check test-layout-check test-flat-timing \
 	test-idle-ratio test-power-breakdown test-check-unknown test-check-scan-shift test-check-scan-shift-top test-handoff-check \
-	test-pin-order test-spef-total
+	test-pin-order test-spef-total test-area-groups
 SIGNOFF_STEPS_DIR := build/signoff_steps
 SIGNOFF_WHOLE_JOBS := 8
 # --release holds each whole run to the release bars, so that a release needs no second run of the command
@@ -641,7 +642,7 @@ BENCH_CHECKS := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 TEST_STEPS := model unit-port unit-banks unit-fft unit-top bench-port bench-top lockstep test-lockstep flow-port check-floorplan \
 	test-floorplan-check equivalence-port early-port early-top check-unknown test-check-unknown check-scan-shift \
 	test-check-scan-shift test-layout-check test-flat-timing test-idle-ratio test-power-breakdown test-handoff-check \
-	test-pin-order test-spef-total
+	test-pin-order test-spef-total test-area-groups
 
 .PHONY: $(TEST_STEPS:%=ci-%)
 
@@ -741,6 +742,9 @@ ci-test-handoff-check:
 
 ci-test-pin-order:
 	$(call ci_step,test-pin-order,$(MAKE) --no-print-directory test-pin-order)
+
+ci-test-area-groups:
+	$(call ci_step,test-area-groups,$(MAKE) --no-print-directory test-area-groups)
 
 ci-check-scan-shift: ci-flow-port
 	$(call ci_step,check-scan-shift,$(MAKE) --no-print-directory check-scan-shift)

@@ -1,0 +1,1 @@
+set leaf_gate_sinks 40
