@@ -94,6 +94,10 @@ AM     ``route-port``, d33f339     routed     +15.1     0.0       +8.5 at    0  
                                                                   FF
 AN     ``eco-top``, d33f339        ECO        +38.4     0.0       +10.9 at   0         0      122,701 (82%)
                                                                   FF
+AO     ``route-port``, 933f3c1     routed     +10.5     0.0       +10.1 at   0         0      7,547 (55%)
+                                                                  FF
+AP     route stage of d33f339 on   routed     +15.1     0.0       +8.5 at    0         0      7,722 (56%)
+       run AM's clock trees                                       FF
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
 The area is that of all instances, macros and partitions included, over the
@@ -182,6 +186,12 @@ places, so it is not the release. AM and AN are the flow's own figures of
 the layouts that the release 1.2 run rebuilt (``runs/release_1.2.rst``),
 after the floorplans put every pin at its released place and the top's ECO
 stage kept ``frame_strobe``'s nets out of its hold repair.
+
+Runs AO and AP serve the area comparison of release 1.3
+(``runs/area_1.3.rst``). AO is release 1.1's partition rebuilt in a clone of
+its own on 4 threads, with run V's figures. AP is the route stage alone on a
+copy of run AM's clock-tree database, with the stage writing its netlist from
+before the power recovery; its routed netlist equals run AM's.
 
 Polyphase taps
 --------------
