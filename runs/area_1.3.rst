@@ -101,7 +101,10 @@ Hold buffers grew by 385 cells and 27.15 um2, 16% of the growth, from 2.00% to
 
 The logic of ``u_ifft20`` grew by 26.66 um2 and 267 cells. Its registers are
 release 1.1's apart from the five new ones, so the growth lies in the
-combinational cells that synthesis made. This record does not trace it
+combinational cells that synthesis made. Summed by cell kind with the
+report's own sharing, the change is spread over many kinds (AO221 +16.9,
+OAI21 +16.6, OAI22 -22.7, OA222 -15.9 um2), so synthesis mapped the unit's
+logic differently rather than adding one function. This was not traced
 further. The clock tree lost 11 cells and 11.62 um2. ``runs/power_1.2.rst``
 records that 176 of the 187 gates drive their registers with no buffer below
 them.
@@ -195,5 +198,6 @@ The report's total equals the layout check's by construction once the
 netlist and the layout hold the same instances on the same masters, which the
 report checks first. No bad input can therefore show the final comparison
 failing, and ``make test-area-groups`` shows the other refusals only. Sharing
-the flow's cells over the units is a rule, not a measurement, and the
-``u_ifft20`` growth was not taken apart by cell type.
+the flow's cells over the units is a rule, not a measurement. The split of
+``u_ifft20`` by cell kind was made for this record alone, with the report's
+netlist reader, and is not a make target.
