@@ -20,17 +20,17 @@ module async_fifo #(
 
   typedef logic [ADDRESS_BITS:0] pointer_t;
 
-  logic [WIDTH-1:0] storage [DEPTH];
-  pointer_t         write_pointer;
-  pointer_t         write_gray;
-  pointer_t         read_gray_write;
-  pointer_t         read_pointer_write;
-  pointer_t         read_pointer;
-  pointer_t         read_gray;
-  pointer_t         write_gray_read;
-  pointer_t         write_pointer_read;
-  logic             write_take;
-  logic             read_take;
+  logic [DEPTH-1:0][WIDTH-1:0] words;
+  pointer_t                    write_pointer;
+  pointer_t                    write_gray;
+  pointer_t                    read_gray_write;
+  pointer_t                    read_pointer_write;
+  pointer_t                    read_pointer;
+  pointer_t                    read_gray;
+  pointer_t                    write_gray_read;
+  pointer_t                    write_pointer_read;
+  logic                        write_take;
+  logic                        read_take;
 
   function automatic pointer_t to_gray(input pointer_t value);
     return value ^ (value >> 1);
@@ -74,8 +74,9 @@ module async_fifo #(
 
   // the gate leaves out write_full, which is too deep for the enable, so a word is also clocked on a refused write
   for (genvar i = 0; i < DEPTH; i++) begin : g_word
-    logic word_select;
-    logic word_clk;
+    logic             word_select;
+    logic             word_clk;
+    logic [WIDTH-1:0] word;
 
     assign word_select = write_valid && write_pointer[ADDRESS_BITS-1:0] == ADDRESS_BITS'(i);
 
@@ -88,8 +89,10 @@ module async_fifo #(
 
     always_ff @(posedge word_clk) begin
       if (write_take && write_rst_n && word_select)
-        storage[i] <= write_data;
+        word <= write_data;
     end
+
+    assign words[i] = word;
   end
 
   // read side
@@ -117,7 +120,7 @@ module async_fifo #(
       if (read_take) begin
         read_pointer <= read_pointer + 1'b1;
         read_gray <= to_gray(read_pointer + 1'b1);
-        read_data <= storage[read_pointer[ADDRESS_BITS-1:0]];
+        read_data <= words[read_pointer[ADDRESS_BITS-1:0]];
       end
     end
   end

@@ -29,7 +29,7 @@ module fft20
   } row_state_t;
 
   // input buffer
-  logic [31:0]        sample [20];
+  logic [19:0][31:0]  sample_words;
   logic [19:0]        present;
   logic [4:0]         complete;
   logic               accepted;
@@ -48,9 +48,9 @@ module fft20
   logic [31:0]        radix4_result [4];
 
   // store and hold
-  logic [31:0]        store [5][4];
+  logic [4:0][3:0][31:0] store_words;
   row_state_t         row_state [5];
-  logic [31:0]        hold [8];
+  logic [7:0][31:0]   hold_words;
 
   // pass
   logic               done_pending;
@@ -120,8 +120,9 @@ module fft20
 
   // each sample word loads once a frame
   for (genvar n = 0; n < 20; n++) begin : g_sample
-    logic sample_load;
-    logic sample_clk;
+    logic        sample_load;
+    logic        sample_clk;
+    logic [31:0] sample_word;
 
     assign sample_load = accepted && fft_in_index == 5'(n);
 
@@ -134,15 +135,17 @@ module fft20
 
     always_ff @(posedge sample_clk) begin
       if (sample_load) begin
-        sample[n] <= fft_in_data;
+        sample_word <= fft_in_data;
       end
     end
+
+    assign sample_words[n] = sample_word;
   end
 
   // radix 4, first adds
   always_comb begin
     for (int n1 = 0; n1 < 4; n1++) begin
-      group_sample[n1] = sample[5 * n1 + int'(issue_group)];
+      group_sample[n1] = sample_words[5 * n1 + int'(issue_group)];
     end
   end
 
@@ -182,9 +185,10 @@ module fft20
 
   for (genvar r = 0; r < 5; r++) begin : g_store_row
     for (genvar c = 0; c < 4; c++) begin : g_store_column
-      logic radix4_load;
-      logic result_load;
-      logic store_clk;
+      logic        radix4_load;
+      logic        result_load;
+      logic        store_clk;
+      logic [31:0] store_word;
 
       assign radix4_load = stage_valid && stage_row == 3'(r);
       assign result_load = result_valid && result_row == 3'(r) && result_column == 2'(c);
@@ -198,18 +202,21 @@ module fft20
 
       always_ff @(posedge store_clk) begin
         if (radix4_load) begin
-          store[r][c] <= radix4_result[c];
+          store_word <= radix4_result[c];
         end else if (result_load) begin
-          store[r][c] <= result_first;
+          store_word <= result_first;
         end
       end
+
+      assign store_words[r][c] = store_word;
     end
   end
 
   // rows 3 and 4 of the results wait in the hold, so that their rows can take the next frame
   for (genvar h = 0; h < 8; h++) begin : g_hold
-    logic hold_load;
-    logic hold_clk;
+    logic        hold_load;
+    logic        hold_clk;
+    logic [31:0] hold_word;
 
     assign hold_load = result_valid && result_pair && {result_row == 3'd1, result_column} == 3'(h);
 
@@ -222,9 +229,11 @@ module fft20
 
     always_ff @(posedge hold_clk) begin
       if (hold_load) begin
-        hold[h] <= result_second;
+        hold_word <= result_second;
       end
     end
+
+    assign hold_words[h] = hold_word;
   end
 
   for (genvar r = 0; r < 5; r++) begin : g_row_state
@@ -339,7 +348,7 @@ module fft20
   end
 
   for (genvar r = 0; r < 5; r++) begin : g_column
-    assign column[r] = store[r][op_column];
+    assign column[r] = store_words[r][op_column];
   end
 
   transform_engine #(
@@ -367,9 +376,9 @@ module fft20
 
   always_comb begin
     if (output_word < 4'd6) begin
-      output_data = {store[{1'b0, output_word[2:1]}][{output_word[0], 1'b1}], store[{1'b0, output_word[2:1]}][{output_word[0], 1'b0}]};
+      output_data = {store_words[{1'b0, output_word[2:1]}][{output_word[0], 1'b1}], store_words[{1'b0, output_word[2:1]}][{output_word[0], 1'b0}]};
     end else begin
-      output_data = {hold[{hold_pair, 1'b1}], hold[{hold_pair, 1'b0}]};
+      output_data = {hold_words[{hold_pair, 1'b1}], hold_words[{hold_pair, 1'b0}]};
     end
   end
 

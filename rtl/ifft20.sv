@@ -39,7 +39,7 @@ module ifft20
   logic [31:0]        write_data;
 
   // store
-  logic [31:0]        store [5][4];
+  logic [4:0][3:0][31:0] store_words;
 
   // pass
   logic               pass_active;
@@ -162,9 +162,10 @@ module ifft20
 
   for (genvar r = 0; r < 5; r++) begin : g_store_row
     for (genvar c = 0; c < 4; c++) begin : g_store_column
-      logic radix4_load;
-      logic twiddle_load;
-      logic store_clk;
+      logic        radix4_load;
+      logic        twiddle_load;
+      logic        store_clk;
+      logic [31:0] store_word;
 
       assign radix4_load = write_valid && write_row == 3'(r) && write_column == 2'(c);
       assign twiddle_load = twiddle_result && result_row == 3'(r) && result_column == 2'(c);
@@ -178,11 +179,13 @@ module ifft20
 
       always_ff @(posedge store_clk) begin
         if (radix4_load) begin
-          store[r][c] <= write_data;
+          store_word <= write_data;
         end else if (twiddle_load) begin
-          store[r][c] <= result_first;
+          store_word <= result_first;
         end
       end
+
+      assign store_words[r][c] = store_word;
     end
   end
 
@@ -244,7 +247,7 @@ module ifft20
   end
 
   for (genvar r = 0; r < 5; r++) begin : g_column
-    assign column[r] = store[r][op_column];
+    assign column[r] = store_words[r][op_column];
   end
 
   transform_engine #(

@@ -16,7 +16,7 @@ PARTITION = "ffbr_port"
 # the logic cells and of the standard-cell area. Tie cells, the clock trees and every repair buffer count. Hold
 # buffers are the instances that the router's hold repair inserts, which it names hold<N> at the top of the
 # hierarchy. Setup repair names its cells rebuffer<N> and remap<N>, design repair load_slew<N>, and a register of
-# the RTL keeps its hierarchical name (u_fft20.hold[..]), so none of them can match.
+# the RTL keeps its hierarchical name (u_fft20.g_hold[..].hold_word), so none of them can match.
 PHYSICAL_NAMES = ("TAPCELL*", "FILLER*", "DECAP*")
 PHYSICAL_CLASSES = {"WELLTAP", "SPACER", "ENDCAP"}
 FILL_NAMES = ("FILLER*", "DECAP*")

@@ -99,7 +99,7 @@ reason = "Gray-coded pointers of the tx FIFO. Each side's synchronizer is cleare
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_rx_link.u_fifo.storage", "u_tx_link.u_fifo.storage"]
+from = ["u_rx_link.u_fifo.g_word[*].word", "u_tx_link.u_fifo.g_word[*].word"]
 to = ["u_rx_link.u_fifo.read_data", "u_tx_link.u_fifo.read_data"]
 reason = "FIFO words, read only after the synchronized write pointer shows them written and held until the synchronized read pointer frees them"
 
