@@ -22,18 +22,22 @@ proc cluster_is_root {inst root_gates} {
     return 0
 }
 
-# the register pins split in two along the longer side until each part holds at most max_sinks
-proc cluster_split {sinks max_sinks} {
-    if {[llength $sinks] <= $max_sinks} { return [list $sinks] }
+# the register pins split along the longer side into as few clusters of at most max_sinks as they fill, the two
+# parts taking their share of the clusters. Halving until each part fits left 394 registers in 16 clusters of about
+# 25, where 10 hold them.
+proc cluster_split {sinks max_sinks {clusters 0}} {
+    if {$clusters == 0} { set clusters [expr {([llength $sinks] + $max_sinks - 1) / $max_sinks}] }
+    if {$clusters <= 1} { return [list $sinks] }
     set points [lmap iterm $sinks { concat $iterm [[$iterm getInst] getLocation] }]
     set xs [lmap point $points { lindex $point 1 }]
     set ys [lmap point $points { lindex $point 2 }]
     set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
-    set half [expr {[llength $sorted] / 2}]
-    set low [lmap point [lrange $sorted 0 [expr {$half - 1}]] { lindex $point 0 }]
-    set high [lmap point [lrange $sorted $half end] { lindex $point 0 }]
-    return [concat [cluster_split $low $max_sinks] [cluster_split $high $max_sinks]]
+    set low_clusters [expr {$clusters / 2}]
+    set cut [expr {[llength $sorted] * $low_clusters / $clusters}]
+    set low [lmap point [lrange $sorted 0 [expr {$cut - 1}]] { lindex $point 0 }]
+    set high [lmap point [lrange $sorted $cut end] { lindex $point 0 }]
+    return [concat [cluster_split $low $max_sinks $low_clusters] [cluster_split $high $max_sinks [expr {$clusters - $low_clusters}]]]
 }
 
 proc gate_clusters {block root_gates cell max_sinks} {
@@ -60,6 +64,7 @@ proc gate_clusters {block root_gates cell max_sinks} {
         }
         set number 0
         foreach cluster [cluster_split $sinks $max_sinks] {
+            if {[llength $cluster] > $max_sinks} { error "gate clusters: [llength $cluster] registers under a copy of $name" }
             if {$number == 0} {
                 set copy $gate
                 set cluster_net $net
