@@ -35,6 +35,9 @@ module ffbr_tb;
   localparam int WRITE_LAG = 15;
   localparam real SUPERVISION_WATCHDOG_NS = 80000.0;
   localparam int IDLE_PHASES [6] = '{0, 1, 2, 40, 78, 79};
+  localparam int STOP_STEPS = 8;
+  localparam int STOP_STEP = 12;
+  localparam int STOP_RUN = 1040;
 
   // partition registers
   localparam logic [7:0] CTRL = 8'h00;
@@ -1473,6 +1476,76 @@ module ffbr_tb;
     wait_cycles(20 * FRAME);
     judge_ports(8'hFF, 300, "ring reset");
     expect_sticky_clear("after the ring reset");
+    stop_sweep();
+  endtask
+
+  // a stop clears the record of a frame staged for the next period. Every port is stopped in traffic and restarted
+  // from its first sample, each time with the strobe STOP_STEP cycles later after the start, so that each port stops
+  // at least once with its last frame done after cycle 64; the exact comparison after the next restart shows that
+  // the frame is never used. The strobe moves only while the ports are stopped, and by as much as the planned
+  // phase, so that each port's phase steps by exactly STOP_STEP whatever its rx phase
+  task automatic stop_sweep();
+    longint first_ps [PORTS];
+    longint play_cycle [PORTS];
+    longint last_play;
+    string  phases;
+
+    for (int step = 0; step < STOP_STEPS; step++) begin
+      int target;
+      target = STOP_STEP * step;
+
+      // stop with the streams playing, then wait for the frame boundary of the farthest node
+      hold_checkers(8'hFF);
+      ring_broadcast(CTRL, 16'h0000);
+      ring_settle();
+      wait_cycles(2 * FRAME);
+      stop_streams(8'hFF);
+      for (int b = 0; b < PORTS; b++)
+        arm[b] = 1'b0;
+      set_strobe_phase((37 + target) % FRAME);
+      ring_broadcast(CTRL, 16'h0001);
+      ring_settle();
+      wait_rx(20);
+
+      // each stream starts on the rx edge that puts the strobe target to target + 7 cycles after it
+      for (int b = 0; b < PORTS; b++) begin
+        first_ps[b] = rx_first_ps[b];
+        while (to_cycles(first_ps[b]) < real'(cycle + 24))
+          first_ps[b] += 8 * core_ps;
+        for (int n = 0; n < 10; n++) begin
+          real offset;
+          offset = strobe_phase(first_ps[b]) - target;
+          offset = offset - FRAME * $floor(offset / FRAME);
+          if (offset < 8.0)
+            break;
+          first_ps[b] += 8 * core_ps;
+        end
+        play_cycle[b] = longint'($floor(to_cycles(first_ps[b]))) - 6;
+      end
+      last_play = 0;
+      for (int started = 0; started < PORTS; started++) begin
+        int first;
+        first = -1;
+        for (int b = 0; b < PORTS; b++)
+          if (!play[b] && (first < 0 || play_cycle[b] < play_cycle[first]))
+            first = b;
+        wait_cycle(play_cycle[first]);
+        play[first] = 1'b1;
+        last_play = play_cycle[first];
+      end
+      arm_checkers(8'hFF, 2'd0, 2'd0);
+      wait_cycle(last_play + STOP_RUN);
+
+      phases = "";
+      for (int b = 0; b < PORTS; b++) begin
+        if (start_ps[b] < first_ps[b] - 1000 || start_ps[b] > first_ps[b] + 1000)
+          fail($sformatf("restart %0d: port %0d started at %0d ps, planned %0d ps", step, b, start_ps[b], first_ps[b]));
+        phases = {phases, $sformatf(" %0.1f", strobe_phase(first_ps[b]))};
+      end
+      $display("restart %0d: the strobe comes%s cycles after the starts of ports 0 to 7", step, phases);
+      judge_ports(8'hFF, 20, $sformatf("restart %0d after a stop in traffic", step));
+    end
+    expect_sticky_clear("after the stops");
   endtask
 
   // rx reset of one beam and tx reset of another in the same traffic
