@@ -121,6 +121,15 @@ more, so the row is removed. ``reset_ring`` simulates 27 us instead of 14
 us. The bench figures are unchanged: latency 1,472 cycles, a sample every 8
 cycles, a transform every 80, and the power window from 15,162 to 18,833 ns.
 
+The partition's draw was run once with the sweep::
+
+    signoff run signoff/ffbr_port.toml --only lock,design,bench,coverage,mutants -j 3 --out build/h_bench_top/port_after
+
+It passes with 26 of 30 and 19 of 20, 99.416% of lines and 95.849% of
+branches. Its survivors are the five of release 1.2's run (port 0, 10, 13, 16
+and 106), so the partition lost no catch. No partition run was made with the
+bench before the sweep.
+
 Open
 ----
 
