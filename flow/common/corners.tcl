@@ -29,10 +29,12 @@ set_thread_count $::env(THREADS)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL*}
 
 # hold repair with delay cells
-# the delay cells stay barred from every other repair, which would take them for buffers on paths that need speed
+# the delay cells stay barred from every other repair, which would take them for buffers on paths that need speed.
+# A delay cell adds 75 to 107 ps at SS, so the repair keeps 10 ps of setup slack in hand: on global-route estimates
+# it left the partition's band inputs at 0 ps, which extraction read as -0.5 ps
 proc repair_hold_with {cells margin} {
     unset_dont_use $cells
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin -setup_margin 10
     set_dont_use $cells
 }
 
