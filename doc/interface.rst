@@ -294,6 +294,29 @@ set again, the output sends a whole frame from the next strobe on. Source beam
 o reads as zero from the first strobe after the clear, as the specification
 gives.
 
+Stop and start in traffic
+-------------------------
+
+The frame counter of a port is tied to the rising rx edge on which the port
+takes x[0]. Frame 0 begins at the 37th rising core edge after that rx edge,
+and frame m ends at the core edge 80 (m + 1) later.
+
+A clear of CTRL.ENABLE while the frame counter runs takes effect at the end of
+the frame in progress. The counter stops at the core edge that ends the
+frame's cycle 79, RUNNING clears, and both FIFOs are held in reset. The port
+then drains for 160 core cycles, so that the transforms finish the frames in
+flight, and takes no enable before the drain ends. An enable written during
+the drain therefore starts the port at its end. The start raises the run
+request of both link branches at the 167th rising core edge after the edge
+that ended the last frame, and the port takes as x[0] the sample on the fourth
+rising rx edge after that core edge. The samples before it are dropped.
+
+These edge counts are those of the release 1.2 RTL and stand here as the
+stated behaviour. They hold while every rx edge falls half-way between two core
+edges, as in the testbench. Where an rx edge meets a synchronizer's setup
+window in silicon, the first frame can move by one core cycle and x[0] by one
+rx edge.
+
 Start while a link clock is stopped
 -----------------------------------
 

@@ -35,6 +35,12 @@ module ffbr_tb;
   localparam int WRITE_LAG = 15;
   localparam real SUPERVISION_WATCHDOG_NS = 80000.0;
   localparam int IDLE_PHASES [6] = '{0, 1, 2, 40, 78, 79};
+  localparam int RUN_EDGE = 37;
+  localparam int DRAIN_START = 167;
+  localparam int DRAIN_STOP_LEAD = 75;
+  localparam int DRAIN_ENABLE_AFTER = 30;
+  localparam int DRAIN_COMPARE = 1600;
+  localparam int DRAIN_FIRST [2] = '{49, 307};
 
   // partition registers
   localparam logic [7:0] CTRL = 8'h00;
@@ -337,8 +343,9 @@ module ffbr_tb;
     end
   end
 
-  // link slips, as periods of half length or whole periods without an edge
+  // link slips, as periods of half length or whole periods without an edge, and rx edges moved late
   int rx_quick [PORTS];
+  int rx_late [PORTS];
   int tx_quick [PORTS];
   int tx_stopped [PORTS];
   logic link_down [PORTS];
@@ -354,6 +361,7 @@ module ffbr_tb;
       slip_periods[b] = 0;
       slip_rate[b] = 2;
       rx_quick[b] = 0;
+      rx_late[b] = 0;
       tx_quick[b] = 0;
       tx_stopped[b] = 0;
       link_down[b] = 1'b0;
@@ -379,6 +387,11 @@ module ffbr_tb;
         half_ps = (rx_quick[b] > 0) ? 4 * core_ps / slip_rate[b] : 4 * core_ps;
         if (rx_quick[b] > 0)
           rx_quick[b]--;
+        // whole core cycles keep the edge half-way between core edges
+        if (rx_late[b] > 0) begin
+          #(rx_late[b] * core_ps / 1000.0);
+          rx_late[b] = 0;
+        end
         rx_clk[b] = 1'b1;
         #(half_ps / 1000.0);
         rx_clk[b] = 1'b0;
@@ -1524,6 +1537,88 @@ module ffbr_tb;
     judge_pins("tx reset");
     expect_sticky_clear("after the rx and tx resets");
     expect_field(node_of(3), STATUS, RUNNING, RUNNING, "port 3 running after its rx reset");
+    drain_restart();
+  endtask
+
+  // port 0 stopped in traffic and enabled again within its drain, twice, with an rx edge half a core
+  // cycle before the start's run request and then half a cycle after it, so that x[0] shows the core
+  // edge of the request exactly
+
+  task automatic drain_restart();
+    longint taken_at;
+
+    // a fresh start on a stream of its own, so that x[0] is the stream's first sample; the stream stops
+    // only once the port has, because a running port that reads an empty FIFO sets RX_UNDERFLOW
+    hold_checkers(8'h01);
+    ring_write(node_of(0), CTRL, 16'h0000);
+    ring_settle();
+    wait_cycles(2 * FRAME);
+    stop_streams(8'h01);
+    wait_cycles(2 * FRAME);
+    ring_write(node_of(0), CTRL, 16'h0001);
+    ring_settle();
+    wait_rx(40);
+
+    // $realtime keeps whole nanoseconds here, so rx edges are placed by the core cycle count, which an rx
+    // edge half-way between core edges reads without a race
+    @(posedge rx_clk[0]);
+    start_streams(8'h01, 2'd1);
+    @(posedge rx_clk[0]);
+    taken_at = cycle;
+    if (sent[0] != 1)
+      fail($sformatf("drain restart: the stream has sent %0d samples at its first rx edge", sent[0]));
+
+    for (int round = 0; round < 2; round++) begin
+      longint last;
+      longint start;
+      longint header;
+      longint request;
+      int     serial;
+      int     taken;
+
+      // frame 0 starts at core edge RUN_EDGE after the rx edge of x[0]; moving the rx edges late by whole
+      // core cycles once the port runs puts one half a cycle before the request in round 0 and half a
+      // cycle after it in round 1
+      wait_rx(8);
+      rx_late[0] = (RUN_EDGE + DRAIN_START - 1 + round) % 8;
+      wait_rx(2);
+
+      // the clear meets the middle of a frame, and the enable the drain that follows
+      last = taken_at + RUN_EDGE;
+      while (last - DRAIN_STOP_LEAD < cycle + 40)
+        last += FRAME;
+      start = ring_cycle + 2;
+      while (core_cycle_at(ring_edge_ps(start)) < last - DRAIN_STOP_LEAD || core_edge_distance(ring_edge_ps(start)) < 100)
+        start++;
+      ring_write_at(node_of(0), CTRL, 16'h0000, start, serial);
+      header = packet_cycle[serial];
+      start = ring_cycle + 2;
+      while (core_cycle_at(ring_edge_ps(start)) < last + DRAIN_ENABLE_AFTER || core_edge_distance(ring_edge_ps(start)) < 100)
+        start++;
+      ring_write_at(node_of(0), CTRL, 16'h0001, start, serial);
+      $display("drain restart %0d: clear header at core cycle %0d, enable header at %0d, frame end at %0d", round, header,
+               packet_cycle[serial], last);
+
+      // the request rises at core edge DRAIN_START after the frame end, and x[0] is taken on the fourth rx edge after it
+      request = last + DRAIN_START;
+      wait_cycle(request - 1);
+      @(posedge rx_clk[0]);
+      if (cycle != request + ((round == 0) ? 7 : 0))
+        fail($sformatf("drain restart %0d: the first rx edge after the request meets core cycle %0d, planned %0d", round,
+                       cycle, request + ((round == 0) ? 7 : 0)));
+      repeat (3) @(posedge rx_clk[0]);
+      taken_at = cycle;
+      taken = sent[0] - 1;
+      $display("drain restart %0d: request at core edge %0d, x[0] is stream sample %0d", round, request, taken);
+      if (taken != DRAIN_FIRST[round])
+        fail($sformatf("drain restart %0d: x[0] falls on stream sample %0d, the vectors assume %0d", round, taken, DRAIN_FIRST[round]));
+      arm_checkers(8'h01, 2'(2 + round), 2'(2 + round));
+      wait_cycles(DRAIN_COMPARE);
+      judge_ports(8'h01, 100, $sformatf("drain restart %0d", round));
+      hold_checkers(8'h01);
+    end
+    expect_sticky_clear("after the drain restarts");
+    expect_field(node_of(0), STATUS, RUNNING, RUNNING, "port 0 running after the drain restarts");
   endtask
 
   // R1: channel-edge tone, identity and cross-beam routes, and odd shifts whose sign the frame parities fix

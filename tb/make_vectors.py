@@ -24,6 +24,7 @@ OVERFLOW_LEVELS = ((12000, -7000), (-9000, 11000))
 OVERFLOW_KEPT = (3, 4, 5, 6)
 LINK_MARK = 8
 LINK_FIRST_EDGES = (6, 7, 8)
+DRAIN_FIRST = (49, 307)
 QUIET_FROM = 600
 RESUME_AT = 900
 EDGE_STROBES = ([3] * 4 + [4] * 4, [4] * 4 + [3] * 4)
@@ -195,7 +196,13 @@ def run_reset_link():
     rx = [data[:3] + [played] + data[4:]]
     expected = data[:3] + [kept] + data[4:]
     second = only(data[:3] + [late] + data[4:], [3])
-    return {"rx": rx, "tx": [channelizer(expected, identity()), channelizer(second, identity())], "maps": []}
+    # port 0 then restarts twice within its drain on a stream of its own, and takes x[0] on the samples
+    # that the bench finds from the interface manual (DRAIN_FIRST in both)
+    drain = [noise(520, 1000)] + [silence() for port in range(1, PORTS)]
+    restarts = [channelizer([drain[0][first:]] + drain[1:], identity()) for first in DRAIN_FIRST]
+    rx.append(drain)
+    tx = [channelizer(expected, identity()), channelizer(second, identity())] + restarts
+    return {"rx": rx, "tx": tx, "maps": []}
 
 
 def run_edge_tone():
