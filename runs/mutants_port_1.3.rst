@@ -22,9 +22,9 @@ mutant   change                                          outcome
 16       ``ICGx1_ASAP7_75t_R.sv:10``, the enable latch   survives, changes no output (below)
          of ``ifft20``'s store gate (row 2, column 3)
          stuck at 1
-106      ``analysis_bank.sv:334``, bit 0 of             survives, changes no output (below)
-         ``output_group``'s next value inverted in
-         every cycle
+106      ``analysis_bank.sv:334``, bit 0 of the next     survives, changes no output (below)
+         value of ``output_group`` inverted in every
+         cycle
 =======  ==============================================  ===================================================
 
 Stop and enable within the drain
