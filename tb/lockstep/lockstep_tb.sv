@@ -643,10 +643,11 @@ module lockstep_tb;
     finished = 1'b1;
     compared_cycles = cycle - compare_from;
     events["frames"] = compared_cycles / FRAME;
-    $display("seed %0d: %0d core cycles compared (%0d frames), %0d register and %0d memory comparisons a core cycle",
-             seed, compared_cycles, compared_cycles / FRAME, LOCKSTEP_REGISTERS, LOCKSTEP_MEMORIES);
-    $display("registers compared: %0d (%0d bits), memories compared: %0d (%0d bits), clocks: %0d",
-             LOCKSTEP_REGISTERS, LOCKSTEP_REGISTER_BITS, LOCKSTEP_MEMORIES, LOCKSTEP_MEMORY_BITS, LOCKSTEP_CLOCKS);
+    $display("seed %0d: %0d core cycles compared (%0d frames), %0d register, %0d word and %0d memory comparisons a core cycle",
+             seed, compared_cycles, compared_cycles / FRAME, LOCKSTEP_REGISTERS, LOCKSTEP_WORDS, LOCKSTEP_MEMORIES);
+    $display("registers compared: %0d (%0d bits), memories compared: %0d (%0d bits), words compared: %0d (%0d bits) of %0d memories, clocks: %0d",
+             LOCKSTEP_REGISTERS, LOCKSTEP_REGISTER_BITS, LOCKSTEP_MEMORIES, LOCKSTEP_MEMORY_BITS, LOCKSTEP_WORDS,
+             LOCKSTEP_WORD_BITS, LOCKSTEP_WORD_MEMORIES, LOCKSTEP_CLOCKS);
     for (int i = 0; i < LOCKSTEP_CLOCKS; i++)
       $display("clock %s: %0d comparisons", LOCKSTEP_CLOCK_NAMES[i], compare_events[i]);
     $display("register checks: %0d", compare_checks);

@@ -158,13 +158,80 @@ class Design:
                 # a memory that is never written holds constants
                 continue
             found[name] = {"kind": "memory", "width": memory["width"], "size": memory["size"],
-                           "clocks": write_clocks[name],
+                           "offset": memory.get("start_offset", 0), "clocks": write_clocks[name],
                            "dimensions": unpacked_dimensions(memory["attributes"].get("src"))}
         for name, entry in found.items():
             if len(entry["clocks"]) != 1:
                 raise RuntimeError(f"{self.top}: {name} is written on {sorted(entry['clocks'])}")
             entry["clock"] = next(iter(entry["clocks"]))
         return found
+
+
+def word_registers(memory, registers):
+    """Flops of the design named after a memory's words: PATH.g_a[i].word or PATH.g_a[i].g_b[j].NAME_word."""
+    path, _, name = memory.rpartition(".")
+    prefix = re.escape(path) + r"\." if path else ""
+    pattern = re.compile(prefix + r"((?:g_\w+\[\d+\]\.)+)(?:" + re.escape(name) + r"_word|word)")
+    found = {}
+    for register, entry in registers.items():
+        match = pattern.fullmatch(register)
+        if match and entry["kind"] == "flop":
+            found[register] = tuple(int(index) for index in re.findall(r"\[(\d+)\]", match.group(1)))
+    return found
+
+
+def map_words(memory, entry, registers):
+    """Words of a memory of release 1.1 against the design's word registers, or the reasons that they do not map.
+
+    The first index of a word register counts the memory's words as Yosys reads them, and a second index the words
+    packed into one of them, since store [5][4] is read as 5 words of 128 bits."""
+    found = word_registers(memory, registers)
+    if not found:
+        return {}, []
+    failures = []
+    dimensions = entry["dimensions"]
+    if dimensions not in (1, 2):
+        return {}, [f"memory {memory} of release 1.1 has {dimensions or 'unknown'} unpacked dimensions, "
+                    f"so its {len(found)} word registers cannot be placed"]
+    widths = sorted({registers[register]["width"] for register in found})
+    width = entry["width"] if dimensions == 1 else max(widths, key=lambda value: sum(
+        1 for register in found if registers[register]["width"] == value))
+    if entry["width"] % width:
+        return {}, [f"memory {memory} of release 1.1 has words of {entry['width']} bits, which its word registers "
+                    f"of {width} bits do not divide"]
+    rows = range(entry["offset"], entry["offset"] + entry["size"])
+    columns = range(entry["width"] // width)
+    expected = [(row,) for row in rows] if dimensions == 1 else [(row, column) for row in rows for column in columns]
+    by_index = {}
+    for register, indices in sorted(found.items()):
+        by_index.setdefault(indices, []).append(register)
+
+    words = {}
+    for indices in expected:
+        word = memory + "".join(f"[{index}]" for index in indices)
+        candidates = by_index.get(indices, [])
+        if not candidates:
+            failures.append(f"word {word} of release 1.1 has no register in the design")
+            continue
+        if len(candidates) > 1:
+            failures.append(f"word {word} of release 1.1 has {len(candidates)} registers: {' '.join(candidates)}")
+            continue
+        register = candidates[0]
+        if registers[register]["width"] != width:
+            failures.append(f"word {word} of release 1.1 has {width} bits, its register {register} "
+                            f"{registers[register]['width']}")
+            continue
+        if registers[register]["clock"] != entry["clock"]:
+            failures.append(f"word {word} of release 1.1 is written on {entry['clock']}, its register {register} "
+                            f"on {registers[register]['clock']}")
+            continue
+        words[word] = {"kind": "word", "width": width, "clock": entry["clock"], "register": register,
+                       "memory": memory}
+    beyond = sorted(register for register, indices in found.items() if indices not in set(expected))
+    if beyond:
+        failures.append(f"memory {memory} of release 1.1 has {len(expected)} words, the design {len(found)} "
+                        f"registers for them, {len(beyond)} beyond its depth: {' '.join(beyond)}")
+    return (words if not failures else {}), failures
 
 
 def clock_expression(clock):
@@ -194,19 +261,22 @@ def memory_locator(name, entry):
 
 def write_compare(path, registers, sources):
     clocks = sorted({entry["clock"] for entry in registers.values()})
-    flops = sum(1 for entry in registers.values() if entry["kind"] != "memory")
+    flops = sum(1 for entry in registers.values() if entry["kind"] in ("flop", "latch"))
     memories = sum(1 for entry in registers.values() if entry["kind"] == "memory")
-    flop_bits = sum(entry["width"] for entry in registers.values() if entry["kind"] != "memory")
+    words = sum(1 for entry in registers.values() if entry["kind"] == "word")
+    word_memories = len({entry["memory"] for entry in registers.values() if entry["kind"] == "word"})
+    flop_bits = sum(entry["width"] for entry in registers.values() if entry["kind"] in ("flop", "latch"))
     memory_bits = sum(entry["width"] * entry["size"] for entry in registers.values() if entry["kind"] == "memory")
+    word_bits = sum(entry["width"] for entry in registers.values() if entry["kind"] == "word")
 
-    # flops and latches numbered by clock and kind, so that each clock owns a range of the difference vector
+    # flops, words and latches numbered by clock and edge, so that each clock owns a range of the difference vector
     ranges = {}
     named = []
     for clock in clocks:
-        for kind in ("flop", "latch"):
+        for edge, kinds in (("falling", ("flop", "word")), ("rising", ("latch",))):
             members = sorted(name for name, entry in registers.items()
-                             if entry["clock"] == clock and entry["kind"] == kind)
-            ranges[(clock, kind)] = (len(named), len(named) + len(members))
+                             if entry["clock"] == clock and entry["kind"] in kinds)
+            ranges[(clock, edge)] = (len(named), len(named) + len(members))
             named += members
     memory_names = sorted(name for name, entry in registers.items() if entry["kind"] == "memory")
 
@@ -215,6 +285,9 @@ def write_compare(path, registers, sources):
               f"localparam int LOCKSTEP_REGISTER_BITS = {flop_bits};",
               f"localparam int LOCKSTEP_MEMORIES = {memories};",
               f"localparam int LOCKSTEP_MEMORY_BITS = {memory_bits};",
+              f"localparam int LOCKSTEP_WORDS = {words};",
+              f"localparam int LOCKSTEP_WORD_BITS = {word_bits};",
+              f"localparam int LOCKSTEP_WORD_MEMORIES = {word_memories};",
               f"localparam int LOCKSTEP_CLOCKS = {len(clocks)};",
               f"localparam int LOCKSTEP_NAMED = {len(named)};", ""]
     lines.append("localparam string LOCKSTEP_NAMES [LOCKSTEP_NAMED] = '{")
@@ -226,22 +299,22 @@ def write_compare(path, registers, sources):
                  + ", ".join(f"\"{clock}\"" for clock in clocks) + "};")
     lines.append("")
 
-    # one difference bit a register and a memory, sampled at the register's clock
+    # one difference bit a register, word and memory, sampled at the register's clock
     lines.append(f"logic [{len(named) - 1}:0] register_differs;")
     lines.append(f"logic [{max(len(memory_names), 1) - 1}:0] memory_differs;")
     for index, name in enumerate(named):
         lines.append(f"assign register_differs[{index}] = {reference('dut_old', name)} !== "
-                     f"{reference('dut_new', name)};")
+                     f"{reference('dut_new', registers[name].get('register', name))};")
     for index, name in enumerate(memory_names):
         lines.append(f"assign memory_differs[{index}] = {reference('dut_old', name)} != "
                      f"{reference('dut_new', name)};")
     lines.append("")
 
     for index, clock in enumerate(clocks):
-        low, high = ranges[(clock, "flop")]
+        low, high = ranges[(clock, "falling")]
         clock_memories = [(number, name) for number, name in enumerate(memory_names)
                           if registers[name]["clock"] == clock]
-        lines += [f"// flops and memories at the falling edge of {clock}, when they are settled",
+        lines += [f"// flops, words and memories at the falling edge of {clock}, when they are settled",
                   f"always @(negedge {clock_expression(clock)})",
                   "  if (comparing) begin",
                   f"    compare_events[{index}]++;",
@@ -257,7 +330,7 @@ def write_compare(path, registers, sources):
             lines.append("    end")
         lines += ["  end", ""]
 
-        low, high = ranges[(clock, "latch")]
+        low, high = ranges[(clock, "rising")]
         if high > low:
             lines += [f"// latches of {clock} at its rising edge, while they hold",
                       f"always @(posedge {clock_expression(clock)})",
@@ -314,7 +387,25 @@ def main():
         sys.exit(f"make_compare: {error}")
 
     missing = sorted(set(old) - set(new))
-    added = sorted(set(new) - set(old))
+
+    # a memory of release 1.1 that the design holds as one register a word is compared word by word
+    words = {}
+    word_memories = {}
+    word_failures = []
+    claimed = {}
+    for name in [name for name in missing if old[name]["kind"] == "memory"]:
+        memory_words, failures = map_words(name, old[name], new)
+        for register in word_registers(name, new):
+            claimed.setdefault(register, []).append(name)
+        if memory_words or failures:
+            missing.remove(name)
+            word_failures += failures
+            words.update(memory_words)
+            word_memories[name] = old[name]
+    for register, memories in sorted(claimed.items()):
+        if len(memories) > 1:
+            word_failures.append(f"register {register} of the design is named as a word of {' and '.join(memories)}")
+    added = sorted(set(new) - set(old) - set(claimed))
     changed = []
     changed_names = set()
     for name in sorted(set(old) & set(new)):
@@ -324,32 +415,44 @@ def main():
                            f"{b['kind']} {b['width']}x{b.get('size', 1)} on {b['clock']} in the design")
             changed_names.add(name)
     compared = {name: old[name] for name in old if name in new and name not in changed_names}
+    compared.update(words)
 
     report = [f"registers of release 1.1: {len(old)}", f"registers of the design: {len(new)}",
-              f"compared: {len(compared)}", ""]
+              f"compared: {len(compared) - len(words)}",
+              f"compared word by word: {len(word_memories)} memories, {len(words)} words", ""]
     report.append(f"missing from the design ({len(missing)}):")
     report += [f"  {name}" for name in missing]
     report.append(f"changed in kind, width or clock ({len(changed)}):")
     report += [f"  {line}" for line in changed]
+    report.append(f"words that do not map ({len(word_failures)}):")
+    report += [f"  {line}" for line in word_failures]
     report.append(f"only in the design, not compared ({len(added)}):")
     report += [f"  {name} {new[name]['kind']} {new[name]['width']} bits on {new[name]['clock']}" for name in added]
     report.append("")
     report.append("compared registers (name, kind, bits, words, clock):")
     for name in sorted(compared):
         entry = compared[name]
-        report.append(f"  {name} {entry['kind']} {entry['width']} {entry.get('size', 1)} {entry['clock']}")
+        if entry["kind"] != "word":
+            report.append(f"  {name} {entry['kind']} {entry['width']} {entry.get('size', 1)} {entry['clock']}")
+    report.append("")
+    report.append("compared words (word of release 1.1, register of the design, bits, clock):")
+    for name in sorted(words):
+        report.append(f"  {name} {words[name]['register']} {words[name]['width']} {words[name]['clock']}")
     (out / "registers.txt").write_text("\n".join(report) + "\n")
 
     print(f"make_compare: release 1.1 has {len(old)} registers and memories, the design {len(new)}; "
-          f"{len(compared)} compared, {len(missing)} missing, {len(changed)} changed, {len(added)} new")
+          f"{len(compared) - len(words)} compared, {len(word_memories)} held as word registers "
+          f"({len(words)} words mapped), {len(missing)} missing, {len(changed)} changed, {len(added)} new")
     for name in added:
         print(f"make_compare: only in the design: {name} ({new[name]['kind']}, {new[name]['width']} bits, "
               f"{new[name]['clock']})")
-    if missing or changed:
+    if missing or changed or word_failures:
         for name in missing:
             print(f"make_compare: FAIL register {name} of release 1.1 is missing from the design")
         for line in changed:
             print(f"make_compare: FAIL register {line}")
+        for line in word_failures:
+            print(f"make_compare: FAIL {line}")
         sys.exit(1)
     if not compared:
         sys.exit("make_compare: no register to compare")

@@ -44,7 +44,8 @@ for patch in "$@"; do
   log=$build/$name.log
   expected=$(sed -n 's/^expected first mismatch: //p' "$patch")
   first=$(sed -n -e 's/^FIRST MISMATCH: \([^ ]*\).*/\1/p' \
-    -e 's/^make_compare: FAIL register \([^ ]*\) of release 1.1 is missing.*/\1/p' "$log" | head -1)
+    -e 's/^make_compare: FAIL register \([^ ]*\) of release 1.1 is missing.*/\1/p' \
+    -e 's/^make_compare: FAIL \(word\|memory\) \([^ ]*\) of release 1.1 .*/\2/p' "$log" | head -1)
   if grep -q '^FAULT ' "$log"; then
     cat "$log"
     failed=1
