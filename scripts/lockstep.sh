@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # lockstep comparison of an RTL folder against release 1.1, register by register
 # usage: scripts/lockstep.sh [--rtl DIR] [--build DIR] [--seeds "1 2 3 4"] [--cycles N] [--timeout SECONDS]
-#                            [--build-timeout SECONDS]
+#                            [--build-timeout SECONDS] [--jobs N]
 set -uo pipefail
 
 rtl=rtl
@@ -10,6 +10,7 @@ seeds="1 2 3 4"
 cycles=32000
 timeout_seconds=1200
 build_timeout_seconds=3600
+jobs=8
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl) rtl=$2; shift 2 ;;
@@ -18,6 +19,7 @@ while [ $# -gt 0 ]; do
     --cycles) cycles=$2; shift 2 ;;
     --timeout) timeout_seconds=$2; shift 2 ;;
     --build-timeout) build_timeout_seconds=$2; shift 2 ;;
+    --jobs) jobs=$2; shift 2 ;;
     *) echo "lockstep: unknown argument $1" >&2; exit 2 ;;
   esac
 done
@@ -36,6 +38,7 @@ for path in "$release/ffbr_top.sv" "$rtl/ffbr_top.sv" design.json tb/lockstep/lo
   [ -f "$path" ] || fail "missing $path"
 done
 [ -n "$seeds" ] || fail "no seed given"
+[ "$jobs" -gt 0 ] 2>/dev/null || fail "--jobs takes a positive count, not $jobs"
 
 rm -rf "$build"
 mkdir -p "$build"
@@ -58,7 +61,7 @@ cat "$build/compare.log"
 [ -s "$build/compare/lockstep_compare.svh" ] || fail "no comparison code was written"
 
 # both designs in one bench
-timeout "$build_timeout_seconds" verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-ENUMVALUE \
+timeout "$build_timeout_seconds" verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-ENUMVALUE \
   --x-assign 0 --x-initial 0 --timescale 1ns/1ps --output-split 20000 --output-split-cfuncs 500 -CFLAGS -O1 --top-module lockstep_tb -Mdir "$build/obj" \
   -I"$build/compare" tb/lockstep/lockstep_tb.sv $(cat "$build/release_1.1/files.txt") $(cat "$build/design_files.txt") \
   > "$build/verilator.log" 2>&1
@@ -67,9 +70,12 @@ status=$?
 [ $status -eq 0 ] && [ -x "$build/obj/Vlockstep_tb" ] || { tail -30 "$build/verilator.log"; fail "the bench did not build (see $build/verilator.log)"; }
 echo "lockstep: bench built in $(( $(date +%s) - start )) s"
 
-# one run a seed, all at once
+# one run a seed, as many at once as there are jobs
 run_start=$(date +%s)
 for seed in $seeds; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
   ( cd "$build" && timeout "$timeout_seconds" obj/Vlockstep_tb +seed=$seed +verilator+seed+$seed \
       +verilator+error+limit+1000000 +cycles=$cycles > "seed_$seed.log" 2>&1
     echo $? > "seed_$seed.rc" ) &

@@ -2,13 +2,15 @@
 # the lockstep comparison must pass release 1.1 against itself and fail every planted fault, naming the first
 # mismatching register or the register that the fault took away; a patch marked "expected: pass" is a control that
 # must pass
-# usage: tb/lockstep/test_faults.sh BUILD "SEEDS" CYCLES PATCH...
+# usage: [LOCKSTEP_JOBS=N] [LOCKSTEP_BENCHES=N] tb/lockstep/test_faults.sh BUILD "SEEDS" CYCLES PATCH...
 set -uo pipefail
 
 build=$1
 seeds=$2
 cycles=$3
 shift 3
+jobs=${LOCKSTEP_JOBS:-8}
+benches=${LOCKSTEP_BENCHES:-0}
 cd "$(dirname "$0")/../.."
 [ $# -gt 0 ] || { echo "test-lockstep: no planted faults in tests/cases/lockstep_faults"; exit 1; }
 rm -rf "$build"
@@ -16,9 +18,12 @@ mkdir -p "$build"
 
 # identical designs, so any mismatch is the bench's own
 scripts/lockstep.sh --rtl tests/fixtures/release_1.1/rtl --build "$build/release_1.1" --seeds "$seeds" \
-  --cycles "$cycles" > "$build/release_1.1.log" 2>&1 &
+  --cycles "$cycles" --jobs "$jobs" > "$build/release_1.1.log" 2>&1 &
 
 for patch in "$@"; do
+  while [ "$benches" -gt 0 ] && [ "$(jobs -rp | wc -l)" -ge "$benches" ]; do
+    wait -n
+  done
   name=$(basename "$patch" .patch)
   copy=$build/$name
   mkdir -p "$copy"
@@ -27,7 +32,8 @@ for patch in "$@"; do
     echo "FAULT $name: the patch does not apply to rtl/ or changes nothing" > "$build/$name.log"
     continue
   fi
-  scripts/lockstep.sh --rtl "$copy/rtl" --build "$copy/run" --seeds "$seeds" --cycles "$cycles" > "$build/$name.log" 2>&1 &
+  scripts/lockstep.sh --rtl "$copy/rtl" --build "$copy/run" --seeds "$seeds" --cycles "$cycles" --jobs "$jobs" \
+    > "$build/$name.log" 2>&1 &
 done
 wait
 
