@@ -94,6 +94,8 @@ AM     ``route-port``, d33f339     routed     +15.1     0.0       +8.5 at    0  
                                                                   FF
 AN     ``eco-top``, d33f339        ECO        +38.4     0.0       +10.9 at   0         0      122,701 (82%)
                                                                   FF
+AO     ``route-port``, be88795     routed     +11.1     0.0       +9.1 at    0         0      7,772 (57%)
+                                                                  FF
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
 The area is that of all instances, macros and partitions included, over the
@@ -182,6 +184,9 @@ places, so it is not the release. AM and AN are the flow's own figures of
 the layouts that the release 1.2 run rebuilt (``runs/release_1.2.rst``),
 after the floorplans put every pin at its released place and the top's ECO
 stage kept ``frame_strobe``'s nets out of its hold repair.
+
+Run AO is the partition on the RTL whose stored words are registers of their
+own, on 4 threads (``runs/rtl_storage.rst``).
 
 Polyphase taps
 --------------
