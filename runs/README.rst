@@ -98,6 +98,8 @@ AO     ``route-port``, 933f3c1     routed     +10.5     0.0       +10.1 at   0  
                                                                   FF
 AP     route stage of d33f339 on   routed     +15.1     0.0       +8.5 at    0         0      7,722 (56%)
        run AM's clock trees                                       FF
+AQ     ``route-port``, be88795     routed     +11.1     0.0       +9.1 at    0         0      7,772 (57%)
+                                                                  FF
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
 The area is that of all instances, macros and partitions included, over the
@@ -192,6 +194,8 @@ Runs AO and AP serve the area comparison of release 1.3
 its own on 4 threads, with run V's figures. AP is the route stage alone on a
 copy of run AM's clock-tree database, with the stage writing its netlist from
 before the power recovery; its routed netlist equals run AM's.
+Run AO is the partition on the RTL whose stored words are registers of their
+own, on 4 threads (``runs/rtl_storage.rst``).
 
 Polyphase taps
 --------------
