@@ -191,6 +191,70 @@ never chooses a larger cell, so the 38 larger buffers and the 39 hold buffers
 come from the hold repair behind it. The recovery and that repair together
 take 8.50 um2 off the partition.
 
+Recovery in release 1.3
+-----------------------
+
+The measurement ranks the leaf gates first, the hold buffers second and
+ifft20's mapping third. Each change was judged at the clock tree stage or
+after routing, on release 1.2's netlist first.
+
+Hold buffers. Three quarters of the partition's hold buffers padded four
+kinds of path, each by a chain of ``BUFx2`` cells: the rx inputs (564 cells,
+whose 0 ps input hold budget meets the rx tree's insertion), the ring inputs
+(242), the memories' write data (183) and the scan hops (about 520). The
+layout barred the RVT delay cells ``HB1xp67`` to ``HB4xp67`` with every other
+``*xp*`` cell. Freed for hold repair alone, they gave the same padding in 792
+cells at the tree stage where ``BUFx2`` took 1,430, and the routed partition
+came to 7,658 um2 against 7,722 (run AR). On the new RTL one delay cell
+(75 to 107 ps at SS) took the band inputs to -0.5 ps of setup after
+extraction, because hold repair keeps setup at 0 ps on global-route
+estimates; hold repair now keeps 10 ps of setup slack, which left those paths
+at +19.6 ps and hold at +9.5 ps.
+
+Gate copies. Splitting a gate's registers in halves until each part held 40
+or fewer gave the stage gates of fft20 and ifft20 (394 registers each) 16
+copies of about 25 registers, and the line gate of ifft20 (512) 16 of 32.
+The split now makes as few clusters as the registers fill, each part of a
+split taking its share, so that those gates have 10, 10 and 13 copies and
+the partition 169 leaf gate cells instead of 184.
+
+Smaller copies were judged and not taken. With every copy an ``ICGx5``
+(0.321 um2 against 0.700), the gates lost 69.8 um2 at the tree stage, but the
+tree builder put one to three buffers under 159 of the 187 gates, since an
+``ICGx5`` drove at most 31 registers within the slew target (+201 clock
+buffers, +28.8 um2), the later gated clocks took 224 more hold cells
+(+17.0 um2), slew rose from 46 to 56 ps and insertion by 16 ps (run AS). The
+net saving was 14.4 um2. Only 32 clusters hold fewer than 32 registers, so
+sizing each copy for its cluster would save at most 12 um2.
+
+Not changed: no gate was taken out, since no saving per gate group is
+measured; the enable logic that serves gates alone is 0.87 um2; and the
+recovery after routing keeps its margins, since it changes 3,165 cells for
+11.1 um2.
+
+=======================================  ==========  ==========  ==========
+group (um2)                              release     release     release
+                                         1.1         1.2         1.3
+=======================================  ==========  ==========  ==========
+leaf clock gates                         0.00        87.48       87.48
+leaf gate copies                         0.00        41.29       30.79
+hold buffers                             130.53      157.68      84.00
+clock tree buffers and inverters         51.64       40.02       38.08
+enable logic (feeds gate enables only)   0.13        0.98        0.87
+u_fft20 logic                            1984.76     1991.32     1993.31
+u_ifft20 logic                           1626.53     1653.19     1664.07
+registers added in release 1.2           0.00        3.65        in units
+other units, root gates and the rest     2746.60     2739.35     2748.84
+standard cells                           6540.19     6714.96     6647.44
+utilization (layout check)               54.99%      56.27%      55.78%
+=======================================  ==========  ==========  ==========
+
+Release 1.3's column is ``make area-groups-port`` on run AU with its own
+netlist as the reference, so that the words that changed their names stay
+in their units, so the ten registers that release 1.2 added are counted in
+fft20 and ifft20 there. The storage rewrite itself added 121 cells and 14.4 um2 at synthesis
+(``runs/rtl_storage.rst``), most of it in fft20.
+
 Not checked
 -----------
 
