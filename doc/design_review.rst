@@ -249,3 +249,43 @@ L4    medium    A smaller leaf driver adds delay to every sink      Each partiti
 Idle power does not fall with full load, since the root gates already stop the
 idle branches, so the idle ratios rise; ``make idle-ratio-port idle-ratio-top``
 measures them again.
+
+Release 1.3
+-----------
+
+Release 1.3 closes the items that kept release 1.2 from sign-off, with the
+same function, ports, pins, clocks, registers, gates and enables. Its plan was
+read against the release runs of release 1.2 and the sign-off command's
+logs. The findings R1 to R5 and what covers each follow.
+
+====  ========  ==================================================  ==================================================  ========================
+id    severity  failing case                                        fix                                                 covered by
+====  ========  ==================================================  ==================================================  ========================
+R1    high      The sign-off command's RTL check reads six arrays   Each word is a register of its own, declared in     the command's ``rtl``
+                that are written word by word under their own       the generate block that holds its gate, and the     check at both levels;
+                gates (the FIFO storage, fft20's sample, store and  reads take the words from packed vectors. Gates,    ``make lockstep`` (736
+                hold, ifft20's store) as one memory with as many    enables and read timing are unchanged.              words against release
+                write clocks as words, and cannot map it.                                                               1.1's arrays);
+                                                                                                                        ``make equivalence-
+                                                                                                                        port``
+R2    high      Mutants that survive the draws, such as a stop      A check for every survivor that changes an          the command's
+                that fails to clear a staged frame or a drain one   output, inside the existing runs: a sweep of        ``mutants`` check at
+                cycle short, leave real faults unseen, and the      stops in traffic at eight strobe phases in          both levels;
+                top's draw stood below its bar.                     ``reset_ring``, restarts within the drain in        ``runs/mutants_top_
+                                                                    ``reset_link``. The others are listed with the      1.3.rst``,
+                                                                    reason why no output changes.                       ``runs/mutants_port_
+                                                                                                                        1.3.rst``
+R3    medium    The partition's cells take 56.3% of the fixed       Hold repair may use the RVT delay cells, which      ``make check-layout-
+                core, above the check's band, mostly in the leaf    pad the rx, ring, memory and scan hold paths in     port``;
+                gates and their copies and in hold buffers.         half as many cells, keeping 10 ps of setup slack;   ``runs/area_1.3.rst``;
+                                                                    gates are copied into as few clusters of at most    ``make area-groups-
+                                                                    40 registers as their registers fill.               port``
+R4    medium    The top's power target is missed, and its three     Stays open: the write buses' and read sections'     ``make check-power``;
+                attempts were all on the clock tree or after        data paths, 91% of the top's cell power, were not   ``signoff/pending``
+                routing.                                            attempted in this release either.
+R5    medium    The top reads a partition output's arrival from     The top's recovery keeps 140 ps of slack for its    ``make flat-timing``
+                the timing view, 73 ps earlier than flat timing on  candidates and gives back changes on paths below
+                ``band_out_valid``. Its recovery swapped the last   110 ps.
+                buffer before the slot tracker to RVT and left
+                flat setup at -30.3 ps.
+====  ========  ==================================================  ==================================================  ========================
