@@ -100,6 +100,24 @@ AP     route stage of d33f339 on   routed     +15.1     0.0       +8.5 at    0  
        run AM's clock trees                                       FF
 AQ     ``route-port``, be88795     routed     +11.1     0.0       +9.1 at    0         0      7,772 (57%)
                                                                   FF
+AR     route stage of d33f339,     routed     +13.1     0.0       +8.5 at    0         0      7,658 (56%)
+       delay cells for hold                                       FF
+AS     clock tree stage of         clock      +11.7     0.0       +10.0 at   not run   not    7,626 (56%)
+       d33f339, delay cells,       tree                           FF                   run
+       ICGx5 copies
+AT     ``make`` build steps and    routed,    +9.7      0.0       +8.5 at    0         0      7,658 (56%)
+       flat timing, fe76ce9,       ECO, flat  flat                FF flat
+       6 threads
+AU     the same, a318049,          routed,    -34.7     --        +8.9 at    0         0      7,680 (56%)
+       6 threads                   ECO, flat  flat                FF flat
+AV     the same, 6bd32df           routed,    -0.5,     --        +9.8 at    0         0      7,656 (56%)
+                                   ECO, flat  -30.3                FF flat
+                                              flat
+AW     the same, b00a25b           routed,    +19.6,    0.0       +9.5 at    0         0      7,654 (56%),
+                                   ECO, flat  +58.6               FF flat                     122,683 (82%)
+                                              top,
+                                              +19.6
+                                              flat
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
 The area is that of all instances, macros and partitions included, over the
@@ -194,8 +212,19 @@ Runs AO and AP serve the area comparison of release 1.3
 its own on 4 threads, with run V's figures. AP is the route stage alone on a
 copy of run AM's clock-tree database, with the stage writing its netlist from
 before the power recovery; its routed netlist equals run AM's.
-Run AO is the partition on the RTL whose stored words are registers of their
+Run AQ is the partition on the RTL whose stored words are registers of their
 own, on 4 threads (``runs/rtl_storage.rst``).
+
+Runs AR to AW lead to release 1.3's layouts (``runs/area_1.3.rst``). AR and
+AS are single stages on copies of run AM's databases, AR with the delay
+cells freed for hold repair and AS with ``ICGx5`` copies as well, which were
+not kept. AT to AW are ``make signoff``'s build steps with ``make
+flat-timing`` and the layout checks, the partition's WNS being the flow's own
+after extraction. AT keeps release 1.2's RTL; AU and AV show the top's
+recovery swapping the last buffer ahead of the switch's slot tracker to RVT
+(flat setup -34.7 and -30.3 ps), and AV the band inputs at -0.5 ps after a
+delay cell; AW has both fixes. AT and AU ran on 6 threads, so they do not
+repeat exactly on the default 8; AV and AW ran on 8.
 
 Polyphase taps
 --------------
