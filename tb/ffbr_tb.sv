@@ -1973,7 +1973,7 @@ module ffbr_tb;
     for (int b = 0; b < PORTS; b++) begin
       slip_periods[b] = OVERFLOW_PERIODS;
       slip_rate[b] = 8;
-      slip_at[b] = OVERFLOW_RUN;
+      slip_at[b] = OVERFLOW_RUN + b;
     end
     wait (sent[0] > OVERFLOW_RUN);
     slipped = cycle;

@@ -235,17 +235,21 @@ def run_disable_mapped():
 def run_strobe_sweep():
     # after the sweep an rx link at eight times the rate overfills every FIFO during a run of two levels;
     # the two samples of the first level always find room, the full FIFO drops some of the second, and
-    # each region keeps one of four counts of it
+    # each region keeps one of four counts of it. Port p's run starts p samples late, so that the eight
+    # ports fill their FIFOs with the write pointer at each of the eight words
     run = [OVERFLOW_LEVELS[0]] * OVERFLOW_STEP + [OVERFLOW_LEVELS[1]] * (OVERFLOW_SAMPLES - OVERFLOW_STEP)
     data = []
     for port in range(PORTS):
         stream = noise(800 + port, 1300)
-        stream[OVERFLOW_RUN:OVERFLOW_RUN + OVERFLOW_SAMPLES] = run
+        first = OVERFLOW_RUN + port
+        stream[first:first + OVERFLOW_SAMPLES] = run
         data.append(stream)
     regions = []
     for kept in OVERFLOW_KEPT:
-        end = OVERFLOW_RUN + OVERFLOW_STEP + kept
-        played = [stream[:end] + silence(STREAM - end) for stream in data]
+        played = []
+        for port, stream in enumerate(data):
+            end = OVERFLOW_RUN + port + OVERFLOW_STEP + kept
+            played.append(stream[:end] + silence(STREAM - end))
         regions.append(channelizer(played, identity()))
     return {"rx": [data], "tx": regions, "maps": []}
 
