@@ -147,6 +147,108 @@ and in no other partition of the top.
 The whole CI (``.ci/run``) was not run. Its two bench steps run these draws,
 which take 5 us more per bench pass.
 
+Draws on the per-word RTL
+-------------------------
+
+Release 1.3 writes every stored word of the FIFOs and of both transforms as a
+register of its own. On that RTL (commit 79f395f) the partition's draw was
+run with the bench as it stood::
+
+    signoff run signoff/ffbr_port.toml --only lock,design,bench,coverage,mutants -j 3 --out build/m_port
+
+Its prover now models the design. It proved four mutants equivalent and
+replaced them, among them 0, 13 and 16 of the draw above, so those readings
+now rest on a proof. The draw caught 29 of 30 over all modules and 19 of 20
+in control logic. The mutated netlist stands for the module ``ffbr_port``, so
+a mutant is in all eight partitions of the bench at once.
+
+=======  ==============================================  ===================================================
+mutant   change                                          outcome
+=======  ==============================================  ===================================================
+5        ``async_fifo.sv:91``, ``write_take &&           caught by ``strobe_sweep`` after the change below
+         write_rst_n`` stuck at 1 for word 0 of the rx
+         FIFO
+107      ``analysis_bank.sv:334``, bit 0 of the next     survives, changes no output (mutant 106 above, at
+         value of ``output_group`` inverted in every     the same line)
+         cycle
+=======  ==============================================  ===================================================
+
+Word 0 written on a refused write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With mutant 5, word 0 loads whenever its gate opens, which is on every write
+while the write pointer stands at word 0, whether the FIFO takes the sample
+or not. A sample that arrives while the FIFO is full with the pointer at
+word 0 then takes the place of the oldest unread sample, which the interface
+manual forbids (rx FIFO overflow). The other half of the mutant, a write
+during the write side's reset, is not seen, since an rx reset resets both
+sides and the first write after it goes to word 0 again.
+
+Only the overflow of ``strobe_sweep`` compares the output through an
+overflow. ``reset_core`` overflows the rx FIFOs too, but checks the sticky
+bits alone there. In ``strobe_sweep`` every port started its run of two
+levels at stream sample 1,600, so every FIFO met the overflow at the same
+count of samples written, and at that count the mutant changed no sample that
+was still to be read. Each port now starts its slip and run at
+sample 1,600 + p (``OVERFLOW_RUN + b`` in the bench, ``OVERFLOW_RUN + port``
+in ``tb/make_vectors.py``), so across the eight ports the FIFO fills with its
+write pointer at each of the eight words, and the four expected outcomes
+(3 to 6 samples of the second level kept) are moved with it. Port 0's
+overflow is unchanged.
+
+A scratch copy of the partition's mutant bench was built with the command in
+``mutants/bench0/build.log.cmd`` on this clone's sources and not kept. Before
+the change ``strobe_sweep`` passed on mutant 5. After it, ports 3, 4 and 5
+match no outcome::
+
+    rx overflow: port 3 compared 289 samples, differs from the expectations in 180, 183, 177 and 177, 0 gaps
+    ERROR: rx overflow: port 3 output matches none of the expected outcomes
+    ERROR: rx overflow: port 4 output matches none of the expected outcomes
+    ERROR: rx overflow: port 5 output matches none of the expected outcomes
+    BENCH FAIL (3 errors)
+
+With no mutant every port matches expectation 1 (four samples of the second
+level kept) and the run passes. The mutants that ``strobe_sweep`` caught in
+the draws before still fail it on the new bench: the partition's 4 (``rx_link.sv:70``) and,
+on the top's netlist, tops 15, 95 and 109.
+
+Mutant 107
+~~~~~~~~~~
+
+Mutant 107 is mutant 106 of the draw above, at the same line. The
+per-word rewrite changed only the storage of ``fft20``, not ``done_pending``,
+``done_parity`` or ``busy``, so the reasoning above holds. The command's prover
+tried it again without a result, so it stays in the count.
+
+Results on the per-word RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both draws were then run with the new bench (commit 6f770df) on the same
+RTL::
+
+    signoff run signoff/ffbr_port.toml --only lock,design,bench,coverage,mutants -j 3 --out build/after_port
+    signoff run signoff/ffbr_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/after_top
+
+=====================  ==============  ==============  ==============  ==============
+check                  partition       partition       top before      top after
+                       before          after
+=====================  ==============  ==============  ==============  ==============
+mutants, all           29 of 30        30 of 30        26 of 30        26 of 30
+                       (96.7%)         (100%)          (86.7%)         (86.7%)
+mutants, control       19 of 20 (95%)  19 of 20 (95%)  17 of 20 (85%)  17 of 20 (85%)
+proved equivalent      4               4               0               0
+coverage, lines        99.413%         99.413%         99.533%         99.533%
+coverage, branches     95.849%         95.849%         96.51%          96.51%
+bench                  17 of 17        17 of 17        32 of 32        32 of 32
+simulated              233 us          233 us          298 us          298 us
+=====================  ==============  ==============  ==============  ==============
+
+Each draw holds the same mutants as before. Mutant 5 is caught by
+``strobe_sweep`` and mutant 107 is the partition's only survivor. The top
+lost no catch (``runs/mutants_top_1.3.rst``). Coverage leaves the same lines
+and branches uncovered, the bench figures are unchanged, and
+``python3 model/test_model.py`` gives 42 passed, 0 failed.
+
 Not checked
 -----------
 
@@ -155,3 +257,8 @@ edges, the only phase that the bench drives. The start after an enable that
 comes after the drain has ended is not timed by any run. The branch that a
 disable takes while a port is waking (``port_ctrl.sv:110``) is still not
 covered.
+
+Mutant 107 rests on the reading of the RTL above, not on a proof. How the
+common start of the overflow hid mutant 5 was not probed inside the FIFO. The
+bench shows only that no port failed with the common start and that ports 3
+to 5 fail with the staggered one.

@@ -130,10 +130,98 @@ branches. Its survivors are the five of release 1.2's run (port 0, 10, 13, 16
 and 106), so the partition lost no catch. No partition run was made with the
 bench before the sweep.
 
+Draws on the per-word RTL
+-------------------------
+
+Release 1.3 writes every stored word of the FIFOs and of both transforms as a
+register of its own, which moved both draws. They were run on that RTL
+(commit 79f395f) with the bench as it stood::
+
+    signoff run signoff/ffbr_port.toml --only lock,design,bench,coverage,mutants -j 3 --out build/m_port
+    signoff run signoff/ffbr_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/m_top
+
+The top's draw caught 26 of 30 over all modules and 17 of 20 in control
+logic, and the prover could again try none of the survivors (``survivors
+were not tried for differences that no output uses: the design is too
+large``). Six survivors are release 1.2's, at the same lines: tops 0, 12, 20,
+93, 99 and 105. Their modules are unchanged since release 1.2 except
+``fft20``, whose rewrite of top 12's hold word keeps its gate, its load and
+the step at which it is read, so the reasons in the table above stand. Top 29
+is new.
+
+Top 29 (``fft20.sv:138``) holds at 0 bit 25 of the value that port 2's FFT
+input word 15 feeds back to itself, the hold input (pin A) of the
+multiplexer in front of its register. The register is clocked only through
+``u_sample_gate``, whose enable is ``sample_load`` in every functional mode,
+and at each such edge the multiplexer selects ``fft_in_data``. The hold
+input is therefore never taken. It is the same form as the partition's
+mutant 0 (``ifft20.sv:318``, hold branch of ``ifft_out_data``), which the
+partition's prover proved equivalent in its own draw. With ``test_mode``
+high the gate opens at every edge and the mutant would clear the bit, but
+the bench ties ``test_mode`` low, and the specification gives test mode no
+function beyond shifting the scan chains, which are stitched after placement.
+
+The bench's traffic is not the reason. A scratch copy of the top's mutant
+bench was built with the command in ``mutants/bench0/build.log.cmd`` on this
+clone's sources, with a probe bound into ``ffbr_tb`` that counts the rising
+edges of the word's gated clock, the edges among them with the select low,
+and the loads with bit 25 of ``fft_in_data`` set (netlist nets ``_30893_``,
+``_30890_`` and ``_16365_``). It was not kept. With ``+signoff_mutant=29``
+every run passes, and every run that loads the word loads it with the bit
+set at times:
+
+==================  ============  ========================  ==================
+run                 gated edges   loads with bit 25 set     edges on the hold
+==================  ============  ========================  ==================
+``workload``        159           79                        0
+``reset_core``      273           125                       0
+``reset_ring``      242           99                        0
+``reset_link``      181           57                        0
+``edge_tone``       65            34                        0
+``disable_mapped``  398           83                        0
+``strobe_sweep``    209           81                        0
+``tone_gain``       64            6                         0
+``enable_toggle``   245           100                       0
+``map_overrun``     126           50                        0
+==================  ============  ========================  ==================
+
+``idle`` and ``strobe_supervision`` load the word 0 times. No stimulus at the
+pins in a functional mode can select the changed input, so no test is added
+for top 29 and it is listed with the others that change no output.
+
+Both draws were run again on the same RTL with the bench of commit 6f770df,
+which staggers the overflow of ``strobe_sweep`` by port
+(``runs/mutants_port_1.3.rst``)::
+
+    signoff run signoff/ffbr_port.toml --only lock,design,bench,coverage,mutants -j 3 --out build/after_port
+    signoff run signoff/ffbr_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/after_top
+
+=====================  ==============  ==============  ==============  ==============
+check                  partition       partition       top before      top after
+                       before          after
+=====================  ==============  ==============  ==============  ==============
+mutants, all           29 of 30        30 of 30        26 of 30        26 of 30
+                       (96.7%)         (100%)          (86.7%)         (86.7%)
+mutants, control       19 of 20 (95%)  19 of 20 (95%)  17 of 20 (85%)  17 of 20 (85%)
+proved equivalent      4               4               0               0
+coverage, lines        99.413%         99.413%         99.533%         99.533%
+coverage, branches     95.849%         95.849%         96.51%          96.51%
+bench                  17 of 17        17 of 17        32 of 32        32 of 32
+simulated              233 us          233 us          298 us          298 us
+=====================  ==============  ==============  ==============  ==============
+
+Each draw holds the same mutants as before. The partition's mutant 5 is
+caught by ``strobe_sweep``, and its mutant 107 is the only survivor. The
+top's seven survivors are unchanged, and its mutant 102 is now listed as
+caught by ``disable_mapped`` instead of ``reset_core``. Coverage leaves the
+same lines and branches uncovered. The bench figures are unchanged: latency
+1,472 cycles, a sample every 8 cycles, a transform every 80, and the power
+window from 15,162 to 18,833 ns. ``strobe_sweep`` simulates 19 us, as before.
+
 Open
 ----
 
-The draw over all modules passes with no margin: one more survivor fails it.
-The seven survivors above stay until the prover can model the partition's
-register arrays. Their reasons rest on the RTL and on the printed pins of the
-twelve runs, not on a proof.
+The top's draw over all modules passes with no margin: one more survivor
+fails it. Its seven survivors change no output by the readings above, and top
+29 by the probe as well, but none is proved, since the command does not try
+the top's survivors for differences that no output uses.
