@@ -272,6 +272,25 @@ partition and 105.58 mW at the top. With the partitions counted at their own
 runs' power, the sign-off command gives 23.3 mW for a partition and 304.7 mW
 for the block, against 27.8 and 340.4 mW in release 1.1.
 
+Release 1.3
+-----------
+
+Release 1.3 signs off release 1.2 at both levels with the same function,
+pins, outline, clocks, modes, port budgets, registers, gates and latency. It
+drops into the place of release 1.2 without a change at the chip level; the
+views of both levels must be taken again, since their netlists, parasitics
+and timing models changed.
+
+The partition's FIFO, sample, store and hold words are written as one
+register per word in the RTL, as they already were in the netlist, so the
+register names of those words change (``u_fft20.g_sample[n].sample_word``
+for ``u_fft20.sample[n]``, for example). Hold repair uses RVT delay cells as
+well as buffers, and fewer gate copies drive the transforms' stage and line
+registers. Power under the workload at TT: each partition's standard cells
+take 17.14 mW and the top's 16.79 mW; with the partitions counted at their
+own runs' power, the sign-off command gives 23.2 mW for a partition and
+303.8 mW for the block.
+
 Bring-up
 --------
 
@@ -450,30 +469,30 @@ Measured results
 =====================================  =========  ================  ============  ===========
 figure                                 level      measured          limit         run
 =====================================  =========  ================  ============  ===========
-setup slack at SS                      flat       +15.1 ps          0             release 1.2
-hold slack at FF                       flat       +8.5 ps           0             release 1.2
-core insertion from the pin at SS      flat       538.2 ps          590 ps        release 1.2
-core skew across the block             flat       67.2 ps           100 ps        release 1.2
-core skew within a partition           flat       18.9 ps           80 ps         release 1.2
-setup slack at SS                      partition  +19.9 ps          0             release 1.2
-hold slack at FF                       partition  +7.9 ps           0             release 1.2
-setup slack at SS                      top        +45.4 ps          0             release 1.2
-hold slack at FF                       top        +10.6 ps          0             release 1.2
-core latency to own registers          partition  216.6 ps          --            release 1.2
-core latency to own registers          top        473.0 ps          --            release 1.2
-static IR drop per rail                partition  0.546%            1.0% share    release 1.2
-static IR drop per rail                top        1.117%            1.5% share    release 1.2
-hold buffers over standard-cell area   partition  2.35%             under 8%      release 1.2
-hold buffers over standard-cell area   top        5.19%             under 10%     release 1.2
-idle over full-load cell power         partition  2.35%             15%           release 1.2
-idle over full-load cell power         top        4.98%             15%           release 1.2
-standard-cell power, workload          partition  17.29 mW          21.95 mW      release 1.2
-standard-cell power, workload          top        16.89 mW          15.20 mW      release 1.2
-power under the workload               partition  23.3 mW           --            release 1.2
-power under the workload               top        304.7 mW          --            release 1.2
-flops a scan chain                     partition  659 to 668        700           release 1.2
-flops a scan chain                     top        683 to 689        700           release 1.2
-latency from rx pin to tx pin          top        1,472 cycles      1,600         release 1.2
+setup slack at SS                      flat       +19.6 ps          0             release 1.3
+hold slack at FF                       flat       +9.5 ps           0             release 1.3
+core insertion from the pin at SS      flat       545.2 ps          590 ps        release 1.3
+core skew across the block             flat       75.8 ps           100 ps        release 1.3
+core skew within a partition           flat       20.6 ps           80 ps         release 1.3
+setup slack at SS                      partition  +23.2 ps          0             release 1.3
+hold slack at FF                       partition  +9.0 ps           0             release 1.3
+setup slack at SS                      top        +75.1 ps          0             release 1.3
+hold slack at FF                       top        +9.1 ps           0             release 1.3
+core latency to own registers          partition  214.9 ps          --            release 1.3
+core latency to own registers          top        471.3 ps          --            release 1.3
+static IR drop per rail                partition  0.643%            1.0% share    release 1.3
+static IR drop per rail                top        1.112%            1.5% share    release 1.3
+hold buffers over standard-cell area   partition  1.26%             under 8%      release 1.3
+hold buffers over standard-cell area   top        5.11%             under 10%     release 1.3
+idle over full-load cell power         partition  2.25%             15%           release 1.3
+idle over full-load cell power         top        4.41%             15%           release 1.3
+standard-cell power, workload          partition  17.14 mW          21.95 mW      release 1.3
+standard-cell power, workload          top        16.79 mW          15.20 mW      release 1.3
+power under the workload               partition  23.2 mW           --            release 1.3
+power under the workload               top        303.8 mW          --            release 1.3
+flops a scan chain                     partition  659 to 668        700           release 1.3
+flops a scan chain                     top        683 to 689        700           release 1.3
+latency from rx pin to tx pin          top        1,472 cycles      1,600         release 1.3
 =====================================  =========  ================  ============  ===========
 
 The release 1.2 run is recorded in ``runs/release_1.2.rst``, and release
