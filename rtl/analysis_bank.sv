@@ -15,7 +15,8 @@ module analysis_bank #(
   output logic [4:0]  fft_in_index,
   output logic [31:0] fft_in_data,
   output logic        fft_in_done,
-  output logic        fft_in_parity
+  output logic        fft_in_parity,
+  output logic        coef_reading
 );
 
   if (TAPS < 4 || TAPS > 6) begin : g_taps_range
@@ -35,6 +36,8 @@ module analysis_bank #(
   logic [3:0]       sample_number;
 
   // frame state
+  logic        frame_live;
+  logic        live;
   logic [3:0]  frames;
   logic        parity;
   logic [6:0]  next_word;
@@ -123,9 +126,24 @@ module analysis_bank #(
     end
   end
 
+  // The MAC of the frame in progress runs on into the next period, so a stop at the end of the frame lets it
+  // finish: the bank clears only once the frame counter has stopped and the frame's last word has gone to the
+  // transform. frame_live rises with the sequencer and falls with the last word.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_live <= 1'b0;
+    end else if (run && frame_cycle == SEQUENCE_CYCLE - 7'd1) begin
+      frame_live <= 1'b1;
+    end else if (odd_pending && output_group == 4'd9) begin
+      frame_live <= 1'b0;
+    end
+  end
+
+  assign live = run || frame_live;
+
   // frame count and parity
   always_ff @(posedge clk) begin
-    if (!rst_n || !run) begin
+    if (!rst_n || !live) begin
       frames <= 4'd0;
       parity <= 1'b1;
     end else if (frame_cycle == SEQUENCE_CYCLE - 7'd1) begin
@@ -136,7 +154,7 @@ module analysis_bank #(
 
   // ten groups of six slots, in which tap t of branch pair q reads word 5m + 4 - q - 10t
   always_ff @(posedge clk) begin
-    if (!rst_n || !run) begin
+    if (!rst_n || !live) begin
       slot_active <= 1'b0;
       slot_tap <= 3'd0;
       slot_group <= 4'd0;
@@ -169,7 +187,7 @@ module analysis_bank #(
   assign coef_read = slot_active && !slot_tap[0] && slot_tap < 3'(TAPS);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !run) begin
+    if (!rst_n || !live) begin
       ahead_valid <= 1'b0;
       ahead_frame_start <= 1'b0;
       ahead_group_start <= 1'b0;
@@ -192,7 +210,7 @@ module analysis_bank #(
 
   // delay line pins, for four staged words, the last word and the window reads
   always_ff @(posedge clk) begin
-    if (!rst_n || !run) begin
+    if (!rst_n || !live) begin
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
       next_word <= 7'd0;
@@ -235,7 +253,7 @@ module analysis_bank #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !run) begin
+    if (!rst_n || !live) begin
       pin_read <= 1'b0;
       pin_tap_used <= 1'b0;
       pin_even <= 1'b0;
@@ -305,7 +323,7 @@ module analysis_bank #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
-    .clear        (!run),
+    .clear        (!live),
     .in_first     (lane_first),
     .in_last      (lane_last),
     .coefficient  (even_coefficient),
@@ -320,7 +338,7 @@ module analysis_bank #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
-    .clear        (!run),
+    .clear        (!live),
     .in_first     (lane_first),
     .in_last      (lane_last),
     .coefficient  (odd_coefficient),
@@ -331,7 +349,7 @@ module analysis_bank #(
 
   // u[p] goes to transform index (10P - ROTATION - p) mod 20, the odd branch one cycle later
   always_ff @(posedge clk) begin
-    if (!rst_n || !run) begin
+    if (!rst_n || !live) begin
       fft_in_valid <= 1'b0;
       fft_in_done <= 1'b0;
       odd_pending <= 1'b0;
@@ -370,7 +388,7 @@ module analysis_bank #(
   );
 
   always_ff @(posedge transform_clk) begin
-    if (rst_n && run && frame_cycle != SEQUENCE_CYCLE - 7'd1) begin
+    if (rst_n && live && frame_cycle != SEQUENCE_CYCLE - 7'd1) begin
       if (even_valid) begin
         fft_in_index <= even_index;
         fft_in_data <= even_result;
@@ -382,5 +400,8 @@ module analysis_bank #(
   end
 
   assign fft_in_parity = parity;
+
+  // the coefficient store keeps ring writes clear of the sequencer's reads
+  assign coef_reading = slot_active;
 
 endmodule

@@ -9,6 +9,7 @@ module coef_store (
   input  logic [63:0] coef_wr_data,
   output logic        coef_pending,
   input  logic        analysis_coef_read,
+  input  logic        analysis_coef_reading,
   input  logic [5:0]  analysis_coef_address,
   input  logic        synthesis_coef_read,
   input  logic [5:0]  synthesis_coef_address,
@@ -56,7 +57,8 @@ module coef_store (
   // staging words take the write port first, and a frame's ten words leave ten cycles of the window to a ring write
   assign coef_issue = coef_pending && write_allowed && !coef_issued && !coef_wr_req && !stage_write;
 
-  // allowed two cycles ahead of the pins, which also keeps a write clear of the last read after run falls
+  // allowed two cycles ahead of the pins. After a stop the analysis bank still reads the coefficients of the
+  // frame it finishes, so a write waits until its sequencer has ended, which keeps it clear of the last read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_allowed <= 1'b0;
@@ -64,7 +66,7 @@ module coef_store (
       coef_pending <= 1'b0;
       write_enable <= 1'b0;
     end else begin
-      write_allowed <= !run || (frame_cycle >= WRITE_FIRST_CYCLE - 7'd2 && frame_cycle <= WRITE_LAST_CYCLE - 7'd2);
+      write_allowed <= !run && !analysis_coef_reading || (frame_cycle >= WRITE_FIRST_CYCLE - 7'd2 && frame_cycle <= WRITE_LAST_CYCLE - 7'd2);
       coef_issued <= coef_issue;
       // words 32 to 63 hold the synthesis staging areas, so a ring write there is taken and dropped
       write_enable <= stage_write || coef_issue && !pending_address[5];

@@ -38,6 +38,7 @@ module ffbr_port #(
   logic        tx_gated_clk;
   logic        tx_write_rst_n;
   logic        tx_read_rst_n;
+  logic        tx_toggle_rst_n;
   logic        enable;
   logic        run;
   logic        ifft_rst_n;
@@ -57,6 +58,7 @@ module ffbr_port #(
   logic [63:0] coef_wr_data;
   logic        coef_pending;
   logic        analysis_coef_read;
+  logic        analysis_coef_reading;
   logic [5:0]  analysis_coef_address;
   logic        synthesis_coef_read;
   logic [5:0]  synthesis_coef_address;
@@ -85,35 +87,36 @@ module ffbr_port #(
   assign scan_out = '0;
 
   port_ctrl u_port_ctrl (
-    .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
-    .rx_clk         (rx_clk),
-    .rx_rst_n       (rx_rst_n),
-    .tx_clk         (tx_clk),
-    .tx_rst_n       (tx_rst_n),
-    .test_mode      (test_mode),
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .rx_gated_clk   (rx_gated_clk),
-    .rx_write_rst_n (rx_write_rst_n),
-    .rx_read_rst_n  (rx_read_rst_n),
-    .tx_gated_clk   (tx_gated_clk),
-    .tx_write_rst_n (tx_write_rst_n),
-    .tx_read_rst_n  (tx_read_rst_n),
-    .enable         (enable),
-    .rx_ready       (rx_ready),
-    .fft_busy       (fft_busy),
-    .coef_write_pop (coef_write_pop),
-    .coef_wr_req    (coef_wr_req),
-    .coef_pending   (coef_pending),
-    .run            (run),
-    .frame_cycle    (frame_cycle),
-    .rx_underflow   (rx_underflow),
-    .rx_overflow    (rx_overflow),
-    .tx_underflow   (tx_underflow),
-    .tx_overflow    (tx_overflow),
-    .status_clear   (status_clear),
-    .status         (status)
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .rx_clk          (rx_clk),
+    .rx_rst_n        (rx_rst_n),
+    .tx_clk          (tx_clk),
+    .tx_rst_n        (tx_rst_n),
+    .test_mode       (test_mode),
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .rx_gated_clk    (rx_gated_clk),
+    .rx_write_rst_n  (rx_write_rst_n),
+    .rx_read_rst_n   (rx_read_rst_n),
+    .tx_gated_clk    (tx_gated_clk),
+    .tx_write_rst_n  (tx_write_rst_n),
+    .tx_read_rst_n   (tx_read_rst_n),
+    .tx_toggle_rst_n (tx_toggle_rst_n),
+    .enable          (enable),
+    .rx_ready        (rx_ready),
+    .fft_busy        (fft_busy),
+    .coef_write_pop  (coef_write_pop),
+    .coef_wr_req     (coef_wr_req),
+    .coef_pending    (coef_pending),
+    .run             (run),
+    .frame_cycle     (frame_cycle),
+    .rx_underflow    (rx_underflow),
+    .rx_overflow     (rx_overflow),
+    .tx_underflow    (tx_underflow),
+    .tx_overflow     (tx_overflow),
+    .status_clear    (status_clear),
+    .status          (status)
   );
 
   ring_node u_ring_node (
@@ -171,7 +174,8 @@ module ffbr_port #(
     .fft_in_index  (fft_in_index),
     .fft_in_data   (fft_in_data),
     .fft_in_done   (fft_in_done),
-    .fft_in_parity (fft_in_parity)
+    .fft_in_parity (fft_in_parity),
+    .coef_reading  (analysis_coef_reading)
   );
 
   coef_store u_coef_store (
@@ -185,6 +189,7 @@ module ffbr_port #(
     .coef_wr_data           (coef_wr_data),
     .coef_pending           (coef_pending),
     .analysis_coef_read     (analysis_coef_read),
+    .analysis_coef_reading  (analysis_coef_reading),
     .analysis_coef_address  (analysis_coef_address),
     .synthesis_coef_read    (synthesis_coef_read),
     .synthesis_coef_address (synthesis_coef_address),
@@ -268,17 +273,18 @@ module ffbr_port #(
   );
 
   tx_link u_tx_link (
-    .test_mode   (test_mode),
-    .clk         (clk),
-    .write_rst_n (tx_write_rst_n),
-    .y_valid     (y_valid),
-    .y_data      (y_data),
-    .overflow    (tx_overflow),
-    .underflow   (tx_underflow),
-    .tx_clk      (tx_gated_clk),
-    .tx_rst_n    (tx_read_rst_n),
-    .tx_valid    (tx_valid),
-    .tx_data     (tx_data)
+    .test_mode    (test_mode),
+    .clk          (clk),
+    .write_rst_n  (tx_write_rst_n),
+    .y_valid      (y_valid),
+    .y_data       (y_data),
+    .overflow     (tx_overflow),
+    .underflow    (tx_underflow),
+    .tx_clk       (tx_gated_clk),
+    .tx_rst_n     (tx_read_rst_n),
+    .toggle_rst_n (tx_toggle_rst_n),
+    .tx_valid     (tx_valid),
+    .tx_data      (tx_data)
   );
 
 endmodule

@@ -21,6 +21,12 @@ module ifft20
   logic [4:0]         arriving;
   logic               accepted;
   logic [31:0]        line [16];
+  logic               line_hold;
+  logic               line_shift;
+  logic               held_valid;
+  logic [31:0]        held_data;
+  logic               held_load;
+  logic               held_clk;
   logic               line_clk;
 
   // radix-4 stage, one output a cycle for four cycles after each of samples 15 to 19
@@ -97,16 +103,45 @@ module ifft20
     end
   end
 
+  // The butterflies of a row read the line in the four cycles after its last sample. A frame may begin one to
+  // three cycles after the sample 19 of the frame before, so a sample that arrives while the line must hold waits
+  // in held_data and shifts in once the row's reads are done. Samples of one frame come four cycles apart, so at
+  // most one waits, and it is in the line before the next sample arrives.
+  assign line_hold = butterfly_active && butterfly_n1 != 2'd3;
+  assign line_shift = (band_in_valid || held_valid) && !line_hold;
+  assign held_load = band_in_valid && (line_hold || held_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= held_load || held_valid && line_hold;
+    end
+  end
+
+  clock_gate u_held_gate (
+    .clk_in      (clk),
+    .enable      (held_load),
+    .test_enable (test_mode),
+    .clk_out     (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (held_load) begin
+      held_data <= band_in_data;
+    end
+  end
+
   clock_gate u_line_gate (
     .clk_in      (clk),
-    .enable      (band_in_valid),
+    .enable      (line_shift),
     .test_enable (test_mode),
     .clk_out     (line_clk)
   );
 
   always_ff @(posedge line_clk) begin
-    if (band_in_valid) begin
-      line[0] <= band_in_data;
+    if (line_shift) begin
+      line[0] <= held_valid ? held_data : band_in_data;
       for (int i = 1; i < 16; i++) begin
         line[i] <= line[i - 1];
       end
@@ -348,11 +383,23 @@ module ifft20
     end
   end
 
-  // the next frame's radix-4 outputs must wait for the end of the pass
+  // A frame that begins 77 to 79 cycles after the one before writes its first radix-4 outputs in steps 57 to 59
+  // of the pass. The engine takes a column at the step that reads it, and columns 0, 1, 2 and 3 are last read at
+  // steps 37, 41, 55 and 59, so a write fails only where the pass reads its column at a later step.
+  function automatic logic [5:0] last_read_step(input logic [1:0] store_column);
+    case (store_column)
+      2'd0: return 6'd37;
+      2'd1: return 6'd41;
+      2'd2: return 6'd55;
+      default: return 6'd59;
+    endcase
+  endfunction
+
   always_ff @(posedge clk) begin
-    if (rst_n && write_valid) begin
-      assert (!pass_active)
-        else $error("ifft20: the radix-4 output of the next frame met the pass at step %0d", step);
+    if (rst_n && write_valid && pass_active) begin
+      assert (step >= last_read_step(write_column))
+        else $error("ifft20: the radix-4 output of the next frame met column %0d of the pass at step %0d",
+                    write_column, step);
     end
   end
 

@@ -14,6 +14,7 @@ module port_ctrl (
   output logic        tx_gated_clk,
   output logic        tx_write_rst_n,
   output logic        tx_read_rst_n,
+  output logic        tx_toggle_rst_n,
   input  logic        enable,
   input  logic        rx_ready,
   input  logic        fft_busy,
@@ -265,6 +266,7 @@ module port_ctrl (
   // the pin's asynchronous assert clears tx_valid at the first tx edge, one
   // edge ahead of the registered tx_side_run
   assign tx_read_rst_n = tx_side_run && tx_rst_sync_n;
+  assign tx_toggle_rst_n = tx_side_run;
 
   clock_gate u_tx_gate (
     .clk_in      (tx_clk),

@@ -8,6 +8,7 @@ module tx_link (
   output logic        underflow,
   input  logic        tx_clk,
   input  logic        tx_rst_n,
+  input  logic        toggle_rst_n,
   output logic        tx_valid,
   output logic [31:0] tx_data
 );
@@ -54,18 +55,24 @@ module tx_link (
     if (!tx_rst_n) begin
       started <= 1'b0;
       tx_valid <= 1'b0;
-      underflow_toggle <= 1'b0;
     end else begin
       if (read_level >= 5'(START_LEVEL))
         started <= 1'b1;
       tx_valid <= started && !read_empty;
-      if (started && read_empty)
-        underflow_toggle <= !underflow_toggle;
     end
   end
 
-  // the toggle clears one tx cycle after the read side enters reset, when the
-  // write side is already in reset, so the clearing is never counted
+  // The toggle is reset by the registered run of the tx side, not by tx_rst_n, which a tx reset pulls low one
+  // tx edge earlier. It clears one tx cycle after the run falls, when the write side has already entered
+  // reset, so its clearing is never counted, at a stop, a core reset and a tx reset alike.
+  always_ff @(posedge tx_clk) begin
+    if (!toggle_rst_n) begin
+      underflow_toggle <= 1'b0;
+    end else if (started && read_empty) begin
+      underflow_toggle <= !underflow_toggle;
+    end
+  end
+
   sync_2ff u_underflow_sync (
     .clk   (clk),
     .rst_n (write_rst_n),

@@ -31,6 +31,7 @@ module link_tb;
   logic        tx_gated_clk;
   logic        tx_write_rst_n;
   logic        tx_read_rst_n;
+  logic        tx_toggle_rst_n;
   logic        run;
   logic [6:0]  frame_cycle;
   logic        rx_ready;
@@ -61,35 +62,36 @@ module link_tb;
   end
 
   port_ctrl u_port_ctrl (
-    .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
-    .rx_clk         (rx_clk),
-    .rx_rst_n       (rx_rst_n),
-    .tx_clk         (tx_clk),
-    .tx_rst_n       (tx_rst_n),
-    .test_mode      (test_mode),
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .rx_gated_clk   (rx_gated_clk),
-    .rx_write_rst_n (rx_write_rst_n),
-    .rx_read_rst_n  (rx_read_rst_n),
-    .tx_gated_clk   (tx_gated_clk),
-    .tx_write_rst_n (tx_write_rst_n),
-    .tx_read_rst_n  (tx_read_rst_n),
-    .enable         (enable),
-    .rx_ready       (rx_ready),
-    .fft_busy       (fft_busy),
-    .coef_write_pop (coef_write_pop),
-    .coef_wr_req    (coef_wr_req),
-    .coef_pending   (coef_pending),
-    .run            (run),
-    .frame_cycle    (frame_cycle),
-    .rx_underflow   (rx_underflow),
-    .rx_overflow    (rx_overflow),
-    .tx_underflow   (tx_underflow),
-    .tx_overflow    (tx_overflow),
-    .status_clear   (status_clear),
-    .status         (status)
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .rx_clk          (rx_clk),
+    .rx_rst_n        (rx_rst_n),
+    .tx_clk          (tx_clk),
+    .tx_rst_n        (tx_rst_n),
+    .test_mode       (test_mode),
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .rx_gated_clk    (rx_gated_clk),
+    .rx_write_rst_n  (rx_write_rst_n),
+    .rx_read_rst_n   (rx_read_rst_n),
+    .tx_gated_clk    (tx_gated_clk),
+    .tx_write_rst_n  (tx_write_rst_n),
+    .tx_read_rst_n   (tx_read_rst_n),
+    .tx_toggle_rst_n (tx_toggle_rst_n),
+    .enable          (enable),
+    .rx_ready        (rx_ready),
+    .fft_busy        (fft_busy),
+    .coef_write_pop  (coef_write_pop),
+    .coef_wr_req     (coef_wr_req),
+    .coef_pending    (coef_pending),
+    .run             (run),
+    .frame_cycle     (frame_cycle),
+    .rx_underflow    (rx_underflow),
+    .rx_overflow     (rx_overflow),
+    .tx_underflow    (tx_underflow),
+    .tx_overflow     (tx_overflow),
+    .status_clear    (status_clear),
+    .status          (status)
   );
 
   rx_link u_rx_link (
@@ -111,17 +113,18 @@ module link_tb;
   );
 
   tx_link u_tx_link (
-    .test_mode   (1'b0),
-    .clk         (clk),
-    .write_rst_n (tx_write_rst_n),
-    .y_valid     (y_valid),
-    .y_data      (y_data),
-    .overflow    (tx_overflow),
-    .underflow   (tx_underflow),
-    .tx_clk      (tx_gated_clk),
-    .tx_rst_n    (tx_read_rst_n),
-    .tx_valid    (tx_valid),
-    .tx_data     (tx_data)
+    .test_mode    (1'b0),
+    .clk          (clk),
+    .write_rst_n  (tx_write_rst_n),
+    .y_valid      (y_valid),
+    .y_data       (y_data),
+    .overflow     (tx_overflow),
+    .underflow    (tx_underflow),
+    .tx_clk       (tx_gated_clk),
+    .tx_rst_n     (tx_read_rst_n),
+    .toggle_rst_n (tx_toggle_rst_n),
+    .tx_valid     (tx_valid),
+    .tx_data      (tx_data)
   );
 
   int  errors = 0;

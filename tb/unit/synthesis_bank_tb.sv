@@ -23,6 +23,7 @@ module synthesis_bank_tb;
   logic [63:0] coef_wr_data = 64'd0;
   logic        coef_pending;
   logic        analysis_coef_read;
+  logic        analysis_coef_reading;
   logic [5:0]  analysis_coef_address;
   logic        synthesis_coef_read;
   logic [5:0]  synthesis_coef_address;
@@ -103,7 +104,8 @@ module synthesis_bank_tb;
     .fft_in_index  (fft_in_index),
     .fft_in_data   (fft_in_data),
     .fft_in_done   (fft_in_done),
-    .fft_in_parity (fft_in_parity)
+    .fft_in_parity (fft_in_parity),
+    .coef_reading  (analysis_coef_reading)
   );
 
   coef_store u_coef_store (
@@ -117,6 +119,7 @@ module synthesis_bank_tb;
     .coef_wr_data           (coef_wr_data),
     .coef_pending           (coef_pending),
     .analysis_coef_read     (analysis_coef_read),
+    .analysis_coef_reading  (analysis_coef_reading),
     .analysis_coef_address  (analysis_coef_address),
     .synthesis_coef_read    (synthesis_coef_read),
     .synthesis_coef_address (synthesis_coef_address),
