@@ -9,6 +9,9 @@ module analysis_bank_tb;
   localparam int DONE_CYCLE = 55;
   localparam int PENDING_FIRST = 56;
   localparam int PENDING_LAST = 75;
+  localparam int DRAIN = 160;
+  localparam int FINISHED = 60;
+  localparam int TAKE_CYCLES = 4;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -52,6 +55,12 @@ module analysis_bank_tb;
   int          expected_base [0:1];
   int          checks = 0;
   int          errors = 0;
+  int          clock_count = 0;
+  int          stop_cycle = -1000;
+  logic        run_before = 1'b0;
+  logic        taken_in_stop = 1'b0;
+  int          stop_writes = 0;
+  int          drain_take = -1;
   logic [19:0] seen = 20'd0;
   logic        pending_before = 1'b0;
   logic [5:0]  request_address = 6'd0;
@@ -134,18 +143,25 @@ module analysis_bank_tb;
     end
   endfunction
 
-  // coefficient writes while stopped are taken at once
+  // While stopped a write is taken at once, but not before the analysis bank has finished the frame that the
+  // stop ended. Words go last first, so a write taken too early changes a word that the frame still reads.
   task automatic load_coefficients(input int set);
-    for (int i = 0; i < int'(plan[2]); i++) begin
+    int requested;
+    int limit;
+    for (int i = int'(plan[2]) - 1; i >= 0; i--) begin
       @(negedge clk);
       coef_wr_req = 1'b1;
       coef_wr_addr = 6'(i);
       coef_wr_data = coefficients[set * int'(plan[2]) + i];
       @(negedge clk);
       coef_wr_req = 1'b0;
-      repeat (4) @(negedge clk);
+      requested = clock_count;
+      limit = (stop_cycle + FINISHED > requested ? stop_cycle + FINISHED : requested) + TAKE_CYCLES;
+      while (coef_pending && clock_count < limit) begin
+        @(negedge clk);
+      end
       if (coef_pending) begin
-        fail("coefficient write not taken while stopped");
+        fail($sformatf("coefficient write not taken while stopped, %0d cycles after the stop", clock_count - stop_cycle));
       end
     end
   endtask
@@ -154,7 +170,7 @@ module analysis_bank_tb;
   task automatic run_stream(input int index, input int sample_base);
     int event_number;
     event_number = 0;
-    for (int t = 0; t < (run_frames[index] + 1) * FRAME; t++) begin
+    for (int t = 0; t < run_frames[index] * FRAME; t++) begin
       @(negedge clk);
       running = 1;
       run_index = index;
@@ -171,15 +187,17 @@ module analysis_bank_tb;
         event_number++;
       end
     end
+  endtask
 
-    // the cycle after run falls still shows the outputs launched in the last running cycle
-    @(negedge clk);
-    cycle = cycle + 1;
-    run = 1'b0;
-    frame_cycle = 7'd0;
-    sample_valid = 1'b0;
-    coef_wr_req = 1'b0;
-    @(negedge clk);
+  // run falls at the end of cycle 79, and the frame whose samples were read last still goes to the transform
+  task automatic drain();
+    for (int t = 0; t < DRAIN; t++) begin
+      @(negedge clk);
+      cycle = cycle + 1;
+      run = 1'b0;
+      frame_cycle = 7'd0;
+      sample_valid = 1'b0;
+    end
     running = 0;
   endtask
 
@@ -231,11 +249,34 @@ module analysis_bank_tb;
       end
       seen = 20'd0;
     end
-    if (running != 0 && pending_before && !coef_pending) begin
+    if (run && pending_before && !coef_pending) begin
       if (frame_cycle < PENDING_FIRST || frame_cycle > PENDING_LAST) begin
         fail($sformatf("coefficient write taken outside the write window, pending fell at frame cycle %0d", frame_cycle));
       end
     end
+
+    // once stopped, the bank reads no coefficient after a ring write has been taken
+    clock_count++;
+    if (run_before && !run) begin
+      stop_cycle = clock_count;
+      taken_in_stop = 1'b0;
+    end
+    if (!run && analysis_coef_read && taken_in_stop) begin
+      fail($sformatf("coefficient read %0d cycles after the stop, after a ring write was taken",
+                     clock_count - stop_cycle));
+    end
+    if (!run && pending_before && !coef_pending) begin
+      if (!taken_in_stop && stop_cycle > 0 && drain_take < 0) begin
+        drain_take = clock_count - stop_cycle;
+      end
+      taken_in_stop = 1'b1;
+      stop_writes++;
+    end
+    if (u_coef_store.u_coef_ram.write_enable === 1'b1 && !u_coef_store.u_coef_ram.write_address[5]
+        && u_coef_store.u_coef_ram.read_enable === 1'b1 && !u_coef_store.u_coef_ram.read_address[5]) begin
+      fail($sformatf("ring write to word %0d in a coefficient read cycle", u_coef_store.u_coef_ram.write_address));
+    end
+    run_before = run;
 
     // a taken ring write reaches the memory with its word, unless it aims at the staging half
     if (pending_before && !coef_pending && request_landed !== !request_address[5]) begin
@@ -280,19 +321,26 @@ module analysis_bank_tb;
     load_coefficients(0);
     run_stream(0, 0);
 
-    // stop for a few cycles, then start again over the old delay line contents
-    repeat (6) @(negedge clk);
-    load_coefficients(1);
-    run_stream(1, 10 * (run_frames[0] + 1));
-    repeat (4) @(negedge clk);
+    // the next set goes in during the drain, and the port starts again over the old delay line contents only
+    // once the drain has ended
+    fork
+      drain();
+      load_coefficients(1);
+    join
+    run_stream(1, 10 * run_frames[0]);
+    drain();
 
     if (coef_pending) begin
       fail("a coefficient write is still pending");
     end
+    if (stop_writes != 2 * int'(plan[2])) begin
+      fail($sformatf("%0d coefficient writes taken while stopped, expected %0d", stop_writes, 2 * int'(plan[2])));
+    end
     if (checks != 20 * (run_frames[0] + run_frames[1])) begin
       fail($sformatf("%0d words checked, expected %0d", checks, 20 * (run_frames[0] + run_frames[1])));
     end
-    $display("analysis_bank_tb: TAPS = %0d, %0d words checked, %0d errors", TAPS, checks, errors);
+    $display("analysis_bank_tb: TAPS = %0d, %0d words checked, first write of the drain taken at its cycle %0d, %0d errors",
+             TAPS, checks, drain_take, errors);
     if (errors != 0) begin
       $fatal(1, "analysis_bank_tb: FAIL");
     end

@@ -18,7 +18,8 @@ sys.path.insert(0, str(ROOT / "model"))
 import ffbr_model as model
 
 FRAME = 80
-ANALYSIS_FRAMES = (30, 14)
+# frames read in each analysis run, the last of them sent after the stop
+ANALYSIS_FRAMES = (31, 15)
 SYNTHESIS_PERIODS = (30, 16)
 WORD_SPAN = 10
 TAKE_LAST_DONE = 64
@@ -97,9 +98,9 @@ def analysis_vectors(taps, directory, generator):
     runs = []
     first = [(full_range(generator), full_range(generator)) for _ in range(100)]
     first += tone_samples(100, 0.0375, 30000)
-    first += stress_samples(generator, 10 * (ANALYSIS_FRAMES[0] + 1) - len(first))
+    first += stress_samples(generator, 10 * ANALYSIS_FRAMES[0] - len(first))
     runs.append(first)
-    runs.append(stress_samples(generator, 10 * (ANALYSIS_FRAMES[1] + 1)))
+    runs.append(stress_samples(generator, 10 * ANALYSIS_FRAMES[1]))
 
     coefficients = []
     samples = []
@@ -108,7 +109,8 @@ def analysis_vectors(taps, directory, generator):
         coefficients += model.coefficient_words(h, taps)
         samples += [model.pack_sample(value) for value in x]
         frames = model.analysis(x, h, taps, transform=lambda v: v)
-        for m, (v, parity) in enumerate(frames[:ANALYSIS_FRAMES[run]]):
+        assert len(frames) == ANALYSIS_FRAMES[run]
+        for m, (v, parity) in enumerate(frames):
             assert parity == m % 2
             expected += [model.pack_sample(value) for value in v]
 

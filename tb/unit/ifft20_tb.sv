@@ -67,7 +67,7 @@ module ifft20_tb;
 
   // samples 0 to count - 1 of a frame, four cycles apart; only a frame of 20 counts
   // inputs change 100 ps after the edge, for the gated clocks in Verilator (see fft20_tb)
-  task automatic send(input int frame, input int count);
+  task automatic send(input int frame, input int count, input int tail = -1);
     for (int k = 0; k < count; k++) begin
       #0.1;
       band_in_valid <= 1'b1;
@@ -82,9 +82,22 @@ module ifft20_tb;
       band_in_valid <= 1'b0;
       band_in_first <= 1'b0;
       twentieth <= 1'b0;
-      repeat (spacing - 1) @(posedge clk);
+      repeat (k == count - 1 && tail >= 0 ? tail : spacing - 1) @(posedge clk);
     end
   endtask
+
+  // start-to-start distance of whole frames
+  int          first_cycle = -1;
+  int          close_starts [77:80] = '{0, 0, 0, 0};
+
+  always @(posedge clk) begin
+    if (rst_n && band_in_valid && band_in_first) begin
+      if (first_cycle >= 0 && cycle - first_cycle >= 77 && cycle - first_cycle <= 80) begin
+        close_starts[cycle - first_cycle]++;
+      end
+      first_cycle = cycle;
+    end
+  end
 
   // the edge at which the design takes the 20th sample of each frame
   always @(posedge clk) begin
@@ -158,7 +171,7 @@ module ifft20_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    // a spacing under 4 brings frames closer than 80 cycles, which the design must notice
+    // a spacing under 4 brings whole frames closer than 77 cycles, which the design must notice
     if (!$value$plusargs("spacing=%d", spacing)) begin
       spacing = 4;
     end
@@ -182,7 +195,14 @@ module ifft20_tb;
         send(frame, 1 + next_random(19));
         partial_frames = partial_frames + 1;
       end
-      send(frame, 20);
+
+      // every third frame is followed by one that starts 77, 78 or 79 cycles after it, in turn
+      if (mode == "close" && frame % 3 == 2) begin
+        send(frame, 20, (frame / 3) % 3);
+      end else begin
+        send(frame, 20);
+      end
+
       gap = mode == "gaps" || mode == "mixed" && next_random(4) == 0 ? next_random(160) : 0;
       repeat (gap) @(posedge clk);
     end
@@ -201,6 +221,14 @@ module ifft20_tb;
     if (frames_checked != frames) begin
       $display("ifft20_tb: ERROR %0d of %0d frames came out", frames_checked, frames);
       errors = errors + 1;
+    end
+    if (mode == "close") begin
+      $display("ifft20_tb: whole frames 77, 78, 79 and 80 cycles apart: %0d, %0d, %0d, %0d", close_starts[77],
+               close_starts[78], close_starts[79], close_starts[80]);
+      if (close_starts[77] == 0 || close_starts[78] == 0 || close_starts[79] == 0 || close_starts[80] == 0) begin
+        $display("ifft20_tb: ERROR a frame distance of 77 to 80 cycles was never sent");
+        errors = errors + 1;
+      end
     end
     $display("ifft20_tb: mode %s, %0d frames, %0d cut short before them", mode, frames, partial_frames);
     $display("ifft20_tb: last word %0d to %0d cycles after the 20th sample", latency_least, latency_most);

@@ -1,5 +1,20 @@
 module port_tb;
 
+  parameter int TAPS = 6;
+  parameter bit LOCKED = 1'b1;
+
+  // locked: rx and tx at an eighth of the core rate, every edge of both half-way between core edges; otherwise the
+  // links run 0.005% slow, so that their edges sweep across the core period, and the stop and tx reset sections,
+  // which count edges, are left out
+  localparam realtime CORE_HALF = LOCKED ? 0.417 : 0.41665;
+  localparam realtime LINK_HALF = LOCKED ? 3.336 : 3.33335;
+  localparam realtime RX_START = LOCKED ? 0.2 : 1.3;
+  localparam realtime TX_START = LOCKED ? 1.034 : 4.1;
+  localparam int      DRAIN = 160;
+  localparam int      RESTART_EDGE = 167;
+  localparam int      SAMPLE_EDGE = 4;
+  localparam int      FRAME_EDGE = 37;
+
   logic        core_clk = 1'b0;
   logic        rx_clk = 1'b0;
   logic        tx_clk = 1'b0;
@@ -30,19 +45,21 @@ module port_tb;
   int          errors = 0;
   bit          break_check;
 
+  realtime tx_half = LINK_HALF;
+
   initial begin
     #0.2;
-    forever #0.41665 core_clk = !core_clk;
+    forever #(CORE_HALF) core_clk = !core_clk;
   end
 
   initial begin
-    #1.3;
-    forever #3.33335 rx_clk = !rx_clk;
+    #(RX_START);
+    forever #(LINK_HALF) rx_clk = !rx_clk;
   end
 
   initial begin
-    #4.1;
-    forever #3.33335 tx_clk = !tx_clk;
+    #(TX_START);
+    forever #(tx_half) tx_clk = !tx_clk;
   end
 
   initial begin
@@ -50,7 +67,9 @@ module port_tb;
     forever #5 ring_clk = !ring_clk;
   end
 
-  ffbr_port dut (
+  ffbr_port #(
+    .TAPS (TAPS)
+  ) dut (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .rx_clk          (rx_clk),
@@ -78,6 +97,50 @@ module port_tb;
     .scan_en         (scan_en),
     .scan_in         (scan_in),
     .scan_out        (scan_out)
+  );
+
+  // a second port on the same clocks and inputs, which takes only the ring packets sent to both
+  logic        to_twin = 1'b0;
+  logic        twin_tx_valid;
+  logic [31:0] twin_tx_data;
+  logic        twin_ring_out_valid;
+  logic [15:0] twin_ring_out_data;
+  logic        twin_band_out_valid;
+  logic        twin_band_out_last;
+  logic        twin_band_out_parity;
+  logic [63:0] twin_band_out_data;
+  logic [11:0] twin_scan_out;
+
+  ffbr_port #(
+    .TAPS (TAPS)
+  ) twin (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .rx_clk          (rx_clk),
+    .rx_rst_n        (rx_rst_n),
+    .rx_valid        (rx_valid),
+    .rx_data         (rx_data),
+    .tx_clk          (tx_clk),
+    .tx_rst_n        (tx_rst_n),
+    .tx_valid        (twin_tx_valid),
+    .tx_data         (twin_tx_data),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in_valid   (ring_in_valid && to_twin),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (twin_ring_out_valid),
+    .ring_out_data   (twin_ring_out_data),
+    .band_out_valid  (twin_band_out_valid),
+    .band_out_last   (twin_band_out_last),
+    .band_out_parity (twin_band_out_parity),
+    .band_out_data   (twin_band_out_data),
+    .band_in_valid   (band_in_valid),
+    .band_in_first   (band_in_first),
+    .band_in_data    (band_in_data),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (twin_scan_out)
   );
 
   task automatic check(input bit condition, input string message);
@@ -149,9 +212,11 @@ module port_tb;
       returned.push_back(ring_out_data);
   end
 
-  task automatic packet(input logic [1:0] op, input logic [7:0] address, input logic [15:0] data);
+  task automatic packet(input logic [1:0] op, input logic [7:0] address, input logic [15:0] data,
+                        input bit both = 1'b0);
     @(posedge ring_clk);
     #1;
+    to_twin = both;
     ring_in_valid = 1'b1;
     ring_in_data = {4'd0, op, 2'b00, address};
     @(posedge ring_clk);
@@ -181,9 +246,228 @@ module port_tb;
   always @(posedge dut.clk)
     core_edges++;
 
+  // rx edges, with the sample on each and the number of core edges before it
+  int          rx_count = 0;
+  logic [31:0] rx_edge_data [256];
+  int          rx_edge_core [256];
+  int          core_count = 0;
+
+  always @(posedge rx_clk) begin
+    rx_edge_data[rx_count % 256] = rx_data;
+    rx_edge_core[rx_count % 256] = core_count;
+    rx_count++;
+  end
+
+  // edges of the port's run, run request and enable, seen just after each core edge
+  logic        run_now = 1'b0;
+  logic        twin_run_now = 1'b0;
+  logic        request_now = 1'b0;
+  logic        enable_now = 1'b0;
+  int          run_rise = 0;
+  int          twin_run_rise = 0;
+  int          run_fall = 0;
+  int          request_rise = 0;
+  int          enable_rise = 0;
+  int          enable_fall = 0;
+  int          arrival_cycle = 0;
+  int          first_sample_rx = 0;
+
+  // band_out of both ports in a stop round
+  bit          compare = 1'b0;
+  bit          quiet = 1'b0;
+  int          stop_frame = -1;
+  int          stop_edge = 0;
+  int          dut_round_frames = 0;
+  int          twin_round_frames = 0;
+  int          last_word_edge = 0;
+  int          restart_frames = 0;
+  logic        sample_seen = 1'b0;
+  logic [31:0] first_sample = '0;
+
+  always @(posedge core_clk) begin
+    core_count++;
+    #0.05;
+    if (dut.u_port_ctrl.run && !run_now) begin
+      run_rise = core_count;
+      restart_frames = 0;
+    end
+    if (!dut.u_port_ctrl.run && run_now)
+      run_fall = core_count;
+    if (twin.u_port_ctrl.run && !twin_run_now)
+      twin_run_rise = core_count;
+    if (dut.u_port_ctrl.fifo_run && !request_now) begin
+      request_rise = core_count;
+      first_sample_rx = rx_count + SAMPLE_EDGE - 1;
+    end
+    if (dut.enable && !enable_now)
+      enable_rise = core_count;
+    if (!dut.enable && enable_now) begin
+      enable_fall = core_count;
+      arrival_cycle = dut.u_port_ctrl.frame_cycle;
+    end
+    run_now = dut.u_port_ctrl.run;
+    twin_run_now = twin.u_port_ctrl.run;
+    request_now = dut.u_port_ctrl.fifo_run;
+    enable_now = dut.enable;
+    if (run_now && dut.sample_valid && !sample_seen) begin
+      sample_seen = 1'b1;
+      first_sample = dut.sample_data;
+    end
+
+    if (compare) begin
+      check(band_out_valid === twin_band_out_valid
+            && (!twin_band_out_valid || band_out_data === twin_band_out_data && band_out_last === twin_band_out_last)
+            && (!twin_band_out_last || band_out_parity === twin_band_out_parity),
+            $sformatf("frame %0d: band_out %b %h differs from the running port's %b %h", twin_round_frames,
+                      band_out_valid, band_out_data, twin_band_out_valid, twin_band_out_data));
+      check(!band_out_valid || !$isunknown(band_out_data), "band_out_data unknown");
+      if (band_out_valid === 1'b1 && band_out_last === 1'b1) begin
+        dut_round_frames++;
+        last_word_edge = core_count;
+      end
+      if (twin_band_out_valid === 1'b1 && twin_band_out_last === 1'b1)
+        twin_round_frames++;
+      if (stop_frame >= 0 && twin_round_frames == stop_frame + 1) begin
+        compare = 1'b0;
+        quiet = 1'b1;
+      end
+    end else if (quiet) begin
+      check(band_out_valid !== 1'b1, $sformatf("band_out word %0d edges after the stop", core_count - stop_edge));
+      if (run_now)
+        quiet = 1'b0;
+    end else if (band_out_valid === 1'b1 && band_out_last === 1'b1) begin
+      check(band_out_parity === 1'(restart_frames % 2), $sformatf("frame %0d after the restart has parity %b",
+                                                                 restart_frames, band_out_parity));
+      restart_frames++;
+    end
+  end
+
+  // the prototype of this TAPS, in both ports
+  logic [63:0] coef_words [30];
+
+  task automatic load_coefficients();
+    int words;
+    words = 10 * ((TAPS + 1) / 2);
+    $readmemh($sformatf("tests/cases/coef_words_taps%0d.hex", TAPS), coef_words, 0, words - 1);
+    for (int w = 0; w < words; w++) begin
+      for (int f = 0; f < 4; f++)
+        packet(2'b01, 8'h04 + 8'(f), coef_words[w][16 * f +: 16], 1'b1);
+      packet(2'b01, 8'h08, 16'(w), 1'b1);
+    end
+  endtask
+
+  // Both ports start together, and a clear of CTRL.ENABLE reaches the first one at about the target cycle of a
+  // frame M. It must send frames 0 to M as the other port does, the last one within the drain, and start again
+  // at the stated edges after an enable written in the drain.
+  int latency = -1;
+  int arrivals [$];
+
+  task automatic stop_round(input int target, input int enable_delay);
+    int   start;
+    int   send_edge;
+    int   predicted;
+    int   last_frame;
+    int   first_after;
+    logic [31:0] expected_sample;
+
+    packet(2'b01, 8'h00, 16'h0001, 1'b1);
+    wait (run_now && twin_run_now);
+    start = run_rise;
+    check(twin_run_rise == start, $sformatf("the ports started at edges %0d and %0d", start, twin_run_rise));
+    dut_round_frames = 0;
+    twin_round_frames = 0;
+    stop_frame = -1;
+    compare = 1'b1;
+
+    // aim the clear, from the latency of the round before; ring edges reach every fourth frame cycle within
+    // three frames
+    forever begin
+      @(posedge ring_clk);
+      predicted = (int'(dut.u_port_ctrl.frame_cycle) + latency) % 80;
+      if (core_count - start > 240 && (latency < 0 || predicted >= target && predicted < target + 4))
+        break;
+    end
+    send_edge = core_count;
+    packet(2'b01, 8'h00, 16'h0000);
+    wait (!enable_now);
+    latency = enable_fall - send_edge;
+    arrivals.push_back(arrival_cycle);
+
+    wait (!run_now);
+    stop_edge = run_fall;
+    last_frame = (stop_edge - start) / 80 - 1;
+    check((stop_edge - start) % 80 == 0, $sformatf("run fell %0d edges after it rose", stop_edge - start));
+    check(stop_edge - enable_fall >= 1 && stop_edge - enable_fall <= 80,
+          $sformatf("the clear reached the core %0d edges before the stop", stop_edge - enable_fall));
+    stop_frame = last_frame;
+
+    // enable again in the drain
+    repeat (enable_delay) @(posedge core_clk);
+    sample_seen = 1'b0;
+    packet(2'b01, 8'h00, 16'h0001);
+    wait (!compare);
+    check(dut_round_frames == last_frame + 1, $sformatf("frames 0 to %0d sent, but %0d frames seen", last_frame,
+                                                       dut_round_frames));
+    check(last_word_edge - stop_edge <= DRAIN, $sformatf("frame %0d ends %0d edges after the stop", last_frame,
+                                                         last_word_edge - stop_edge));
+    wait (request_now);
+    check(enable_rise > stop_edge && enable_rise < stop_edge + DRAIN,
+          $sformatf("the enable reached the core %0d edges after the stop", enable_rise - stop_edge));
+    check(request_rise - stop_edge == RESTART_EDGE, $sformatf("run request at the %0dth edge after the stop",
+                                                             request_rise - stop_edge));
+    wait (run_now && sample_seen);
+    expected_sample = rx_edge_data[first_sample_rx % 256];
+    check(first_sample === expected_sample, $sformatf("x[0] is %h, but the sample on rx edge %0d was %h",
+                                                      first_sample, SAMPLE_EDGE, expected_sample));
+    first_after = run_rise - rx_edge_core[first_sample_rx % 256];
+    check(first_after == FRAME_EDGE, $sformatf("frame 0 began at the %0dth edge after the rx edge of x[0]", first_after));
+    $display("port_tb: clear at cycle %0d of frame %0d, its last word %0d and the enable %0d edges after the stop",
+             arrival_cycle, last_frame, last_word_edge - stop_edge, enable_rise - stop_edge);
+    frames(3);
+    check(restart_frames >= 1, "no frame after the restart");
+
+    packet(2'b01, 8'h00, 16'h0000, 1'b1);
+    wait (!run_now && !twin_run_now);
+    frames(3);
+  endtask
+
+  // STATUS after a tx reset alone, once a fast tx clock has set and the host has cleared TX_UNDERFLOW
+  task automatic tx_reset_round(input int fast_edges, input int reset_edges);
+    logic [15:0] data;
+    tx_half = LINK_HALF / 2;
+    repeat (fast_edges) @(posedge core_clk);
+    tx_half = LINK_HALF;
+    frames(6);
+    read(8'h01, data);
+    check(data === 16'h0104, $sformatf("STATUS %h after %0d core cycles of a fast tx clock", data, fast_edges));
+    packet(2'b01, 8'h02, 16'h001f);
+    repeat (16) @(posedge ring_clk);
+    read(8'h01, data);
+    check(data === 16'h0100, $sformatf("STATUS %h after a clear", data));
+
+    @(posedge tx_clk);
+    #1;
+    tx_rst_n = 1'b0;
+    repeat (reset_edges) @(posedge tx_clk);
+    #1;
+    tx_rst_n = 1'b1;
+    frames(10);
+    read(8'h01, data);
+    check(data === 16'h0100, $sformatf("STATUS %h ten frames after a tx reset of %0d edges", data, reset_edges));
+    $display("port_tb: tx reset of %0d edges after %0d core cycles of a fast tx clock, STATUS %h", reset_edges,
+             fast_edges, data);
+  endtask
+
+  int stop_targets [6] = '{0, 5, 20, 36, 52, 67};
+  // the fast spans cover one to four frames in steps of one fast tx cycle, so the underflow count since the last
+  // tx reset has either parity
+  int fast_edges [12] = '{80, 84, 88, 92, 160, 164, 168, 172, 240, 244, 316, 320};
+  int reset_edges [12] = '{1, 20, 2, 13, 5, 8, 17, 3, 11, 19, 4, 7};
+
   initial begin
     logic [15:0] data;
     int          start;
+    int          section_errors;
     break_check = $test$plusargs("break");
     #300;
     core_rst_n = 1'b1;
@@ -218,7 +502,7 @@ module port_tb;
     check(core_edges == start, "core gate open after a disable");
     check(tx_samples == 0 && band_words == 0, "outputs active after a disable");
 
-    // a coefficient write while stopped is taken at once
+    // a coefficient write while stopped is taken
     packet(2'b01, 8'h04, 16'h1234);
     packet(2'b01, 8'h05, 16'h5678);
     packet(2'b01, 8'h06, 16'h9abc);
@@ -235,8 +519,33 @@ module port_tb;
     read(8'h01, data);
     check(data === 16'h0100, $sformatf("STATUS %h after a restart", data));
 
+    if (LOCKED) begin
+      // stops in traffic at targets across the frame, the first round measuring the ring latency
+      packet(2'b01, 8'h00, 16'h0000);
+      frames(4);
+      load_coefficients();
+      frames(2);
+      read(8'h01, data);
+      check(data === 16'h0000, $sformatf("STATUS %h after the coefficients", data));
+      section_errors = errors;
+      foreach (stop_targets[round])
+        stop_round(stop_targets[round], 17 * round % 60);
+      arrivals.sort();
+      check(arrivals[0] <= 10 && arrivals[arrivals.size() - 1] >= 65, "the clears missed the ends of the frame");
+      $display("port_tb: stops in traffic, clears at frame cycles %0d to %0d, %0d errors", arrivals[0],
+               arrivals[arrivals.size() - 1], errors - section_errors);
+
+      // tx resets alone
+      packet(2'b01, 8'h00, 16'h0001);
+      frames(6);
+      section_errors = errors;
+      foreach (reset_edges[round])
+        tx_reset_round(fast_edges[round], reset_edges[round]);
+      $display("port_tb: tx resets, %0d errors", errors - section_errors);
+    end
+
     if (errors == 0)
-      $display("PASS port_tb (%0d band frames)", band_frames);
+      $display("PASS port_tb (TAPS %0d, %0d band frames)", TAPS, band_frames);
     else
       $display("FAIL port_tb: %0d errors", errors);
     $finish;

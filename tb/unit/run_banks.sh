@@ -3,7 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-work=build/banks
+work=${BANKS_WORK:-build/banks}
 mkdir -p "$work/verilator"
 passed=0
 failed=0

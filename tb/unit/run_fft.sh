@@ -6,7 +6,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-work=build/fft
+work=${FFT_WORK:-build/fft}
 vectors=$work/vectors
 random_frames=100
 frames=$((random_frames + 12))
@@ -37,6 +37,13 @@ passes() {
 # a run that must fail: it ends, without a crash or time-out, on the bench's own FAIL line
 catches() {
   [ "$1" -ne 124 ] && ! grep -q "_tb: PASS" "$2" && grep -q "_tb: FAIL" "$2"
+}
+
+# a run that must trip a design assertion: its message, no PASS line, and an end on the bench's FAIL line
+# or on the simulator's stop at the assertion
+flags() {
+  [ "$1" -ne 0 ] && [ "$1" -ne 124 ] && grep -q "$3" "$2" && ! grep -q "_tb: PASS" "$2" &&
+    { grep -q "_tb: FAIL" "$2" || tail -n 3 "$2" | grep -q "$3"; }
 }
 
 simulate() {
@@ -78,7 +85,7 @@ record "constant comparison catches a changed line" $? "$log"
 
 # each bench in both simulators, by frame pattern
 runs_fft20="spread:1 late:2 early:3 mixed:4 mixed:5 gaps:6"
-runs_ifft20="mixed:1 mixed:2 restart:3 gaps:4"
+runs_ifft20="mixed:1 mixed:2 restart:3 gaps:4 close:5"
 
 for bench in fft20 ifft20; do
   runs_name="runs_$bench"
@@ -126,10 +133,11 @@ for bench in fft20 ifft20; do
   record "verilator $bench catches a wrong word" $? "$log"
 done
 
-# frames closer than the interface allows must trip the designs' own assertions
+# frames closer than the interface allows must trip the designs' own assertions; for ifft20 that is samples
+# three cycles apart, so whole frames 60 cycles apart, since frames 77 to 79 apart are allowed
 declare -A too_close=(
   [fft20]="+mode=early +period=60|overwrote a group that was not yet transformed"
-  [ifft20]="+mode=mixed +spacing=3|the radix-4 output of the next frame met the pass"
+  [ifft20]="+mode=mixed +spacing=3|the radix-4 output of the next frame met"
 )
 for bench in fft20 ifft20; do
   read -r -a arguments <<<"${too_close[$bench]%%|*}"
@@ -138,14 +146,12 @@ for bench in fft20 ifft20; do
 
   log=$work/simulator_${bench}_too_close.log
   simulate "$bench" "$log" "${arguments[@]}"
-  status=$?
-  [ "$status" -ne 0 ] && [ "$status" -ne 124 ] && grep -q "$message" "$log"
+  flags $? "$log" "$message"
   record "simulator $bench flags frames too close" $? "$log"
 
   log=$work/verilator_${bench}_too_close.log
   timeout 300 "$work/verilator/$bench/${bench}_tb" "${arguments[@]}" >"$log" 2>&1
-  status=$?
-  [ "$status" -ne 0 ] && [ "$status" -ne 124 ] && grep -q "$message" "$log"
+  flags $? "$log" "$message"
   record "verilator $bench flags frames too close" $? "$log"
 done
 

@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/port/unit
+build=${PORT_WORK:-$root/build/port/unit}
 mkdir -p "$build"
 cd "$root"
 
@@ -20,7 +20,16 @@ sources[link_tb]="$wrap rtl/async_fifo.sv rtl/port_ctrl.sv rtl/rx_link.sv rtl/tx
 rtl_files=$( (ls rtl/*_pkg.sv; ls rtl/*.sv; ls rtl/wrap/*.sv rtl/wrap/models/*.sv) 2> /dev/null | awk '!seen[$0]++' | tr '\n' ' ')
 sources[port_tb]="$rtl_files tb/unit/port_tb.sv"
 
-benches=(wrap_tb ring_tb cfg_queue_tb ring_node_tb fifo_tb link_tb port_tb)
+# the partition bench again at the smallest TAPS, and with link clocks whose edges sweep across the core period
+declare -A tops parameters
+sources[port_tb_taps4]=${sources[port_tb]}
+tops[port_tb_taps4]=port_tb
+parameters[port_tb_taps4]="TAPS=4"
+sources[port_tb_sweep]=${sources[port_tb]}
+tops[port_tb_sweep]=port_tb
+parameters[port_tb_sweep]="LOCKED=0"
+
+benches=(wrap_tb ring_tb cfg_queue_tb ring_node_tb fifo_tb link_tb port_tb port_tb_taps4 port_tb_sweep)
 if [ $# -gt 0 ]; then
   benches=("$@")
 fi
@@ -79,22 +88,31 @@ for bench in "${benches[@]}"; do
     continue
   fi
   read -r -a files <<< "${sources[$bench]}"
+  top=${tops[$bench]:-$bench}
+  simulator_parameters=()
+  verilator_parameters=()
+  for parameter in ${parameters[$bench]:-}; do
+    simulator_parameters+=(--param "$parameter")
+    verilator_parameters+=("-G$parameter")
+  done
 
   log=$build/$bench.four_state.log
-  timeout 600 tools/simulate.sh "${files[@]}" --top "$bench" --timescale 1ns/1ps --threads 1 --seed 1 > "$log" 2>&1
-  record "$bench four-state simulator" "$(judge "$bench" "$log" $?)"
+  timeout 600 tools/simulate.sh "${files[@]}" --top "$top" "${simulator_parameters[@]}" --timescale 1ns/1ps --threads 1 \
+    --seed 1 > "$log" 2>&1
+  record "$bench four-state simulator" "$(judge "$top" "$log" $?)"
 
   # +break corrupts one expectation, so the bench must report a failure
   log=$build/$bench.break.log
-  timeout 600 tools/simulate.sh "${files[@]}" --top "$bench" --timescale 1ns/1ps --threads 1 --seed 1 +break > "$log" 2>&1
-  record "$bench fails on a bad input" "$(judge_break "$bench" "$log")"
+  timeout 600 tools/simulate.sh "${files[@]}" --top "$top" "${simulator_parameters[@]}" --timescale 1ns/1ps --threads 1 \
+    --seed 1 +break > "$log" 2>&1
+  record "$bench fails on a bad input" "$(judge_break "$top" "$log")"
 
   log=$build/$bench.verilator.log
   rm -rf "$build/obj_$bench"
-  if timeout 900 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module "$bench" \
-      -Mdir "$build/obj_$bench" "${files[@]}" > "$build/$bench.verilator.build.log" 2>&1; then
-    timeout 600 "$build/obj_$bench/V$bench" > "$log" 2>&1
-    record "$bench Verilator" "$(judge "$bench" "$log" $?)"
+  if timeout 900 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module "$top" \
+      "${verilator_parameters[@]}" -Mdir "$build/obj_$bench" "${files[@]}" > "$build/$bench.verilator.build.log" 2>&1; then
+    timeout 600 "$build/obj_$bench/V$top" > "$log" 2>&1
+    record "$bench Verilator" "$(judge "$top" "$log" $?)"
   else
     record "$bench Verilator build" fail
   fi

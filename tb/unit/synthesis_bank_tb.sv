@@ -8,6 +8,9 @@ module synthesis_bank_tb;
   localparam int OUTPUT_START = 96;
   localparam int PENDING_FIRST = 56;
   localparam int PENDING_LAST = 75;
+  localparam int DRAIN = 160;
+  localparam int FINISHED = 60;
+  localparam int TAKE_CYCLES = 4;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -56,6 +59,11 @@ module synthesis_bank_tb;
   int          checks = 0;
   int          outputs_due = 0;
   int          errors = 0;
+  int          clock_count = 0;
+  int          stop_cycle = -1000;
+  logic        run_before = 1'b0;
+  logic        taken_in_stop = 1'b0;
+  int          stop_writes = 0;
   logic        pending_before = 1'b0;
   logic [5:0]  request_address = 6'd0;
   logic [63:0] request_data = 64'd0;
@@ -137,17 +145,24 @@ module synthesis_bank_tb;
     end
   endfunction
 
+  // while stopped a write waits only for the analysis bank to finish the frame that the stop ended
   task automatic load_coefficients(input int set);
-    for (int i = 0; i < int'(plan[2]); i++) begin
+    int requested;
+    int limit;
+    for (int i = int'(plan[2]) - 1; i >= 0; i--) begin
       @(negedge clk);
       coef_wr_req = 1'b1;
       coef_wr_addr = 6'(i);
       coef_wr_data = coefficients[set * int'(plan[2]) + i];
       @(negedge clk);
       coef_wr_req = 1'b0;
-      repeat (4) @(negedge clk);
+      requested = clock_count;
+      limit = (stop_cycle + FINISHED > requested ? stop_cycle + FINISHED : requested) + TAKE_CYCLES;
+      while (coef_pending && clock_count < limit) begin
+        @(negedge clk);
+      end
       if (coef_pending) begin
-        fail("coefficient write not taken while stopped");
+        fail($sformatf("coefficient write not taken while stopped, %0d cycles after the stop", clock_count - stop_cycle));
       end
     end
   endtask
@@ -211,18 +226,21 @@ module synthesis_bank_tb;
         event_number++;
       end
     end
+  endtask
 
-    // the cycle after run falls still shows the outputs launched in the last running cycle
-    @(negedge clk);
-    cycle = cycle + 1;
-    run = 1'b0;
-    frame_cycle = 7'd0;
-    sample_valid = 1'b0;
-    coef_wr_req = 1'b0;
-    ifft_out_valid = 1'b0;
-    ifft_out_done = 1'b0;
-    @(negedge clk);
-    running = 0;
+  // the cycle after run falls still shows the outputs launched in the last running cycle, and none come after
+  // it while the analysis bank finishes its frame
+  task automatic drain();
+    for (int t = 0; t < DRAIN; t++) begin
+      @(negedge clk);
+      cycle = cycle + 1;
+      running = t == 0;
+      run = 1'b0;
+      frame_cycle = 7'd0;
+      sample_valid = 1'b0;
+      ifft_out_valid = 1'b0;
+      ifft_out_done = 1'b0;
+    end
   endtask
 
   // y[10m + r] of period m at cycle 80m + 96 + 8r after the start
@@ -253,11 +271,31 @@ module synthesis_bank_tb;
         fail($sformatf("y[%0d] is %h, expected %h", sample, y_data, expected[expected_base[run_index] + sample]));
       end
     end
-    if (running != 0 && pending_before && !coef_pending) begin
+    if (run && pending_before && !coef_pending) begin
       if (frame_cycle < PENDING_FIRST || frame_cycle > PENDING_LAST) begin
         fail($sformatf("coefficient write taken outside the write window, pending fell at frame cycle %0d", frame_cycle));
       end
     end
+
+    // once stopped, neither bank reads a coefficient after a ring write has been taken
+    clock_count++;
+    if (run_before && !run) begin
+      stop_cycle = clock_count;
+      taken_in_stop = 1'b0;
+    end
+    if (!run && (analysis_coef_read || synthesis_coef_read) && taken_in_stop) begin
+      fail($sformatf("coefficient read %0d cycles after the stop, after a ring write was taken",
+                     clock_count - stop_cycle));
+    end
+    if (!run && pending_before && !coef_pending) begin
+      taken_in_stop = 1'b1;
+      stop_writes++;
+    end
+    if (u_coef_store.u_coef_ram.write_enable === 1'b1 && !u_coef_store.u_coef_ram.write_address[5]
+        && u_coef_store.u_coef_ram.read_enable === 1'b1 && !u_coef_store.u_coef_ram.read_address[5]) begin
+      fail($sformatf("ring write to word %0d in a coefficient read cycle", u_coef_store.u_coef_ram.write_address));
+    end
+    run_before = run;
 
     // a taken ring write reaches the memory with its word, unless it aims at the staging half
     if (pending_before && !coef_pending && request_landed !== !request_address[5]) begin
@@ -305,15 +343,21 @@ module synthesis_bank_tb;
     stale_frame();
     run_stream(0);
 
-    // stop for a few cycles, then start again over the old history
-    repeat (6) @(negedge clk);
-    load_coefficients(1);
+    // the next set goes in during the drain, and the port starts again over the old history only once the drain
+    // has ended
+    fork
+      drain();
+      load_coefficients(1);
+    join
     stale_frame();
     run_stream(1);
-    repeat (4) @(negedge clk);
+    drain();
 
     if (coef_pending) begin
       fail("a coefficient write is still pending");
+    end
+    if (stop_writes != 2 * int'(plan[2])) begin
+      fail($sformatf("%0d coefficient writes taken while stopped, expected %0d", stop_writes, 2 * int'(plan[2])));
     end
     if (checks != outputs_due || checks == 0) begin
       fail($sformatf("%0d samples checked, %0d due", checks, outputs_due));
