@@ -15,23 +15,56 @@ source flow/ffbr_top/clock_report.tcl
 source flow/common/hooks.tcl
 source flow/common/reroute.tcl
 
-# the nets from an input pin through its port buffer to the first gate
-proc strobe_input_nets {port} {
-    set block [ord::get_db_block]
-    set net [[$block findBTerm $port] getNet]
-    set names [list [$net getName]]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} { continue }
-        set inst [$iterm getInst]
-        if {![string match input* [$inst getName]]} { continue }
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend names [[$out getNet] getName] }
+# the strobe path, from the pin to its register, and the delay of each hold buffer on it at FF
+proc strobe_path {port} {
+    set ends [find_timing_paths -from [get_ports $port] -path_delay min -corner fast]
+    if {[llength $ends] != 1} { error "strobe_path: expected one path from $port, found [llength $ends]" }
+    set points [get_property [lindex $ends 0] points]
+    set nets {}
+    set buffers {}
+    for {set i 0} {$i < [llength $points]} {incr i} {
+        set pin [get_property [lindex $points $i] pin]
+        if {[get_property $pin direction] ne "output" && $i > 0} { continue }
+        set net [get_nets -of_objects $pin]
+        lappend nets [get_full_name $net]
+        if {$i == 0} { continue }
+        set inst [get_cells -of_objects $pin]
+        if {[string match hold* [get_full_name $inst]]} {
+            # from the buffer's input to the next cell's input
+            set delay [expr {[get_property [lindex $points [expr {$i + 1}]] arrival] - \
+                             [get_property [lindex $points [expr {$i - 1}]] arrival]}]
+            lappend buffers [list [get_full_name $inst] $delay]
         }
     }
-    if {[llength $names] != 2} { error "strobe_input_nets: expected the pin's net and its port buffer's net, found $names" }
-    return $names
+    return [list [get_full_name [get_property [lindex $points end] pin]] $nets $buffers]
 }
+
+proc strobe_slack {pin} {
+    set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $pin]] 0] slack]
+    set shift [get_property [lindex [find_timing_paths -path_delay min -scenes shift_fast -to [get_pins $pin]] 0] slack]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $pin]] 0] slack]
+    return [list [expr {min($hold, $shift)}] $setup]
+}
+
 layout_hook top_route
+
+# The earlier stages repair hold on estimated wires and can put more hold buffers on the strobe path than FF needs
+# on extracted ones (hold +68.6 ps and setup -1.4 ps here on one routed layout). Flat timing reads this path's
+# setup about 40 ps worse than here, so buffers are taken off at the register end while FF hold keeps 30 ps in
+# both modes.
+set strobe_hold_keep 30.0
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+lassign [strobe_path frame_strobe] strobe_register strobe_nets strobe_buffers
+lassign [strobe_slack $strobe_register] strobe_hold strobe_setup
+set strobe_removed {}
+foreach buffer [lreverse $strobe_buffers] {
+    lassign $buffer name delay
+    if {$strobe_hold - $delay < $strobe_hold_keep} { break }
+    set strobe_hold [expr {$strobe_hold - $delay}]
+    lappend strobe_removed $name
+}
+puts [format "strobe path: hold %.1f ps, setup %.1f ps, %d hold buffers, %d to remove" \
+    {*}[strobe_slack $strobe_register] [llength $strobe_buffers] [llength $strobe_removed]]
 
 # slew and hold on extracted wires
 # the test_mode and scan_enable trees are held by case analysis in both modes, which hides their slews from the
@@ -46,6 +79,10 @@ report_checks -path_delay min -scenes shift_fast -group_path_count 10 -fields {s
 
 remove_fillers
 global_route -start_incremental
+foreach name $strobe_removed {
+    if {[[ord::get_db_block] findInst $name] eq "NULL"} { error "strobe path: no instance $name" }
+    remove_buffers $name
+}
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -case_ports -slew_margin 10
@@ -53,11 +90,10 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 source flow/common/recover_power.tcl
 # frame_strobe's budget counts from the mean clock arrival over all of the block's registers, which flat timing
 # puts about 40 ps after the mean over the top's own registers that this session sees. The pin's path therefore has
-# that much more hold in the block than here and that much less setup. Its hold is +40 ps at FF on the routed
-# stage's extracted wires, yet the estimate on global routes drew a hold buffer onto the pin's net, which left flat
-# setup at -2.2 ps; the nets from the pin to its first gate stay out of the hold repair. Flat timing judges the
-# path's hold at every corner in both modes.
-set strobe_nets [strobe_input_nets frame_strobe]
+# that much more hold in the block than here and that much less setup. The estimate on global routes draws hold
+# buffers onto the path that extracted wires don't need, so the nets from the pin to its register stay out of the
+# hold repair. Flat timing judges the path's hold at every corner in both modes.
+lassign [strobe_path frame_strobe] strobe_register strobe_nets strobe_buffers
 set_dont_touch [get_nets $strobe_nets]
 repair_timing -hold -hold_margin 10
 unset_dont_touch [get_nets $strobe_nets]
@@ -95,3 +131,4 @@ report_checks -path_delay min -scenes shift_fast -format slack_only -digits 1
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/eco_limits.rpt
 report_checks -path_delay max -corner slow -to [get_ports tx_data_*] -group_path_count 3 -digits 1 > $reports/eco_tx_outputs.rpt
+puts [format "strobe path after the ECO: hold %.1f ps, setup %.1f ps" {*}[strobe_slack $strobe_register]]
