@@ -206,9 +206,10 @@ of the switch band. Its budget counts from the mean arrival of ``core_clk``
 at the top's registers, so the chip's strobe register must be clocked in
 balance with them, and the strobe must reach the pin within 420 ps of that
 edge. A missing strobe leaves every output without a frame for that period,
-and an early one cuts short the output frame in progress. Which
-frame of each beam a strobe takes depends on its phase against the beam's
-start, as given in ``doc/interface.rst`` (Frame parity).
+and one that comes sooner than 77 cycles after the one before cuts short the
+output frame in progress. Which frame of each beam a strobe takes depends on
+its phase against the beam's start, as given in ``doc/interface.rst`` (Frame
+parity).
 
 Release 1.1
 -----------

@@ -88,7 +88,9 @@ word of the frame has ``band_out_last`` set and carries the frame's parity on
 switch captures them in the valid cycle. The switch drives ``band_in_valid`` for one cycle per
 sample, 20 samples per output frame, exactly four cycles apart, channel 0
 first with ``band_in_first``. The first sample follows the strobe by at most
-20 cycles. The switch applies the output frame's parity to the samples before
+20 cycles. Whole output frames may start 77 to 79 cycles apart (after a strobe
+77 to 79 cycles after the one before), and the partition transforms each
+exactly. The switch applies the output frame's parity to the samples before
 it sends them, so the partition's synthesis needs no parity of its own and the
 band interface carries none towards the partition.
 
@@ -118,24 +120,17 @@ the output columns at the edge after. While the switch is closed, a strobe
 that is high at the edge at which a swap is armed or a BEAM_ENABLE bit is set
 is ignored, since the switch opens from the next edge on.
 
-In release 1.0 the switch could close with this pipeline part full. A strobe
-sampled on the last open edge then stayed in the sampling register and was
-taken at the first edge after the switch opened again, so a swap armed while
-every beam was disabled was taken at once, without a strobe. A launch left in
-the pipeline started an output frame at the next BEAM_ENABLE set without a
-strobe, and could send the frame that the clear had cut. From release 1.1 the
-switch stays open until a sampled strobe has been taken and its launch has
-reached the columns, and it samples no strobe while it is held open only for
-that. A swap armed while every beam is disabled waits for the next strobe,
-and the output sends its first frame from the first strobe after the
-BEAM_ENABLE set.
+The switch stays open until a sampled strobe has been taken and its launch
+has reached the columns, and it samples no strobe while it is held open only
+for that. A swap armed while every beam is disabled therefore waits for the
+next strobe, and an output sends its first frame from the first strobe after
+the BEAM_ENABLE set.
 
 Frame strobe supervision
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 adds two sticky bits to STATUS, which show strobes that come
-early or not at all. A counter of core cycles supervises the strobes that the
-switch takes. A strobe that is high on ``frame_strobe`` at rising edge n of
+Two sticky bits of STATUS show strobes that come early or not at all. A
+counter of core cycles supervises the strobes that the switch takes. A strobe that is high on ``frame_strobe`` at rising edge n of
 the core clock, while the switch takes strobes, is taken at edge n + 1, and
 the counter then restarts at 1. At every later edge without a strobe taken
 it counts on by one.
@@ -157,9 +152,9 @@ it counts on by one.
   and cleared at the same edge stays set. A core reset clears both bits and
   the count, and a ring reset leaves them.
 * Reads see both bits through the ring-domain status copy, as for the other
-  status bits. A bit set at a core edge reaches the copy at the second or the
-  third ring clock edge after it, the third where the core edge falls within
-  the synchronizer's setup window.
+  core-domain status bits. A bit set at a core edge reaches the copy at the
+  second or the third ring clock edge after it, the third where the core edge
+  falls within the synchronizer's setup window.
 
 The table gives the bits after each pattern of strobes, with the beams
 enabled throughout unless the case says otherwise. Strobe times are the
@@ -225,16 +220,21 @@ host spaces packets to one node at least three ring cycles apart, which the
 queue always absorbs. A write that finds the queue full is dropped and sets
 the node's sticky overrun bit. The drop travels in queue order with the next
 write that is accepted, so a command queued before the drop never clears it.
-Writes that arrive while the core domain is in reset wait in the queue, and
-those that find it full are dropped and recorded the same way. Reads return a
-ring-domain copy of each register, which the node refreshes continuously on
-the ungated core clock, so a read that follows a write to the same register by
-fewer than 16 ring cycles can return the old value.
+The top's RING_OVERRUN (STATUS bit 3) is held in the ring domain instead. It
+is set when the write is dropped, also during a core reset, and a STATUS_CLEAR
+with bit 3 clears it when the write reaches the top's node, without taking a
+place in the queue. Writes that arrive while the core domain is in reset wait
+in the queue, and those that find it full are dropped and recorded the same
+way. Reads return a ring-domain copy of each register, which the node
+refreshes continuously on the ungated core clock, so a read that follows a
+write to the same register by fewer than 16 ring cycles can return the old
+value.
 
 After ``ring_rst_n`` rises the host waits eight ring cycles before the first
 word, so that every node has left reset and counts words from the same
-header. Unused addresses
-read as zero and ignore writes.
+header. Unused addresses read as zero and ignore writes. Write-only registers
+read as zero, and bits that a register does not list are ignored on writes and
+read as zero.
 
 Partition registers
 -------------------
@@ -254,10 +254,13 @@ addr     name             access  bits
 0x0F     ID               R       0x4642
 =======  ===============  ======  =====================================================
 
-RUNNING is set while the frame counter runs. COEF_WRITE copies the staged word and the address into the pending
-write, so the staging registers may be written again at once. COEF_PENDING is
-set from a COEF_WRITE until the store has taken it, which happens in the next write
-window of the frame schedule, or at once while the frame counter is stopped.
+RUNNING is set while the frame counter runs. COEF_WRITE copies the staged word
+and the address into the pending write, so the staging registers may be
+written again at once. COEF_PENDING is set from a COEF_WRITE until the store
+has taken it. While the frame counter runs, the store takes the write in the
+next write window of the frame schedule. While the counter is stopped it takes
+the write at once, but not before the analysis bank has finished the frame
+that the stop ended, which it does by the 60th core cycle of the drain.
 
 Top registers
 -------------
@@ -269,18 +272,21 @@ addr           name             access  bits
                                         addr / 20, slot addr mod 20, in the shadow bank
 0xF0           BEAM_ENABLE      RW      7:0 the top's enable of each beam, 0 after core reset
 0xF1           STATUS           R       0 SWAP_ARMED, 1 SWAP_REFUSED (sticky), 2 MAP_DROPPED,
-                                        3 RING_OVERRUN (sticky), 4 ACTIVE_BANK,
-                                        5 STROBE_MISSING (sticky, release 1.1),
-                                        6 STROBE_EARLY (sticky, release 1.1)
-0xF2           STATUS_CLEAR     W       a 1 clears bit 1, 3, 5 or 6 (5 and 6 from release 1.1)
+                                        3 RING_OVERRUN (sticky, ring domain),
+                                        4 ACTIVE_BANK,
+                                        5 STROBE_MISSING (sticky),
+                                        6 STROBE_EARLY (sticky)
+0xF2           STATUS_CLEAR     W       a 1 clears bit 1, 3, 5 or 6
 0xF3           MAP_CMD          W       0 SWAP, 1 CLEAR_DROP
 0xFF           ID               R       0x4654
 =============  ===============  ======  ====================================================
 
-MAP reads return zero. MAP_DROPPED is set when a map write is dropped by the
-queue or refused while a swap is armed, and cleared by a swap or by
-CLEAR_DROP. A write with SWAP and CLEAR_DROP both set clears first and then
-arms.
+MAP_DROPPED is set when a map write is dropped by the queue or refused while a
+swap is armed, and cleared by a SWAP command that arms a swap, or by
+CLEAR_DROP. The swap taking effect at the strobe leaves it, so a map write
+refused while a swap is armed, or in the 20 cycles after the swapping strobe,
+makes the next SWAP refused. A write with SWAP and CLEAR_DROP both set clears
+first and then arms.
 
 A beam is in service when both its partition's CTRL.ENABLE and the top's
 BEAM_ENABLE bit are set. The host sets both.
@@ -292,7 +298,9 @@ is never completed, not even when the bit is set again. The partition's
 synthesis takes a frame of zeros for every period without one. Once the bit is
 set again, the output sends a whole frame from the next strobe on. Source beam
 o reads as zero from the first strobe after the clear, as the specification
-gives.
+gives. Once the bit is set again, source beam o is read from the first of its
+frames that completes in the switch with the bit set. A frame that completed
+while the bit was clear is never read.
 
 Stop and start in traffic
 -------------------------
@@ -302,17 +310,21 @@ takes x[0]. Frame 0 begins at the 37th rising core edge after that rx edge,
 and frame m ends at the core edge 80 (m + 1) later.
 
 A clear of CTRL.ENABLE while the frame counter runs takes effect at the end of
-the frame in progress. The counter stops at the core edge that ends the
-frame's cycle 79, RUNNING clears, and both FIFOs are held in reset. The port
-then drains for 160 core cycles, so that the transforms finish the frames in
-flight, and takes no enable before the drain ends. An enable written during
-the drain therefore starts the port at its end. The start raises the run
-request of both link branches at the 167th rising core edge after the edge
+the frame in progress. The stop is decided from CTRL.ENABLE as it stands in
+the frame's cycle 79, so a clear followed by a set within the frame has no
+effect. The counter stops at the core edge that ends the frame's cycle 79,
+RUNNING clears, and both FIFOs are held in reset. The port then drains for 160
+core cycles and takes no enable before the drain ends. In the drain the
+transforms finish the frames in flight, and the frame in progress, whose ten
+samples were read before the stop, is sent on ``band_out``. An enable written
+during the drain therefore starts the port at its end. The start raises the
+run request of both link branches at the 167th rising core edge after the edge
 that ended the last frame, and the port takes as x[0] the sample on the fourth
-rising rx edge after that core edge. The samples before it are dropped.
+rising rx edge after that core edge. The samples before it are dropped. A
+clear before the port has taken x[0] withdraws the start: RUNNING stays clear,
+no frame is sent, and the port drains as after a stop.
 
-These edge counts are those of the release 1.2 RTL and stand here as the
-stated behaviour. They hold while every rx edge falls half-way between two core
+These edge counts hold while every rx edge falls half-way between two core
 edges, as in the testbench. Where an rx edge meets a synchronizer's setup
 window in silicon, the first frame can move by one core cycle and x[0] by one
 rx edge.
@@ -335,8 +347,9 @@ rx FIFO overflow
 
 An rx FIFO is full while it holds eight samples that the core has not read. A
 sample that arrives then is dropped, whatever the rate of the rx clock, and
-never takes the place of an unread sample. A read frees its entry for the write
-side from the fourth rising rx edge after the core cycle of the read (two
+never takes the place of an unread sample. A read frees its entry for the
+sample that is on ``rx_data`` at the third rising rx edge after the core edge
+that ends the cycle of the read, which the FIFO writes at the fourth (two
 synchronizer stages, the pointer register and the write), so a full FIFO keeps
 about one sample for every read and drops the rest. The samples that it keeps
 leave in the order in which they arrived.
@@ -358,24 +371,29 @@ reset           effect
 ==============  ===========================================================================
 core            Every core-domain register returns to its reset value: CTRL and
                 BEAM_ENABLE clear, the map banks take the identity map, the frame
-                counter stops and every sticky bit clears. Both sides of the rx and tx
-                FIFOs and the core side of the ring handshake are reset. Ring words keep
-                passing; writes to core registers wait in the queue until the reset ends.
-ring            The ring registers, the queue and both sides of the handshake are reset.
-                Words in flight are lost; ``ring_out_valid`` is low until new words
-                arrive. Core registers keep their values. The ring-domain copies that
-                reads of STATUS and BEAM_ENABLE return are reset too, so a read whose
-                header meets the third rising edge after ``ring_rst_n`` rises returns
-                zero in every bit of both registers, and a read one edge later
-                returns the core values.
+                counter stops and every sticky bit but the top's RING_OVERRUN clears.
+                Both sides of the rx and tx FIFOs and the core side of the ring
+                handshake are reset. Ring words keep passing, and writes to core
+                registers wait in the queue until the reset ends.
+ring            The ring registers, the queue, both sides of the handshake and the
+                top's RING_OVERRUN are reset. Words in flight are lost, and
+                ``ring_out_valid`` is low until new words arrive. Core registers keep
+                their values. The ring-domain copies of the top's STATUS and
+                BEAM_ENABLE are reset too, so a read of either whose header meets the
+                third rising edge after ``ring_rst_n`` rises returns zero in every
+                bit, and a read one edge later returns the current values. A read of
+                a partition's STATUS or CTRL sent at that edge reaches its node after
+                the copy has been refreshed and returns the core values.
 rx (partition)  Both sides of the rx FIFO are reset. Samples are not taken while rx
                 reset is asserted. The core reads zeros, without the underflow bit,
-                until the FIFO holds four entries again; the frame counter keeps
-                running.
+                until the FIFO holds four entries again, and the frame counter keeps
+                running. The first sample read after the reset is the one on the
+                fourth rising rx edge after ``rx_rst_n`` rises. How many zeros the
+                core reads before it is not specified.
 tx (partition)  Both sides of the tx FIFO and the output register are reset, and
                 ``tx_valid`` is low. Samples that the core writes meanwhile are
                 dropped without the overflow bit. After the reset the tx side starts
-                again at four entries.
+                again at four entries. A tx reset alone sets no error bit.
 ==============  ===========================================================================
 
 Where requests meet
@@ -387,9 +405,9 @@ resource                     outcome
 coefficient store            A ring write waits for a cycle of the write window without a staging
                              write; staging writes of the inverse transform go first. A second
                              COEF_WRITE before the first is taken replaces it. A COEF_WRITE to
-                             words 32 to 63 replaces a pending write like any other, is then
-                             dropped by the store, since those words hold staging, and clears
-                             COEF_PENDING in the next write window.
+                             words 32 to 63 replaces a pending write like any other and clears
+                             COEF_PENDING when it is taken, but the store drops it, since those
+                             words hold staging.
 reorder buffers              Writes and reads use different slots by construction; the bench
                              asserts that no read meets a write on one address.
 map banks                    Ring writes go to the shadow bank only; the swap changes the select

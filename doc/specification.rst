@@ -285,11 +285,12 @@ bit. The tx side starts sending once its FIFO holds four entries, and sends a
 sample every tx clock cycle after that. An empty tx FIFO gives ``tx_valid``
 low and sets the sticky tx underflow bit.
 
-A disable takes effect at a frame boundary. The frame counter runs on until
-the frame in progress has sent its last ``band_out`` word, then stops, and
-only then do the gates close. Every frame whose ten samples were read before
-the disable is sent. A port is idle when both its CTRL.ENABLE and its
-BEAM_ENABLE bit in the top are clear.
+A disable takes effect at a frame boundary. The frame counter stops at the end
+of the frame in progress, and the port then drains. In the drain the
+transforms finish that frame and it is sent on ``band_out``. The gates close
+after the drain. Every frame whose ten samples were read before the disable is
+sent. A port is idle when both its CTRL.ENABLE and its BEAM_ENABLE bit in the
+top are clear.
 
 Subband switch
 --------------
@@ -324,9 +325,12 @@ so a frame is never sent twice and a disabled beam is never replayed. A frame
 that completes in the cycle of the strobe register belongs to that strobe.
 
 The strobe comes every 80 core cycles. A missing strobe leaves every output
-without a frame for that period, which the synthesis fills with zeros. An
-early strobe cuts short the output frame in progress. A map entry whose channel is 20
-or more reads as zero.
+without a frame for that period, which the synthesis fills with zeros. A
+strobe 77 to 79 cycles after the one before cuts nothing. The frame in
+progress is sent whole, the next begins one to three cycles after its last
+sample, and the inverse transform takes both exactly. An earlier strobe cuts
+short the output frame in progress. A map entry whose channel is 20 or more
+reads as zero.
 
 With W = 36 cycles for a frame's words before completion and a read path delay
 of at most delta = 20 cycles after the strobe, a latched slot is rewritten at
@@ -339,11 +343,13 @@ Map and swap
 The map holds, for each of the 160 output slots, the source beam (bits 7:5) and
 channel (bits 4:0). It has two banks of 1,280 bits in the top's core domain.
 Ring writes go to the shadow bank. A swap command arms the swap unless a map
-write has been dropped since the last swap or the last clear, in which case it
-sets the swap-refused bit and the active bank stays. An armed swap takes effect
-at the next strobe: one bank-select register drives every output through a
-register pipeline of equal depth, so all eight outputs change map in the same
-frame. Map writes that arrive while a swap is armed are refused and recorded
+write has been dropped since the last swap command that armed a swap or the
+last clear, in which case it sets the swap-refused bit and the active bank
+stays. An armed swap takes effect at the next strobe. A swap command while a
+swap is armed leaves it armed, and one swap is taken at that strobe. One
+bank-select register drives every output through a register pipeline of
+equal depth, so all eight outputs change map in the same frame. Map writes
+that arrive while a swap is armed are refused and recorded
 as dropped. SWAP_ARMED stays set for 20 core cycles after the strobe that
 swaps, until the read sections have finished with the old bank, so no write
 reaches the bank that the last frame is still reading. A clear command removes the dropped record, so a host that saw a
