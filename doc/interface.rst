@@ -223,12 +223,12 @@ write that is accepted, so a command queued before the drop never clears it.
 The top's RING_OVERRUN (STATUS bit 3) is held in the ring domain instead. It
 is set when the write is dropped, also during a core reset, and a STATUS_CLEAR
 with bit 3 clears it when the write reaches the top's node, without taking a
-place in the queue. Writes that arrive while the core domain is in reset wait
-in the queue, and those that find it full are dropped and recorded the same
-way. Reads return a ring-domain copy of each register, which the node
-refreshes continuously on the ungated core clock, so a read that follows a
-write to the same register by fewer than 16 ring cycles can return the old
-value.
+place in the queue. A ring reset clears it, and a core reset leaves it.
+Writes that arrive while the core domain is in reset wait in the queue, and
+those that find it full are dropped and recorded the same way. Reads return a
+ring-domain copy of each register, which the node refreshes continuously on
+the ungated core clock, so a read that follows a write to the same register by
+fewer than 16 ring cycles can return the old value.
 
 After ``ring_rst_n`` rises the host waits eight ring cycles before the first
 word, so that every node has left reset and counts words from the same
