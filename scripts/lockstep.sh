@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
-# lockstep comparison of an RTL folder against release 1.1, register by register
+# lockstep comparison of an RTL folder against release 1.1 with the changes since, register by register
 # usage: scripts/lockstep.sh [--rtl DIR] [--build DIR] [--seeds "1 2 3 4"] [--cycles N] [--timeout SECONDS]
-#                            [--build-timeout SECONDS] [--jobs N]
+#                            [--build-timeout SECONDS] [--jobs N] [--changes "PATCH..."]
 set -uo pipefail
 
 rtl=rtl
+changes_folder=tests/cases/lockstep_changes
+changes=all
 build=build/lockstep/run
 seeds="1 2 3 4"
 cycles=32000
@@ -20,6 +22,7 @@ while [ $# -gt 0 ]; do
     --timeout) timeout_seconds=$2; shift 2 ;;
     --build-timeout) build_timeout_seconds=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
+    --changes) changes=$2; shift 2 ;;
     *) echo "lockstep: unknown argument $1" >&2; exit 2 ;;
   esac
 done
@@ -30,7 +33,7 @@ fail() {
   exit 1
 }
 
-for tool in verilator yosys python3 timeout; do
+for tool in verilator yosys python3 timeout patch; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
 release=tests/fixtures/release_1.1/rtl
@@ -39,6 +42,14 @@ for path in "$release/ffbr_top.sv" "$rtl/ffbr_top.sv" design.json tb/lockstep/lo
 done
 [ -n "$seeds" ] || fail "no seed given"
 [ "$jobs" -gt 0 ] 2>/dev/null || fail "--jobs takes a positive count, not $jobs"
+if [ "$changes" = all ]; then
+  changes=$(ls "$changes_folder"/*.patch 2>/dev/null | sort)
+  [ -n "$changes" ] || fail "no change patches in $changes_folder"
+fi
+for change in $changes; do
+  [ -f "$change" ] || fail "missing change patch $change"
+  head -1 "$change" | grep -q '^change: ' || fail "$change does not begin with a line 'change: ...'"
+done
 
 rm -rf "$build"
 mkdir -p "$build"
@@ -47,6 +58,16 @@ start=$(date +%s)
 # release 1.1 under its own module names
 python3 tb/lockstep/rename_release.py "$release" "$build/release_1.1" > "$build/rename.log" 2>&1 || \
   { cat "$build/rename.log"; fail "release 1.1 could not be copied"; }
+
+# the changes since release 1.1, each of which must apply without fuzz and change the copy
+for change in $changes; do
+  before=$(cat $(cat "$build/release_1.1/files.txt") | md5sum)
+  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d "$build/release_1.1" < "$change" \
+    > "$build/patch.log" 2>&1 || { cat "$build/patch.log"; fail "$change does not apply to release 1.1"; }
+  [ "$(cat $(cat "$build/release_1.1/files.txt") | md5sum)" != "$before" ] || fail "$change changes nothing in release 1.1"
+  echo "lockstep: release 1.1 takes $change"
+done
+[ -n "$changes" ] || echo "lockstep: release 1.1 takes no change patch"
 
 # the design's sources as design.json lists them, taken from the RTL folder
 python3 -c 'import json, sys; print("\n".join(sys.argv[2] + f[3:] for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' \

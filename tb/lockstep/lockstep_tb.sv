@@ -31,17 +31,19 @@ module lockstep_tb;
   localparam logic [1:0] OP_BROADCAST = 2'b11;
 
   // every kind of stimulus that a passing run must have seen at least once
-  localparam int KINDS = 29;
+  localparam int KINDS = 31;
   localparam string KIND_NAMES [KINDS] = '{
     "frames", "rx_samples", "tx_samples",
     "reset_core", "reset_ring", "reset_rx", "reset_tx", "reset_together",
     "port_enable", "port_disable", "beam_enable", "beam_disable", "broadcast",
     "status_clear_top", "status_clear_port", "map_write", "map_burst", "clear_drop", "swap",
     "swap_all_beams_off", "read_top", "read_port", "coef_write",
-    "strobe_on_time", "strobe_early", "strobe_missing", "strobe_held", "rx_gap", "rx_pause"
+    "strobe_on_time", "strobe_early", "strobe_close", "strobe_missing", "strobe_held",
+    "rx_gap", "rx_pause", "tx_fast"
   };
 
   int unsigned seed;
+  bit          trace;
   longint      run_cycles;
   longint      cycle;
   longint      ring_cycle;
@@ -172,6 +174,8 @@ module lockstep_tb;
 
   function automatic void count(input string kind);
     if (comparing) begin
+      if (trace && kind != "rx_samples" && kind != "tx_samples")
+        $display("event %s at core cycle %0d", kind, cycle);
       if (events.exists(kind))
         events[kind]++;
       else
@@ -184,6 +188,7 @@ module lockstep_tb;
   // which move at 2 beyond one, never meet an edge and no comparison meets a change of its own registers
 
   int link_phase_ps [2 * PORTS];
+  int tx_half_ps [PORTS];
   int ring_phase_ps;
   logic phases_ready = 1'b0;
 
@@ -192,8 +197,11 @@ module lockstep_tb;
       seed = 1;
     if (!$value$plusargs("cycles=%d", run_cycles))
       run_cycles = 32000;
+    trace = $test$plusargs("trace");
     for (int i = 0; i < 2 * PORTS; i++)
       link_phase_ps[i] = 4 * int'($urandom_range(2 * LINK_HALF_PS / 4 - 1));
+    for (int b = 0; b < PORTS; b++)
+      tx_half_ps[b] = LINK_HALF_PS;
     ring_phase_ps = 4 * int'($urandom_range(2 * RING_HALF_PS / 4 - 1)) + 1;
     phases_ready = 1'b1;
   end
@@ -223,7 +231,7 @@ module lockstep_tb;
       #(link_phase_ps[PORTS + b] + 4);
       forever begin
         tx_clk[b] = ~tx_clk[b];
-        #(LINK_HALF_PS);
+        #(tx_half_ps[b]);
       end
     end
   end
@@ -302,6 +310,8 @@ module lockstep_tb;
       frame_strobe = 1'b1;
     end else if (strobe_on && cycle >= strobe_next) begin
       frame_strobe = 1'b1;
+      if (strobe_last >= 0 && cycle - strobe_last >= FRAME - 3 && cycle - strobe_last < FRAME)
+        count("strobe_close");
       if (strobe_last >= 0 && cycle - strobe_last < FRAME)
         count("strobe_early");
       else if (strobe_last >= 0 && cycle - strobe_last > FRAME)
@@ -555,6 +565,28 @@ module lockstep_tb;
     end
   endtask
 
+  // The strobe after the next one comes 77 to 79 cycles after it. It cuts no frame short, so two whole band_in
+  // frames follow each other one to three cycles apart.
+  task automatic strobe_close();
+    @(negedge core_clk);
+    while (frame_strobe !== 1'b1)
+      @(negedge core_clk);
+    strobe_next = strobe_last + longint'($urandom_range(FRAME - 3, FRAME - 1));
+  endtask
+
+  // The tx clock at twice its rate empties the tx FIFO, and each empty read toggles the underflow flag. Half of
+  // the bursts end in a tx reset six frames later, which finds the toggle odd about half the time.
+  task automatic tx_fast(input int port);
+    count("tx_fast");
+    tx_half_ps[port] = LINK_HALF_PS / 2;
+    wait_cycles(FRAME * int'($urandom_range(1, 4)));
+    tx_half_ps[port] = LINK_HALF_PS;
+    if ($urandom_range(1)) begin
+      wait_cycles(6 * FRAME);
+      reset_alone(2 + PORTS + port);
+    end
+  endtask
+
   task automatic random_event();
     int port;
     port = int'($urandom_range(PORTS - 1));
@@ -627,6 +659,8 @@ module lockstep_tb;
         ring_packet(node_of_port(port), OP_WRITE, STATUS_CLEAR, 16'($urandom) | 16'h0001);
       end
       84, 85, 86, 87: rx_percent[port] = 100;
+      88, 89: strobe_close();
+      90, 91: tx_fast(port);
       default: wait_cycles(int'($urandom_range(1, 2 * FRAME)));
     endcase
   endtask
