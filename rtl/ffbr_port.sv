@@ -39,6 +39,8 @@ module ffbr_port #(
   logic        tx_write_rst_n;
   logic        tx_read_rst_n;
   logic        tx_toggle_rst_n;
+  logic        band_hold;
+  logic        band_clk;
   logic        enable;
   logic        run;
   logic        ifft_rst_n;
@@ -229,8 +231,17 @@ module ffbr_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    band_data <= band_in_data;
+  clock_gate u_band_gate (
+    .clk_in      (clk),
+    .enable      (!band_hold),
+    .test_enable (test_mode),
+    .clk_out     (band_clk)
+  );
+
+  always_ff @(posedge band_clk) begin
+    if (!band_hold) begin
+      band_data <= band_in_data;
+    end
   end
 
   // a frame half collected when the port stops must not survive into the next start
@@ -246,7 +257,8 @@ module ffbr_port #(
     .ifft_out_valid  (ifft_out_valid),
     .ifft_out_index  (ifft_out_index),
     .ifft_out_data   (ifft_out_data),
-    .ifft_out_done   (ifft_out_done)
+    .ifft_out_done   (ifft_out_done),
+    .band_hold       (band_hold)
   );
 
   synthesis_bank #(

@@ -10,7 +10,8 @@ module ifft20
   output logic        ifft_out_valid,
   output logic [3:0]  ifft_out_index,
   output logic [63:0] ifft_out_data,
-  output logic        ifft_out_done
+  output logic        ifft_out_done,
+  output logic        band_hold
 );
 
   localparam int PASS_STEPS = 60;
@@ -24,9 +25,6 @@ module ifft20
   logic               line_hold;
   logic               line_shift;
   logic               held_valid;
-  logic [31:0]        held_data;
-  logic               held_load;
-  logic               held_clk;
   logic               line_clk;
 
   // radix-4 stage, one output a cycle for four cycles after each of samples 15 to 19
@@ -104,31 +102,19 @@ module ifft20
   end
 
   // The butterflies of a row read the line in the four cycles after its last sample. A frame may begin one to
-  // three cycles after the sample 19 of the frame before, so a sample that arrives while the line must hold waits
-  // in held_data and shifts in once the row's reads are done. Samples of one frame come four cycles apart, so at
-  // most one waits, and it is in the line before the next sample arrives.
+  // three cycles after the sample 19 of the frame before, so a sample that arrives while the line must hold stays
+  // in the partition's band input register, which band_hold stops, and shifts in once the row's reads are done.
+  // Samples of one frame come four cycles apart, so at most one waits, and it is in the line before the next
+  // sample arrives.
   assign line_hold = butterfly_active && butterfly_n1 != 2'd3;
   assign line_shift = (band_in_valid || held_valid) && !line_hold;
-  assign held_load = band_in_valid && (line_hold || held_valid);
+  assign band_hold = (band_in_valid || held_valid) && line_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
     end else begin
-      held_valid <= held_load || held_valid && line_hold;
-    end
-  end
-
-  clock_gate u_held_gate (
-    .clk_in      (clk),
-    .enable      (held_load),
-    .test_enable (test_mode),
-    .clk_out     (held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    if (held_load) begin
-      held_data <= band_in_data;
+      held_valid <= band_hold;
     end
   end
 
@@ -141,7 +127,7 @@ module ifft20
 
   always_ff @(posedge line_clk) begin
     if (line_shift) begin
-      line[0] <= held_valid ? held_data : band_in_data;
+      line[0] <= band_in_data;
       for (int i = 1; i < 16; i++) begin
         line[i] <= line[i - 1];
       end
