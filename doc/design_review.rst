@@ -289,3 +289,44 @@ R5    medium    The top reads a partition output's arrival from     The top's re
                 buffer before the slot tracker to RVT and left
                 flat setup at -30.3 ps.
 ====  ========  ==================================================  ==================================================  ========================
+
+Release 1.4
+-----------
+
+Release 1.4 mends three defects of release 1.3 that tests written from the
+interface manual and the specification showed at the pins. Each mend was read
+against the specification's frame schedule and the RTL of the blocks around
+it, looking for the same cause elsewhere. The findings D1 to D5 and what
+covers each follow.
+
+====  ========  ==================================================  ==================================================  ========================
+id    severity  failing case                                        fix                                                 covered by
+====  ========  ==================================================  ==================================================  ========================
+D1    high      A disable during frame M loses that frame: the      The analysis bank clears only once the frame        ``port_tb`` stops in
+                analysis MAC of frame M runs from cycle 76 into     counter has stopped and the frame's last word has   traffic (TAPS 4 and
+                the next period, and the bank cleared it when       gone to the transform. A coefficient write while    6); the bank benches;
+                ``run`` fell at the end of cycle 79, so band_out    stopped waits until the analysis sequencer has      ``reset_link``'s drain
+                carried frames 0 to M - 1 only. The synthesis bank  ended, so it never meets the reads that finish the  restarts; ``make
+                and the inverse transform also clear on ``run``,    frame.                                              lockstep``
+                but their outputs go to the tx FIFO, which a stop
+                holds in reset, so nothing that the specification
+                sends is lost there.
+D2    high      Whole band_in frames 77 to 79 cycles apart: the     A sample that arrives while a row's butterflies     ``ifft20_tb`` close
+                next frame's first sample shifts the collection     still read the line stays in the partition's band   frames; the top-level
+                line while the last row's butterflies still read    input register, whose clock gate ifft20 stops for   run ``early_strobe``;
+                it, and the assertion flags the next frame's first  those cycles, and shifts in once the reads are      ``make lockstep``
+                radix-4 writes in steps 57 to 59, which go to       done. The assertion checks a radix-4 write against
+                columns that the pass no longer reads.              the pass's last read of its column.
+D3    medium    A tx reset alone sets TX_UNDERFLOW when the         The toggle is reset by the registered run of the    ``port_tb`` tx resets;
+                underflow toggle is odd: the read side's early      tx side, one tx edge later, after the write side    ``make lockstep``
+                reset clears the toggle before the write side's     has entered reset, as at a stop.
+                detector has entered reset.
+D4    medium    The strobe path's hold buffers, drawn by the        The ECO stage takes hold buffers off the path at    ``make flat-timing``
+                earlier stages on estimated wires, left flat setup  the register end while FF hold keeps 30 ps on
+                at -18.6 ps on the first layout of this RTL.        extracted wires, and keeps the path out of its
+                                                                    own hold repair.
+D5    medium    A holding register of 32 flops in ifft20 for the    The sample waits in the partition's band input      ``make check-layout-
+                waiting sample put the partition's cells, taps and  register, which already holds it; ifft20 stops      port``; ``make
+                memories at 56.1% of the core, above the            that register's clock gate while the line must      flat-timing``
+                floorplan's 52 to 56% band.                         hold.
+====  ========  ==================================================  ==================================================  ========================
