@@ -118,6 +118,17 @@ AW     the same, b00a25b           routed,    +19.6,    0.0       +9.5 at    0  
                                               top,
                                               +19.6
                                               flat
+AX     the same, 48624ed           routed,    -18.6     --        +10.0 at   0         0      7,695 (56%),
+                                   ECO, flat  flat                FF flat                     122,803 (82%)
+AY     the same, e4edd77           routed,    +14.2     0.0       +10.0 at   0         0      7,695 (56%),
+                                   ECO, flat  flat                FF flat                     122,803 (82%)
+AZ     the same, e4edd77, memory   routed,    --        --        --         0         0      7,711 (56%),
+       clock buffers at least      ECO                                                        122,643 (82%)
+       BUFx8
+BA     route stage of e4edd77,     routed     --        --        --         0         0      7,695 (56%)
+       recovery keeping 25 ps
+BB     the same as AY, 83e1fa1     routed,    +14.3     0.0       +8.4 at    0         0      7,634 (56%),
+                                   ECO, flat  flat                FF flat                     122,729 (82%)
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
 The area is that of all instances, macros and partitions included, over the
@@ -225,6 +236,13 @@ recovery swapping the last buffer ahead of the switch's slot tracker to RVT
 (flat setup -34.7 and -30.3 ps), and AV the band inputs at -0.5 ps after a
 delay cell; AW has both fixes. AT and AU ran on 6 threads, so they do not
 repeat exactly on the default 8; AV and AW ran on 8.
+
+Runs AX to BB lead to release 1.4's layouts (``runs/layout_1.4.rst``), all on
+8 threads. AX is the first layout of the mended RTL, whose strobe path missed
+flat setup; AY trims that path's hold buffers in the top's ECO stage. AZ and BA
+were tried against the partition's utilization and not kept. BB holds the
+waiting band_in sample in the partition's band input register and is the
+layout of the release.
 
 Polyphase taps
 --------------
