@@ -51,6 +51,7 @@ module band_switch (
   logic [7:0]        latched_valid;
 
   logic [3:0]           column_launch;
+  logic [3:0]           column_take;
   logic [3:0]           column_bank;
   logic [3:0]           column_parity;
   logic [3:0][7:0][1:0] column_slot;
@@ -71,7 +72,7 @@ module band_switch (
   // the gate also waits for the buses and the completion register to empty, so no word or completion is held over,
   // and for a sampled strobe to pass to the columns, so that no strobe or launch waits behind a closed gate
   assign switch_busy = |beam_enable || |enable_previous || swap_armed || !rst_n || |bus_busy || tracker_busy;
-  assign bus_enable = switch_busy || strobe_taken || launch || |column_launch;
+  assign bus_enable = switch_busy || strobe_taken || launch || |column_launch || |column_take;
   assign switch_open = bus_enable;
 
   clock_gate u_switch_gate (
@@ -166,22 +167,35 @@ module band_switch (
   assign active_bank = bank_select;
 
   // latched state, one register per column
+  // A read section looks up slot 19 of a frame one cycle after the next launch when strobes come 77 cycles apart,
+  // and slot 0 of the next frame two cycles after it. The source state of a frame therefore moves into the columns
+  // two cycles after its launch, which keeps the frame before whole.
   always_ff @(posedge switch_clk)
     if (!rst_n) begin
       column_launch <= 4'd0;
+      column_take <= 4'd0;
       column_bank <= 4'd0;
       column_parity <= 4'd0;
       column_source_valid <= '0;
     end else begin
       column_launch <= {4{launch}};
+      column_take <= column_launch;
       column_bank <= {4{bank_select}};
-      column_parity <= {4{output_parity}};
-      column_source_valid <= {4{latched_valid}};
+      for (int c = 0; c < 4; c++) begin
+        if (column_take[c]) begin
+          column_parity[c] <= output_parity;
+          column_source_valid[c] <= latched_valid;
+        end
+      end
     end
 
   always_ff @(posedge switch_clk) begin
-    column_slot <= {4{latched_slot}};
-    column_source_parity <= {4{latched_parity}};
+    for (int c = 0; c < 4; c++) begin
+      if (column_take[c]) begin
+        column_slot[c] <= latched_slot;
+        column_source_parity[c] <= latched_parity;
+      end
+    end
   end
 
   // map banks, open only for a write and during reset
