@@ -501,7 +501,7 @@ SIGNOFF_STEPS := build-port build-top signoff-port signoff-top check-layout-port
 	idle-ratio-port idle-ratio-top power-breakdown-port power-breakdown-top check-power check-scan-shift \
 	check-scan-shift-top check-unknown lockstep test-lockstep test-floorplan-check test-layout-check test-flat-timing \
 	test-idle-ratio test-power-breakdown test-check-unknown test-check-scan-shift test-check-scan-shift-top test-handoff-check \
-	test-pin-order test-spef-total test-area-groups
+	test-pin-order test-spef-total test-area-groups bench-early-strobe
 SIGNOFF_STEPS_DIR := build/signoff_steps
 SIGNOFF_WHOLE_JOBS := 8
 # --release holds each whole run to the release bars, so that a release needs no second run of the command
@@ -642,7 +642,7 @@ BENCH_CHECKS := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 TEST_STEPS := model unit-port unit-banks unit-fft unit-top bench-port bench-top lockstep test-lockstep flow-port check-floorplan \
 	test-floorplan-check equivalence-port early-port early-top check-unknown test-check-unknown check-scan-shift \
 	test-check-scan-shift test-layout-check test-flat-timing test-idle-ratio test-power-breakdown test-handoff-check \
-	test-pin-order test-spef-total test-area-groups
+	test-pin-order test-spef-total test-area-groups bench-early-strobe
 
 .PHONY: $(TEST_STEPS:%=ci-%)
 
@@ -679,6 +679,9 @@ ci-unit-port ci-unit-banks ci-unit-fft ci-unit-top: ci-unit-%:
 ci-bench-port:
 	$(call ci_step,bench-port,$(call signoff_run,$(PORT_SIGNOFF),$(CI)/bench_port,--only $(BENCH_CHECKS)))
 
+ci-bench-early-strobe:
+	$(call ci_step,bench-early-strobe,$(MAKE) --no-print-directory bench-early-strobe)
+
 ci-bench-top:
 	$(call ci_step,bench-top,$(call signoff_run,$(TOP_SIGNOFF),$(CI)/bench_top,--only $(BENCH_CHECKS)))
 
@@ -689,17 +692,30 @@ STROBE_HOLD := build/bench_strobe_hold
 
 .PHONY: bench-strobe-hold
 
+# a run of the top-level bench that design.json leaves out, built and run in a folder of its own
+define extra_bench
+@rm -rf $(2) && mkdir -p $(2)
+@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps \
+	--top-module ffbr_tb -Mdir $(2)/obj $$(python3 -c 'import json; d = json.load(open("design.json")); \
+	print(" ".join(d["files"] + d["bench"]["files"]))') > $(2)/build.log 2>&1 || \
+	{ tail -20 $(2)/build.log; exit 1; }
+@$(2)/obj/Vffbr_tb +test=$(1) +period_ns=0.8333 > $(2)/run.log 2>&1 || true
+@grep '^ERROR' $(2)/run.log || true
+@grep -qx 'BENCH PASS' $(2)/run.log || { echo "$(1) does not pass, see $(2)/run.log"; exit 1; }
+@echo "$(1) passes"
+endef
+
 bench-strobe-hold:
-	@rm -rf $(STROBE_HOLD) && mkdir -p $(STROBE_HOLD)
-	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps \
-		--top-module ffbr_tb -Mdir $(STROBE_HOLD)/obj $$(python3 -c 'import json; d = json.load(open("design.json")); \
-		print(" ".join(d["files"] + d["bench"]["files"]))') > $(STROBE_HOLD)/build.log 2>&1 || \
-		{ tail -20 $(STROBE_HOLD)/build.log; exit 1; }
-	@$(STROBE_HOLD)/obj/Vffbr_tb +test=strobe_hold +period_ns=0.8333 > $(STROBE_HOLD)/run.log 2>&1 || true
-	@grep '^ERROR' $(STROBE_HOLD)/run.log || true
-	@grep -qx 'BENCH PASS' $(STROBE_HOLD)/run.log || \
-		{ echo "strobe_hold does not pass, see $(STROBE_HOLD)/run.log"; exit 1; }
-	@echo "strobe_hold passes"
+	$(call extra_bench,strobe_hold,$(STROBE_HOLD))
+
+# early_strobe, strobes 77 to 79 cycles apart with every output compared with the model, is left out of
+# design.json only because the sign-off bench takes twelve runs at most
+EARLY_STROBE := build/bench_early_strobe
+
+.PHONY: bench-early-strobe
+
+bench-early-strobe:
+	$(call extra_bench,early_strobe,$(EARLY_STROBE))
 
 ci-flow-port:
 	$(call ci_step,flow-port,$(MAKE) --no-print-directory place-port)

@@ -44,6 +44,16 @@ module ffbr_tb;
   localparam int DRAIN_ENABLE_AFTER = 30;
   localparam int DRAIN_COMPARE = 1600;
   localparam int DRAIN_FIRST [2] = '{49, 307};
+  localparam int DRAIN_LAST_FRAME [2] = '{1, 22};
+  localparam int DRAIN_STROBE = 31;
+  localparam int DRAIN_GAP = 4;
+  localparam int BAND_IN_FIRST = 10;
+  localparam int DISABLE_LAST_FRAME = 41;
+  localparam int EARLY_SPACING [3] = '{77, 78, 79};
+  localparam int EARLY_FIRST = 800;
+  localparam int EARLY_APART = 20;
+  localparam int EARLY_TAIL = 1500;
+  localparam int SWEEP_EARLY_APART = 16;
 
   // partition registers
   localparam logic [7:0] CTRL = 8'h00;
@@ -1619,6 +1629,7 @@ module ffbr_tb;
 
   task automatic drain_restart();
     longint taken_at;
+    real    stopped_x0;
 
     // a fresh start on a stream of its own, so that x[0] is the stream's first sample; the stream stops
     // only once the port has, because a running port that reads an empty FIFO sets RX_UNDERFLOW
@@ -1641,6 +1652,7 @@ module ffbr_tb;
     if (sent[0] != 1)
       fail($sformatf("drain restart: the stream has sent %0d samples at its first rx edge", sent[0]));
 
+    stopped_x0 = real'(taken_at) - 0.5;
     for (int round = 0; round < 2; round++) begin
       longint last;
       longint start;
@@ -1648,6 +1660,7 @@ module ffbr_tb;
       longint request;
       int     serial;
       int     taken;
+      int     stopped;
 
       // frame 0 starts at core edge RUN_EDGE after the rx edge of x[0]; moving the rx edges late by whole
       // core cycles once the port runs puts one half a cycle before the request in round 0 and half a
@@ -1660,6 +1673,13 @@ module ffbr_tb;
       last = taken_at + RUN_EDGE;
       while (last - DRAIN_STOP_LEAD < cycle + 40)
         last += FRAME;
+      stopped = int'((last - taken_at - RUN_EDGE) / FRAME) - 1;
+      if (stopped != DRAIN_LAST_FRAME[round])
+        fail($sformatf("drain restart %0d: the stop ends frame %0d, the vectors assume %0d", round, stopped, DRAIN_LAST_FRAME[round]));
+
+      // the strobe comes DRAIN_STROBE cycles after the core cycle count at the rx edge of the coming x[0], modulo a frame
+      request = last + DRAIN_START;
+      set_strobe_phase(int'((request + ((round == 0) ? 7 : 0) + 24 + DRAIN_STROBE) % FRAME));
       start = ring_cycle + 2;
       while (core_cycle_at(ring_edge_ps(start)) < last - DRAIN_STOP_LEAD || core_edge_distance(ring_edge_ps(start)) < 100)
         start++;
@@ -1673,7 +1693,6 @@ module ffbr_tb;
                packet_cycle[serial], last);
 
       // the request rises at core edge DRAIN_START after the frame end, and x[0] is taken on the fourth rx edge after it
-      request = last + DRAIN_START;
       wait_cycle(request - 1);
       @(posedge rx_clk[0]);
       if (cycle != request + ((round == 0) ? 7 : 0))
@@ -1685,6 +1704,8 @@ module ffbr_tb;
       $display("drain restart %0d: request at core edge %0d, x[0] is stream sample %0d", round, request, taken);
       if (taken != DRAIN_FIRST[round])
         fail($sformatf("drain restart %0d: x[0] falls on stream sample %0d, the vectors assume %0d", round, taken, DRAIN_FIRST[round]));
+      drain_strobes(round, stopped, stopped_x0, real'(taken_at) - 0.5);
+      stopped_x0 = real'(taken_at) - 0.5;
       arm_checkers(8'h01, 2'(2 + round), 2'(2 + round));
       wait_cycles(DRAIN_COMPARE);
       judge_ports(8'h01, 100, $sformatf("drain restart %0d", round));
@@ -1692,6 +1713,39 @@ module ffbr_tb;
     end
     expect_sticky_clear("after the drain restarts");
     expect_field(node_of(0), STATUS, RUNNING, RUNNING, "port 0 running after the drain restarts");
+  endtask
+
+  // the strobes that latch the frame sent in the drain and frame 0 after the restart, from the completion windows
+  // of the interface manual, with the rx edges of the two starts' x[0] in core cycles. The frame sent in the drain
+  // must reach port 0 once its frame counter runs, so that the inverse transform takes it whole
+  task automatic drain_strobes(input int round, input int stopped, input real previous_x0, input real x0);
+    real complete_from;
+    real strobe;
+    real latched;
+    int  gap;
+    complete_from = previous_x0 + COMPLETE_EARLIEST + FRAME * stopped;
+    strobe = real'(strobe_next);
+    while (strobe - FRAME >= complete_from)
+      strobe -= FRAME;
+    if (strobe < complete_from + COMPLETE_LATEST - COMPLETE_EARLIEST)
+      fail($sformatf("drain restart %0d: a strobe comes inside the completion window of frame %0d", round, stopped));
+    if (strobe + BAND_IN_FIRST <= x0 + RUN_EDGE - 0.5)
+      fail($sformatf("drain restart %0d: the strobe that latches frame %0d comes %0.1f cycles after the rx edge of x[0], so its frame meets the start",
+                     round, stopped, strobe - x0));
+    latched = strobe;
+    gap = 0;
+    while (strobe < x0 + COMPLETE_EARLIEST) begin
+      strobe += FRAME;
+      gap++;
+    end
+    if (strobe < x0 + COMPLETE_LATEST)
+      fail($sformatf("drain restart %0d: a strobe comes %0.1f cycles after the rx edge of x[0], inside the completion window of frame 0",
+                     round, strobe - x0));
+    $display("drain restart %0d: frame %0d meets the strobe %0.1f cycles after the rx edge of x[0], frame 0 the strobe %0d later",
+             round, stopped, latched - x0, gap);
+    if (gap != DRAIN_GAP)
+      fail($sformatf("drain restart %0d: frame 0 meets the strobe %0d after the one that latches frame %0d, the vectors assume %0d",
+                     round, gap, stopped, DRAIN_GAP));
   endtask
 
   // R1: channel-edge tone, identity and cross-beam routes, and odd shifts whose sign the frame parities fix
@@ -1789,15 +1843,18 @@ module ffbr_tb;
     origin_ps = start_ps[0];
     wait_cycles(1500 + 20 * FRAME);
 
-    // port 5 is disabled, and output 0 loses its top enable in mid-frame while its partition runs on
-    ring_write(node_of(5), CTRL, 16'h0000);
-    disabled = cycle;
+    // port 5 is disabled, and output 0 loses its top enable in mid-frame while its partition runs on. The clear
+    // reaches port 5's node in the middle of a frame, as in the drain restarts, so that the frame that it ends is
+    // known, and output 2 is compared on until that frame has left the synthesis
+    disable_in_frame(5, disabled);
     ring_write(0, BEAM_ENABLE, 16'h00FE);
-    hold_checkers(8'h25);
-    judge_ports(8'h25, 150, "before the disable");
+    hold_checkers(8'h21);
+    judge_ports(8'h21, 150, "before the disable");
     wait_cycles(10 * FRAME);
     stop_streams(8'h20);
     wait_cycle(disabled + 28 * FRAME);
+    hold_checkers(8'h04);
+    judge_ports(8'h04, 300, "through the disable of its source");
     require_zero[0] = 1'b1;
     require_zero[2] = 1'b1;
     require_invalid[5] = 1'b1;
@@ -1827,6 +1884,33 @@ module ffbr_tb;
     judge_ports(8'hDA, 1000, "beside the disabled source");
     expect_sticky_clear("after the disable");
     cut_sweep(origin_ps);
+  endtask
+
+  // a clear of CTRL.ENABLE whose header reaches the port's node DRAIN_STOP_LEAD cycles before a frame end, two ring
+  // stages for each partition before it, so that the frame that ends there is the last one sent
+  task automatic disable_in_frame(input int port, output longint header);
+    longint first_ps;
+    longint last;
+    longint start;
+    int     serial;
+    int     stopped;
+    first_ps = rx_first_ps[port];
+    while (first_ps + 4 * core_ps < start_ps[port])
+      first_ps += 8 * core_ps;
+    last = longint'(to_cycles(first_ps) + 0.5) + RUN_EDGE;
+    while (last - DRAIN_STOP_LEAD < cycle + 40 + 12 * 2 * (node_of(port) - 1))
+      last += FRAME;
+    stopped = int'((last - longint'(to_cycles(first_ps) + 0.5) - RUN_EDGE) / FRAME) - 1;
+    start = ring_cycle + 2;
+    while (core_cycle_at(ring_edge_ps(start + 2 * (node_of(port) - 1))) < last - DRAIN_STOP_LEAD ||
+           core_edge_distance(ring_edge_ps(start)) < 100)
+      start++;
+    ring_write_at(node_of(port), CTRL, 16'h0000, start, serial);
+    header = packet_cycle[serial];
+    $display("disable: port %0d clear header at core cycle %0d, at its node about %0d cycles before the end of its frame %0d",
+             port, header, last - core_cycle_at(ring_edge_ps(start + 2 * (node_of(port) - 1))), stopped);
+    if (stopped != DISABLE_LAST_FRAME)
+      fail($sformatf("disable: port %0d stops after frame %0d, the vectors assume %0d", port, stopped, DISABLE_LAST_FRAME));
   endtask
 
   // the clear of output 0's top enable meets each core cycle within CUT_SPREAD of the one in which the output
@@ -1951,12 +2035,16 @@ module ffbr_tb;
       end
   endtask
 
+  // the early strobes come first, on a map whose slot 19 reads zero on every output, because the switch reads the last
+  // sample of the frame before a strobe 77 or 78 cycles apart from the frames that the early strobe latched; the run
+  // early_strobe keeps that case
   task automatic test_strobe_sweep();
     longint slipped;
-    bring_up(-1, 1'b0);
+    bring_up(0, 1'b1);
     start_streams(8'hFF, 2'd0);
     arm_checkers(8'hFF, 2'd0, 2'd0);
-    wait_cycles(1500 + 15 * FRAME);
+    wait_rx(2);
+    early_strobes(cycle, SWEEP_EARLY_APART, "strobe sweep");
     for (int b = 0; b < PORTS; b++)
       compare[b] = 1'b0;
     strobe_period = FRAME + 1;
@@ -1988,6 +2076,90 @@ module ffbr_tb;
     expect_sticky(16'h0002, "rx overflow during the constant run");
     clear_sticky(16'h0002);
     expect_sticky_clear("after the rx overflow");
+  endtask
+
+  // whole output frames 77 to 79 cycles apart: one strobe of each spacing in traffic, each followed by strobes every
+  // 80 again. The strobes stay half a frame from every beam's completion window throughout, so each strobe latches
+  // the next frame of every beam and every output must equal the model of strobes every 80
+
+  int early_errors [PORTS];
+
+  task automatic early_strobes(input longint started, input int apart, input string what);
+    real earliest;
+    real latest;
+    real phase;
+
+    // the strobes come six cycles earlier in all, so the first phase lies three cycles past the middle of the gap
+    // between the completion windows
+    earliest = to_cycles(start_ps[0]);
+    latest = earliest;
+    for (int b = 1; b < PORTS; b++) begin
+      if (to_cycles(start_ps[b]) < earliest)
+        earliest = to_cycles(start_ps[b]);
+      if (to_cycles(start_ps[b]) > latest)
+        latest = to_cycles(start_ps[b]);
+    end
+    phase = $ceil((latest + COMPLETE_LATEST + earliest + COMPLETE_EARLIEST + FRAME) / 2.0 + 3.0);
+    set_strobe_phase(int'(phase) % FRAME);
+    $display("%s: the streams start from core cycle %0.1f to %0.1f, the strobe %0.1f to %0.1f cycles after them, modulo a frame",
+             what, earliest, latest, phase - latest - FRAME * $floor((phase - latest) / FRAME),
+             phase - earliest - FRAME * $floor((phase - earliest) / FRAME));
+    wait_cycles(4 * FRAME);
+    ring_write(0, TOP_STATUS_CLEAR, STROBE_MISSING | STROBE_EARLY);
+    ring_settle();
+    expect_top_bits(16'h0000, {what, ", strobes every 80"});
+
+    for (int i = 0; i <= 3; i++) begin
+      longint previous;
+      longint early;
+      if (i < 3)
+        wait_cycle(started + EARLY_FIRST + i * apart * FRAME);
+      else
+        wait_cycle(started + EARLY_FIRST + 2 * apart * FRAME + EARLY_TAIL);
+
+      // a frame that goes wrong shows in the tx samples of the next 2 TAPS periods, which end before the next case
+      if (i > 0) begin
+        string counts;
+        counts = "";
+        for (int b = 0; b < PORTS; b++) begin
+          counts = {counts, $sformatf(" %0d", mismatches[b] - early_errors[b])};
+          early_errors[b] = mismatches[b];
+        end
+        $display("%s: after the strobe %0d cycles after the one before, the tx samples of ports 0 to 7 differ in%s", what,
+                 EARLY_SPACING[i - 1], counts);
+      end else begin
+        for (int b = 0; b < PORTS; b++)
+          early_errors[b] = mismatches[b];
+      end
+      if (i == 3)
+        break;
+
+      previous = strobe_next;
+      wait_cycle(previous + 1);
+      early = previous + EARLY_SPACING[i];
+      strobe_next = early;
+      wait_cycle(early + 1);
+      if (strobe_next != early + FRAME)
+        fail($sformatf("%s: the strobe after the one at core cycle %0d did not come %0d cycles later", what, previous,
+                       EARLY_SPACING[i]));
+      $display("%s: strobe at core cycle %0d, %0d cycles after the one before", what, early, EARLY_SPACING[i]);
+      wait_cycles(2 * FRAME);
+      expect_top_bits(STROBE_EARLY, $sformatf("%s, a strobe %0d cycles after the one before", what, EARLY_SPACING[i]));
+      ring_write(0, TOP_STATUS_CLEAR, STROBE_EARLY);
+      ring_settle();
+      expect_top_bits(16'h0000, $sformatf("%s, STROBE_EARLY cleared after the strobe %0d cycles apart", what,
+                                          EARLY_SPACING[i]));
+    end
+  endtask
+
+  task automatic test_early_strobe();
+    bring_up(0, 1'b1);
+    start_streams(8'hFF, 2'd0);
+    arm_checkers(8'hFF, 2'd0, 2'd0);
+    wait_rx(2);
+    early_strobes(cycle, EARLY_APART, "early strobe");
+    judge_ports(8'hFF, 400, "early strobe");
+    expect_sticky_clear("after the early strobes");
   endtask
 
   // R7: single-channel gain, and full-band inputs up to saturation
@@ -2847,6 +3019,7 @@ module ffbr_tb;
       "enable_toggle":  test_enable_toggle();
       "map_overrun":    test_map_overrun();
       "strobe_hold":    test_strobe_hold();
+      "early_strobe":   test_early_strobe();
       "strobe_supervision": test_strobe_supervision();
       default:          fail({"unknown test ", test});
     endcase

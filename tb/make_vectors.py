@@ -25,6 +25,9 @@ OVERFLOW_KEPT = (3, 4, 5, 6)
 LINK_MARK = 8
 LINK_FIRST_EDGES = (6, 7, 8)
 DRAIN_FIRST = (49, 307)
+DRAIN_LAST_FRAME = (1, 22)
+DRAIN_GAP = 4
+DISABLE_LAST_FRAME = 41
 QUIET_FROM = 600
 RESUME_AT = 900
 EDGE_STROBES = ([3] * 4 + [4] * 4, [4] * 4 + [3] * 4)
@@ -86,6 +89,13 @@ def workload_map():
 
 def rewrite_map():
     return [[((output + 3 + slot) % PORTS, (3 * slot + 2 * output) % SLOTS) for slot in range(SLOTS)] for output in range(PORTS)]
+
+
+def last_slot_quiet():
+    route_map = identity()
+    for output in range(PORTS):
+        route_map[output][SLOTS - 1] = (output, 31)
+    return route_map
 
 
 def whole_beam(route_map, output, beam):
@@ -150,6 +160,10 @@ def spliced(streams, first_map, second_map, frame):
     return [model.synthesis(first[o][:frame] + second[o][frame:], prototype, TAPS) for o in range(PORTS)]
 
 
+def quiet_frame():
+    return ([(0, 0)] * SLOTS, 0)
+
+
 def only(streams, ports):
     return [stream if port in ports else silence() for port, stream in enumerate(streams)]
 
@@ -180,6 +194,27 @@ def run_reset_ring():
     return {"rx": [data], "tx": [channelizer(data, identity())], "maps": []}
 
 
+def drain_restart(streams, previous, first, last_frame):
+    # the frame in progress at the stop is sent in the drain, and the strobe that latches it reaches port 0's
+    # inverse transform after the restart, DRAIN_GAP strobes ahead of the one that latches the new frame 0.
+    # The strobes between read beam 0 as zero, since it completed no frame
+    prototype = h()
+    stopped = model.analysis(streams[0][previous:], prototype, TAPS)[last_frame]
+    frames = [model.analysis(stream[first:], prototype, TAPS) for stream in streams]
+    frames[0] = [stopped] + [quiet_frame()] * (DRAIN_GAP - 1) + frames[0]
+    routed = model.switch(frames, check_even_shifts(identity()))
+    return [model.synthesis(spectra, prototype, TAPS) for spectra in routed]
+
+
+def stopped_beam(streams, route_map, beam, last_frame):
+    # a stop in traffic sends the frame in progress, and the beam then completes no frame, so it reads as zero
+    prototype = h()
+    frames = [model.analysis(stream, prototype, TAPS) for stream in streams]
+    frames[beam] = frames[beam][:last_frame + 1] + [quiet_frame()] * (len(frames[beam]) - last_frame - 1)
+    routed = model.switch(frames, check_even_shifts(route_map))
+    return [model.synthesis(spectra, prototype, TAPS) for spectra in routed]
+
+
 def run_reset_link():
     # port 3 is reset from sample 380 to 409; 410 to 412 meet the release edges, 413 is the first sample taken.
     # The tx reset of port 5 in the same run needs no change to the streams
@@ -199,7 +234,11 @@ def run_reset_link():
     # port 0 then restarts twice within its drain on a stream of its own, and takes x[0] on the samples
     # that the bench finds from the interface manual (DRAIN_FIRST in both)
     drain = [noise(520, 1000)] + [silence() for port in range(1, PORTS)]
-    restarts = [channelizer([drain[0][first:]] + drain[1:], identity()) for first in DRAIN_FIRST]
+    restarts = []
+    previous = 0
+    for first, last_frame in zip(DRAIN_FIRST, DRAIN_LAST_FRAME):
+        restarts.append(drain_restart(drain, previous, first, last_frame))
+        previous = first
     rx.append(drain)
     tx = [channelizer(expected, identity()), channelizer(second, identity())] + restarts
     return {"rx": rx, "tx": tx, "maps": []}
@@ -229,14 +268,16 @@ def run_disable_mapped():
     route_map = whole_beam(identity(), 2, 5)
     after = channelizer(restart, route_map)
     after[0] = channelizer([silence(RESUME_AT) + data[0][RESUME_AT:]] + data[1:], route_map)[0]
-    return {"rx": [data, restart], "tx": [channelizer(data, route_map), after], "maps": [route_map]}
+    return {"rx": [data, restart], "tx": [stopped_beam(data, route_map, 5, DISABLE_LAST_FRAME), after], "maps": [route_map]}
 
 
 def run_strobe_sweep():
-    # after the sweep an rx link at eight times the rate overfills every FIFO during a run of two levels;
-    # the two samples of the first level always find room, the full FIFO drops some of the second, and
-    # each region keeps one of four counts of it. Port p's run starts p samples late, so that the eight
-    # ports fill their FIFOs with the write pointer at each of the eight words
+    # slot 19 of every output reads zero, because the early strobes ahead of the sweep would otherwise meet the
+    # switch's read of the last sample from the next frame's sources. After the sweep an rx link at eight times
+    # the rate overfills every FIFO during a run of two levels; the two samples of the first level always find
+    # room, the full FIFO drops some of the second, and each region keeps one of four counts of it. Port p's run
+    # starts p samples late, so that the eight ports fill their FIFOs with the write pointer at each of the
+    # eight words
     run = [OVERFLOW_LEVELS[0]] * OVERFLOW_STEP + [OVERFLOW_LEVELS[1]] * (OVERFLOW_SAMPLES - OVERFLOW_STEP)
     data = []
     for port in range(PORTS):
@@ -250,8 +291,8 @@ def run_strobe_sweep():
         for port, stream in enumerate(data):
             end = OVERFLOW_RUN + port + OVERFLOW_STEP + kept
             played.append(stream[:end] + silence(STREAM - end))
-        regions.append(channelizer(played, identity()))
-    return {"rx": [data], "tx": regions, "maps": []}
+        regions.append(channelizer(played, last_slot_quiet()))
+    return {"rx": [data], "tx": regions, "maps": [last_slot_quiet()]}
 
 
 def run_tone_gain():
@@ -287,6 +328,12 @@ def run_map_overrun():
     return {"rx": [data], "tx": [spliced(data, identity(), rewrite_map(), 58)], "maps": [identity(), rewrite_map()]}
 
 
+def run_early_strobe():
+    # strobes 77 to 79 cycles apart cut nothing, so every output follows the model of strobes every 80
+    data = [noise(1200 + port, 700) for port in range(PORTS)]
+    return {"rx": [data], "tx": [channelizer(data, workload_map())], "maps": [workload_map()]}
+
+
 def run_strobe_hold():
     # data in every frame that a strobe latches around the closing of the switch; the run checks zeros alone
     return {"rx": [[noise(1100 + port, STREAM) for port in range(PORTS)]], "tx": [], "maps": []}
@@ -305,6 +352,7 @@ RUNS = {
     "enable_toggle": run_enable_toggle,
     "map_overrun": run_map_overrun,
     "strobe_hold": run_strobe_hold,
+    "early_strobe": run_early_strobe,
 }
 
 
