@@ -292,6 +292,29 @@ take 17.14 mW and the top's 16.79 mW; with the partitions counted at their
 own runs' power, the sign-off command gives 23.2 mW for a partition and
 303.8 mW for the block.
 
+Release 1.4
+-----------
+
+Release 1.4 mends four defects of release 1.3 with the same pins, outline,
+clocks, modes, port budgets and latency. It drops into the place of release
+1.3 without a change at the chip level; the views of both levels must be
+taken again, since their netlists, parasitics and timing models changed.
+
+What the host and the chip see change in four cases, each as the interface
+manual now states:
+
+- A disable sends the frame in progress. Its ten words leave ``band_out`` in
+  the 160-cycle drain, and the switch routes that frame like any other. The
+  restart after the drain keeps its edge counts.
+- A coefficient write while a partition's frame counter is stopped is taken
+  once the analysis bank has finished the frame that the stop ended, by the
+  60th core cycle of the drain, and COEF_PENDING stays set until then.
+- A strobe 77 to 79 cycles after the one before cuts no frame short, and both
+  frames reach every output exactly. In release 1.3 the frame before such a
+  strobe left every partition's inverse transform with wrong samples, and at
+  77 and 78 cycles the switch sent its last slot from the next frame.
+- A tx reset alone no longer sets TX_UNDERFLOW.
+
 Bring-up
 --------
 
@@ -312,8 +335,8 @@ cycles after it entered. The packet format and registers are in
    registers and then COEF_WRITE with the word address. The word layout is
    given in ``doc/specification.rst`` (Coefficient store). The coefficient
    store is a memory without reset, so this must be done before any port is
-   enabled. While a partition's frame counter is stopped each write is taken
-   at once, and COEF_PENDING reads 0 once it has been.
+   enabled. Before the first enable each write is taken at once, and
+   COEF_PENDING reads 0 once it has been.
 5. Both map banks hold the identity map after a core reset. For another map,
    write the 160 MAP entries of the shadow bank in the top and then SWAP in
    MAP_CMD. The swap takes effect at the next strobe. STATUS then shows
