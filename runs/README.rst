@@ -129,6 +129,8 @@ BA     route stage of e4edd77,     routed     --        --        --         0  
        recovery keeping 25 ps
 BB     the same as AY, 83e1fa1     routed,    +14.3     0.0       +8.4 at    0         0      7,634 (56%),
                                    ECO, flat  flat                FF flat                     122,729 (82%)
+BC     the same, 5b5eab0           routed,    +1.2      0.0       +8.4 at    0         0      7,634 (56%),
+                                   ECO, flat  flat                FF flat                     122,742 (82%)
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
 The area is that of all instances, macros and partitions included, over the
@@ -237,12 +239,14 @@ recovery swapping the last buffer ahead of the switch's slot tracker to RVT
 delay cell; AW has both fixes. AT and AU ran on 6 threads, so they do not
 repeat exactly on the default 8; AV and AW ran on 8.
 
-Runs AX to BB lead to release 1.4's layouts (``runs/layout_1.4.rst``), all on
+Runs AX to BC lead to release 1.4's layouts (``runs/layout_1.4.rst``), all on
 8 threads. AX is the first layout of the mended RTL, whose strobe path missed
 flat setup; AY trims that path's hold buffers in the top's ECO stage. AZ and BA
 were tried against the partition's utilization and not kept. BB holds the
-waiting band_in sample in the partition's band input register and is the
-layout of the release.
+waiting band_in sample in the partition's band input register and gives the
+partition of the release. BC rebuilds the top with the switch's column
+registers loaded two cycles after each launch and is the top of the
+release.
 
 Polyphase taps
 --------------

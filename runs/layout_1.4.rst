@@ -4,7 +4,7 @@ Layouts of release 1.4
 Release 1.4's RTL mends three defects (``doc/design_review.rst``, D1 to D3),
 so both levels were laid out again with ``make signoff``'s build steps, each
 followed by ``make flat-timing`` and the layout checks. All runs used 8
-threads. The run table (``runs/README.rst``) gives them as AX to BB.
+threads. The run table (``runs/README.rst``) gives them as AX to BC.
 
 Strobe path (AX, AY)
 --------------------
@@ -87,3 +87,23 @@ on AY's layout, which the ECO stage changes only on the strobe path; BB's is
 abstract and views, so each new partition gives another top: AX's tree stage
 estimated 166.7 ps of core skew and drew 2,842 hold buffers, BB's 117.4 ps and
 1,614. This was seen, not steered.
+
+Switch (BC)
+-----------
+
+The top-level run ``early_strobe`` showed that the switch sent slot 19 of the
+frame before a strobe 77 or 78 cycles apart from the next frame's source state
+(``tests/cases/bench/README.rst``, Early strobes). Commit 5b5eab0 loads the
+switch's column registers two cycles after each launch, and the top was built
+again on the same partition (run BC)::
+
+    strobe path: hold 42.2 ps, setup 96.6 ps, 6 hold buffers, 1 to remove
+    strobe path after the ECO: hold 35.3 ps, setup 113.3 ps
+    PASS hold_area: 3038 hold buffers of 253.21 um2 are 6.02% of 4208.20 um2 of standard cells, limit under 10%
+    PASS func SS setup slack 1.2 ps at u_band_switch.g_source[2].u_slot.word[1]$_DFF_P_/D (limit >= 0)
+    flat timing: 70 passed, 0 failed
+
+Flat setup passes by 1.2 ps, on a path inside the switch's write bus that the
+change does not touch; the top's own sign-off reads the switch through the
+partitions' views and passes with more slack. The margin is thin and is
+listed as open in the README.
