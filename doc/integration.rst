@@ -493,30 +493,30 @@ Measured results
 =====================================  =========  ================  ============  ===========
 figure                                 level      measured          limit         run
 =====================================  =========  ================  ============  ===========
-setup slack at SS                      flat       +19.6 ps          0             release 1.3
-hold slack at FF                       flat       +9.5 ps           0             release 1.3
-core insertion from the pin at SS      flat       545.2 ps          590 ps        release 1.3
-core skew across the block             flat       75.8 ps           100 ps        release 1.3
-core skew within a partition           flat       20.6 ps           80 ps         release 1.3
-setup slack at SS                      partition  +23.2 ps          0             release 1.3
-hold slack at FF                       partition  +9.0 ps           0             release 1.3
-setup slack at SS                      top        +75.1 ps          0             release 1.3
-hold slack at FF                       top        +9.1 ps           0             release 1.3
-core latency to own registers          partition  214.9 ps          --            release 1.3
-core latency to own registers          top        471.3 ps          --            release 1.3
-static IR drop per rail                partition  0.643%            1.0% share    release 1.3
-static IR drop per rail                top        1.112%            1.5% share    release 1.3
-hold buffers over standard-cell area   partition  1.26%             under 8%      release 1.3
-hold buffers over standard-cell area   top        5.11%             under 10%     release 1.3
-idle over full-load cell power         partition  2.25%             15%           release 1.3
-idle over full-load cell power         top        4.41%             15%           release 1.3
-standard-cell power, workload          partition  17.14 mW          21.95 mW      release 1.3
-standard-cell power, workload          top        16.79 mW          15.20 mW      release 1.3
-power under the workload               partition  23.2 mW           --            release 1.3
-power under the workload               top        303.8 mW          --            release 1.3
-flops a scan chain                     partition  659 to 668        700           release 1.3
-flops a scan chain                     top        683 to 689        700           release 1.3
-latency from rx pin to tx pin          top        1,472 cycles      1,600         release 1.3
+setup slack at SS                      flat       +1.2 ps           0             release 1.4
+hold slack at FF                       flat       +8.4 ps           0             release 1.4
+core insertion from the pin at SS      flat       527.0 ps          590 ps        release 1.4
+core skew across the block             flat       64.6 ps           100 ps        release 1.4
+core skew within a partition           flat       21.5 ps           80 ps         release 1.4
+setup slack at SS                      partition  +10.3 ps          0             release 1.4
+hold slack at FF                       partition  +7.7 ps           0             release 1.4
+setup slack at SS                      top        +91.5 ps          0             release 1.4
+hold slack at FF                       top        +12.5 ps          0             release 1.4
+core latency to own registers          partition  215.3 ps          --            release 1.4
+core latency to own registers          top        465.7 ps          --            release 1.4
+static IR drop per rail                partition  0.579%            1.0% share    release 1.4
+static IR drop per rail                top        1.110%            1.5% share    release 1.4
+hold buffers over standard-cell area   partition  1.60%             under 8%      release 1.4
+hold buffers over standard-cell area   top        6.02%             under 10%     release 1.4
+idle over full-load cell power         partition  2.20%             15%           release 1.4
+idle over full-load cell power         top        4.38%             15%           release 1.4
+standard-cell power, workload          partition  17.00 mW          21.95 mW      release 1.4
+standard-cell power, workload          top        16.78 mW          15.20 mW      release 1.4
+power under the workload               partition  23.2 mW           --            release 1.4
+power under the workload               top        303.4 mW          --            release 1.4
+flops a scan chain                     partition  661 to 668        700           release 1.4
+flops a scan chain                     top        687 to 689        700           release 1.4
+latency from rx pin to tx pin          top        1,472 cycles      1,600         release 1.4
 =====================================  =========  ================  ============  ===========
 
 The release 1.2 run is recorded in ``runs/release_1.2.rst``, and release
