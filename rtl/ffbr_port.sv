@@ -40,6 +40,7 @@ module ffbr_port #(
   logic        tx_read_rst_n;
   logic        tx_toggle_rst_n;
   logic        band_hold;
+  logic        band_take;
   logic        band_clk;
   logic        enable;
   logic        run;
@@ -231,15 +232,19 @@ module ffbr_port #(
     end
   end
 
+  // ifft20 holds a sample that waits here while a row's butterflies read its line (band_hold), but a new sample on
+  // the pins is always taken: it is the first of a frame that cuts the waiting sample's frame short
+  assign band_take = !band_hold || band_in_valid;
+
   clock_gate u_band_gate (
     .clk_in      (clk),
-    .enable      (!band_hold),
+    .enable      (band_take),
     .test_enable (test_mode),
     .clk_out     (band_clk)
   );
 
   always_ff @(posedge band_clk) begin
-    if (!band_hold) begin
+    if (band_take) begin
       band_data <= band_in_data;
     end
   end

@@ -102,10 +102,11 @@ module ifft20
   end
 
   // The butterflies of a row read the line in the four cycles after its last sample. A frame may begin one to
-  // three cycles after the sample 19 of the frame before, so a sample that arrives while the line must hold stays
-  // in the partition's band input register, which band_hold stops, and shifts in once the row's reads are done.
-  // Samples of one frame come four cycles apart, so at most one waits, and it is in the line before the next
-  // sample arrives.
+  // three cycles after sample 15 to 19 of the frame before, so a sample that arrives while the line must hold stays
+  // in the partition's band input register, which band_hold stops, and shifts in once the row's reads are done,
+  // at most three cycles later. The next sample of its frame comes four cycles after it, so a sample that arrives
+  // while one waits is the first of a frame that cuts the waiting one's frame short: the register takes it in
+  // place of the waiting sample, which no frame needs, and it waits in turn.
   assign line_hold = butterfly_active && butterfly_n1 != 2'd3;
   assign line_shift = (band_in_valid || held_valid) && !line_hold;
   assign band_hold = (band_in_valid || held_valid) && line_hold;
