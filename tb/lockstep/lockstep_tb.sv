@@ -31,14 +31,14 @@ module lockstep_tb;
   localparam logic [1:0] OP_BROADCAST = 2'b11;
 
   // every kind of stimulus that a passing run must have seen at least once
-  localparam int KINDS = 31;
+  localparam int KINDS = 32;
   localparam string KIND_NAMES [KINDS] = '{
     "frames", "rx_samples", "tx_samples",
     "reset_core", "reset_ring", "reset_rx", "reset_tx", "reset_together",
     "port_enable", "port_disable", "beam_enable", "beam_disable", "broadcast",
     "status_clear_top", "status_clear_port", "map_write", "map_burst", "clear_drop", "swap",
     "swap_all_beams_off", "read_top", "read_port", "coef_write",
-    "strobe_on_time", "strobe_early", "strobe_close", "strobe_missing", "strobe_held",
+    "strobe_on_time", "strobe_early", "strobe_close", "strobe_cut", "strobe_missing", "strobe_held",
     "rx_gap", "rx_pause", "tx_fast"
   };
 
@@ -566,12 +566,24 @@ module lockstep_tb;
   endtask
 
   // The strobe after the next one comes 77 to 79 cycles after it. It cuts no frame short, so two whole band_in
-  // frames follow each other one to three cycles apart.
+  // frames follow each other one to three cycles apart. Every other time a further strobe comes one to three
+  // cycles later, no later than 80 cycles after the one before the close strobe, and cuts the close strobe's frame
+  // short after one sample.
   task automatic strobe_close();
+    longint earlier;
     @(negedge core_clk);
     while (frame_strobe !== 1'b1)
       @(negedge core_clk);
+    earlier = strobe_last;
     strobe_next = strobe_last + longint'($urandom_range(FRAME - 3, FRAME - 1));
+    if ($urandom_range(1)) begin
+      while (strobe_last == earlier)
+        @(negedge core_clk);
+      if (strobe_last - earlier < FRAME) begin
+        strobe_next = strobe_last + longint'($urandom_range(1, earlier + FRAME - strobe_last));
+        count("strobe_cut");
+      end
+    end
   endtask
 
   // The tx clock at twice its rate empties the tx FIFO, and each empty read toggles the underflow flag. Half of
