@@ -54,6 +54,8 @@ module ffbr_tb;
   localparam int EARLY_APART = 20;
   localparam int EARLY_TAIL = 1500;
   localparam int SWEEP_EARLY_APART = 16;
+  localparam int EXTRA_SPACING [3] = '{77, 78, 79};
+  localparam int EXTRA_LOST [3] = '{68, 88, 108};
 
   // partition registers
   localparam logic [7:0] CTRL = 8'h00;
@@ -2152,12 +2154,74 @@ module ffbr_tb;
     end
   endtask
 
+  // An extra strobe 77 to 79 cycles after one on time, with the strobes going on every 80 cycles from the on-time
+  // one. The extra strobe latches the next frame of every beam, and the next strobe, one to three cycles later, cuts
+  // that frame after its first sample and latches no frame, so every output sends a frame of zeros in its place.
+  // The partition must not carry the cut frame's sample into it, and every output must equal the model with that
+  // frame lost (EXTRA_LOST, which the bench checks against the completion window)
+
+  task automatic extra_strobes(input longint started, input string what);
+    for (int i = 0; i <= 3; i++) begin
+      longint previous;
+      longint extra;
+      if (i < 3)
+        wait_cycle(started + EARLY_FIRST + (3 + i) * EARLY_APART * FRAME);
+      else
+        wait_cycle(started + EARLY_FIRST + 5 * EARLY_APART * FRAME + EARLY_TAIL);
+
+      if (i > 0) begin
+        string counts;
+        counts = "";
+        for (int b = 0; b < PORTS; b++) begin
+          counts = {counts, $sformatf(" %0d", mismatches[b] - early_errors[b])};
+          early_errors[b] = mismatches[b];
+        end
+        $display("%s: after the extra strobe %0d cycles after the one before, the tx samples of ports 0 to 7 differ in%s",
+                 what, EXTRA_SPACING[i - 1], counts);
+      end
+      if (i == 3)
+        break;
+
+      previous = strobe_next;
+      wait_cycle(previous + 1);
+      extra = previous + EXTRA_SPACING[i];
+      strobe_plan[extra] = 1'b1;
+      for (int b = 0; b < PORTS; b++) begin
+        real after;
+        int  frame;
+        after = real'(extra) - to_cycles(start_ps[b]);
+        frame = int'($floor((after - COMPLETE_LATEST) / FRAME));
+        if (after - COMPLETE_EARLIEST >= (frame + 1) * FRAME)
+          fail($sformatf("%s: the extra strobe comes %0.1f cycles after port %0d started, inside a completion window", what,
+                         after, b));
+        else if (frame != EXTRA_LOST[i])
+          fail($sformatf("%s: the extra strobe latches frame %0d of beam %0d, but the vectors lose frame %0d", what, frame,
+                         b, EXTRA_LOST[i]));
+      end
+      wait_cycle(previous + FRAME + 1);
+      strobe_plan.delete(extra);
+      if (strobe_next != previous + 2 * FRAME)
+        fail($sformatf("%s: the strobe 80 cycles after the one at core cycle %0d did not come", what, previous));
+      $display("%s: strobes at core cycles %0d, %0d and %0d, the second latching frame %0d of every beam", what, previous,
+               extra, previous + FRAME, EXTRA_LOST[i]);
+      wait_cycles(2 * FRAME);
+      expect_top_bits(STROBE_EARLY, $sformatf("%s, strobes 0, %0d and 80", what, EXTRA_SPACING[i]));
+      ring_write(0, TOP_STATUS_CLEAR, STROBE_EARLY);
+      ring_settle();
+      expect_top_bits(16'h0000, $sformatf("%s, STROBE_EARLY cleared after strobes 0, %0d and 80", what,
+                                          EXTRA_SPACING[i]));
+    end
+  endtask
+
   task automatic test_early_strobe();
+    longint started;
     bring_up(0, 1'b1);
     start_streams(8'hFF, 2'd0);
     arm_checkers(8'hFF, 2'd0, 2'd0);
     wait_rx(2);
-    early_strobes(cycle, EARLY_APART, "early strobe");
+    started = cycle;
+    early_strobes(started, EARLY_APART, "early strobe");
+    extra_strobes(started, "extra strobe");
     judge_ports(8'hFF, 400, "early strobe");
     expect_sticky_clear("after the early strobes");
   endtask

@@ -158,15 +158,31 @@ module port_tb;
     rx_data = $urandom;
   end
 
-  // switch stand-in: twenty samples four cycles apart every frame
-  int band_cycle = 0;
+  // switch stand-in: twenty samples four cycles apart every frame, or a plan of samples by core cycle that starts
+  // PLAN_LEAD cycles after a frame cycle 0 of the running port
+  localparam int PLAN_LEAD = 160;
+
+  int          band_cycle = 0;
+  int          band_count = 0;
+  bit          band_planned = 1'b0;
+  int          plan_origin = -1;
+  logic [32:0] band_plan [int];
 
   always @(posedge core_clk) begin
     #0.05;
     band_cycle = band_cycle == 79 ? 0 : band_cycle + 1;
-    band_in_valid = band_cycle[1:0] == 2'd0;
-    band_in_first = band_cycle == 0;
-    band_in_data = $urandom;
+    band_count++;
+    if (band_planned) begin
+      if (plan_origin < 0 && dut.u_port_ctrl.run && dut.u_port_ctrl.frame_cycle == 7'd0)
+        plan_origin = band_count + PLAN_LEAD;
+      band_in_valid = plan_origin >= 0 && band_plan.exists(band_count - plan_origin);
+      band_in_first = band_in_valid && band_plan[band_count - plan_origin][32];
+      band_in_data = band_in_valid ? band_plan[band_count - plan_origin][31:0] : '0;
+    end else begin
+      band_in_valid = band_cycle[1:0] == 2'd0;
+      band_in_first = band_cycle == 0;
+      band_in_data = $urandom;
+    end
   end
 
   // outputs after reset and subband word spacing
@@ -458,6 +474,254 @@ module port_tb;
              fast_edges, data);
   endtask
 
+  // Frames cut after one sample, on band_in alone. Frame A is whole or cut after 16 to 19 samples, B is a single
+  // sample one to three cycles after A's last, and C is whole, one to three cycles after B and at most four after
+  // A's last. B then waits in the band input register while A's last row is read, and C's first sample arrives
+  // while it waits. Each case has 2 TAPS + 1 frame slots to itself, so that the tx samples of every period that
+  // uses A or C come from that case alone.
+  //
+  // Whole frames start at frame cycle 50 and C up to 18 cycles earlier, so that every transform ends at frame
+  // cycles 16 to 48, far from cycle 64, where the synthesis takes the newest frame. Slot 0's first output is the
+  // 41st tx sample after the start (TX_LEAD, found on this RTL), and a frame taken a period early or late fails
+  // every case.
+  localparam int CUT_PHASE = 50;
+  localparam int CUT_LEVEL = 12000;
+  localparam int CUT_LENGTHS [5] = '{20, 19, 18, 17, 16};
+  localparam int CUT_GAPS [6][2] = '{'{1, 1}, '{1, 2}, '{1, 3}, '{2, 1}, '{2, 2}, '{3, 1}};
+  localparam int CUT_CASES = 30;
+  localparam int CASE_SLOTS = 2 * TAPS + 1;
+  localparam int CUT_SLOTS = 1 + CUT_CASES * CASE_SLOTS;
+  localparam int TX_LEAD = 40;
+  localparam int DONE_FIRST = 16;
+  localparam int DONE_LAST = 48;
+  localparam real PI = 3.141592653589793;
+
+  logic [31:0] slot_samples [CUT_SLOTS][20];
+  bit          slot_whole [CUT_SLOTS];
+  int          z_real [CUT_SLOTS][20];
+  int          z_imag [CUT_SLOTS][20];
+  logic [31:0] tx_model [CUT_SLOTS * 10];
+  logic [31:0] tx_kept [$];
+  bit          tx_keep = 1'b0;
+  int          prototype [20 * TAPS];
+  int          twiddle_real [13];
+  int          twiddle_imag [13];
+  int          root_real [5];
+  int          root_imag [5];
+  int          waiting_taken = 0;
+  int          done_cycles [$];
+
+  function automatic int quantized(input real value, input int bits);
+    return int'($floor(value * real'(1 << bits) + 0.5));
+  endfunction
+
+  function automatic int saturated(input longint value);
+    return value > 32767 ? 32767 : value < -32768 ? -32768 : int'(value);
+  endfunction
+
+  function automatic int rounded(input longint value, input int shift);
+    return saturated((value + (longint'(1) << (shift - 1))) >>> shift);
+  endfunction
+
+  initial begin
+    logic [15:0] words [20 * TAPS];
+    $readmemh($sformatf("tests/cases/prototype_taps%0d.hex", TAPS), words);
+    foreach (words[i])
+      prototype[i] = $signed(words[i]);
+    for (int e = 1; e < 13; e++) begin
+      twiddle_real[e] = quantized($cos(2.0 * PI * (real'(e) / 20.0)), 15);
+      twiddle_imag[e] = quantized($sin(2.0 * PI * (real'(e) / 20.0)), 15);
+    end
+    for (int i = 0; i < 5; i++) begin
+      root_real[i] = quantized($cos(2.0 * PI * (real'(i) / 5.0)), 14);
+      root_imag[i] = quantized($sin(2.0 * PI * (real'(i) / 5.0)), 14);
+    end
+  end
+
+  always @(posedge tx_clk)
+    if (tx_keep && tx_valid === 1'b1)
+      tx_kept.push_back(tx_data);
+
+  // a sample on the pins while one waits in the band input register, and the frame cycle of each transform's end
+  always @(negedge core_clk) begin
+    if (band_planned && band_in_valid && dut.band_hold === 1'b1)
+      waiting_taken++;
+    if (band_planned && dut.ifft_out_done === 1'b1)
+      done_cycles.push_back(dut.u_port_ctrl.frame_cycle);
+  end
+
+  // the inverse transform in the specification's three steps
+  task automatic transform_slot(input int slot);
+    int     a_real;
+    int     a_imag;
+    int     b_real [5][4];
+    int     b_imag [5][4];
+    longint total_real;
+    longint total_imag;
+    for (int k2 = 0; k2 < 5; k2++)
+      for (int n1 = 0; n1 < 4; n1++) begin
+        total_real = 0;
+        total_imag = 0;
+        for (int k1 = 0; k1 < 4; k1++) begin
+          int i;
+          int q;
+          i = $signed(slot_samples[slot][5 * k1 + k2][31:16]);
+          q = $signed(slot_samples[slot][5 * k1 + k2][15:0]);
+          case ((k1 * n1) % 4)
+            0: begin total_real += i; total_imag += q; end
+            1: begin total_real -= q; total_imag += i; end
+            2: begin total_real -= i; total_imag -= q; end
+            default: begin total_real += q; total_imag -= i; end
+          endcase
+        end
+        a_real = rounded(total_real, 2);
+        a_imag = rounded(total_imag, 2);
+        if (n1 * k2 == 0) begin
+          b_real[k2][n1] = a_real;
+          b_imag[k2][n1] = a_imag;
+        end else begin
+          b_real[k2][n1] = rounded(longint'(a_real) * twiddle_real[n1 * k2] - longint'(a_imag) * twiddle_imag[n1 * k2],
+                                   15);
+          b_imag[k2][n1] = rounded(longint'(a_real) * twiddle_imag[n1 * k2] + longint'(a_imag) * twiddle_real[n1 * k2],
+                                   15);
+        end
+      end
+    for (int n1 = 0; n1 < 4; n1++)
+      for (int n2 = 0; n2 < 5; n2++) begin
+        total_real = 0;
+        total_imag = 0;
+        for (int k2 = 0; k2 < 5; k2++) begin
+          total_real += longint'(b_real[k2][n1]) * root_real[n2 * k2 % 5];
+          total_real -= longint'(b_imag[k2][n1]) * root_imag[n2 * k2 % 5];
+          total_imag += longint'(b_real[k2][n1]) * root_imag[n2 * k2 % 5];
+          total_imag += longint'(b_imag[k2][n1]) * root_real[n2 * k2 % 5];
+        end
+        z_real[slot][n1 + 4 * n2] = rounded(total_real, 14);
+        z_imag[slot][n1 + 4 * n2] = rounded(total_imag, 14);
+      end
+  endtask
+
+  // the synthesis of every slot, a slot without a whole frame giving zeros
+  task automatic synthesize_slots();
+    longint total_real;
+    longint total_imag;
+    for (int slot = 0; slot < CUT_SLOTS; slot++)
+      if (slot_whole[slot])
+        transform_slot(slot);
+    for (int m = 0; m < CUT_SLOTS; m++)
+      for (int r = 0; r < 10; r++) begin
+        total_real = 0;
+        total_imag = 0;
+        for (int l = 0; l < 2 * TAPS && l <= m; l++)
+          if (slot_whole[m - l]) begin
+            total_real += longint'(prototype[r + 10 * l]) * z_real[m - l][(r + 10 * l) % 20];
+            total_imag += longint'(prototype[r + 10 * l]) * z_imag[m - l][(r + 10 * l) % 20];
+          end
+        tx_model[10 * m + r] = {16'(rounded(total_real, 13)), 16'(rounded(total_imag, 13))};
+      end
+  endtask
+
+  // count samples four cycles apart from a core cycle of the plan; slot -1 keeps them out of the model
+  task automatic plan_frame(input int slot, input int start, input int count);
+    logic [31:0] sample;
+    for (int k = 0; k < count; k++) begin
+      sample[31:16] = 16'(int'($urandom_range(2 * CUT_LEVEL)) - CUT_LEVEL);
+      sample[15:0] = 16'(int'($urandom_range(2 * CUT_LEVEL)) - CUT_LEVEL);
+      band_plan[start + 4 * k] = {k == 0, sample};
+      if (slot >= 0)
+        slot_samples[slot][k] = sample;
+    end
+    if (slot >= 0)
+      slot_whole[slot] = count == 20;
+  endtask
+
+  task automatic cut_frames();
+    int length;
+    int after_a;
+    int after_b;
+    int a_slot;
+    int last;
+    int first;
+    int whole;
+    int differ;
+    int section_errors;
+    string what;
+    string mismatch;
+    logic [31:0] expected;
+
+    section_errors = errors;
+    foreach (slot_whole[slot])
+      slot_whole[slot] = 1'b0;
+    band_plan.delete();
+
+    // slot 0 holds a whole frame, then each case
+    plan_frame(0, CUT_PHASE, 20);
+    for (int c = 0; c < CUT_CASES; c++) begin
+      length = CUT_LENGTHS[c / 6];
+      after_a = CUT_GAPS[c % 6][0];
+      after_b = CUT_GAPS[c % 6][1];
+      a_slot = 1 + c * CASE_SLOTS;
+      plan_frame(length == 20 ? a_slot : -1, 80 * a_slot + CUT_PHASE, length);
+      last = 80 * a_slot + CUT_PHASE + 4 * (length - 1);
+      plan_frame(-1, last + after_a, 1);
+      plan_frame(a_slot + 1, last + after_a + after_b, 20);
+    end
+    synthesize_slots();
+
+    // the port starts afresh, so that the synthesis history holds only the planned frames
+    packet(2'b01, 8'h00, 16'h0000);
+    wait (!run_now);
+    frames(4);
+    band_planned = 1'b1;
+    plan_origin = -1;
+    waiting_taken = 0;
+    done_cycles.delete();
+    tx_kept.delete();
+    tx_keep = 1'b1;
+    packet(2'b01, 8'h00, 16'h0001);
+    wait (plan_origin >= 0);
+    frames(CUT_SLOTS + 10);
+    tx_keep = 1'b0;
+    band_planned = 1'b0;
+
+    check(waiting_taken == CUT_CASES, $sformatf("cut frames: a sample arrived while one waited %0d times in %0d cases",
+                                                 waiting_taken, CUT_CASES));
+    whole = 0;
+    foreach (slot_whole[slot])
+      whole += slot_whole[slot];
+    check(done_cycles.size() == whole, $sformatf("cut frames: %0d transforms for %0d whole frames", done_cycles.size(),
+                                                 whole));
+    foreach (done_cycles[i])
+      check(done_cycles[i] >= DONE_FIRST && done_cycles[i] <= DONE_LAST,
+            $sformatf("cut frames: transform %0d ended at frame cycle %0d", i, done_cycles[i]));
+    check(tx_kept.size() >= TX_LEAD + 10 * CUT_SLOTS, $sformatf("cut frames: %0d tx samples, %0d due", tx_kept.size(),
+                                                                TX_LEAD + 10 * CUT_SLOTS));
+
+    // zeros up to the period of slot 0, and the periods of each case
+    for (int c = -1; c < CUT_CASES; c++) begin
+      first = c < 0 ? 0 : TX_LEAD + 10 * (1 + c * CASE_SLOTS);
+      last = c < 0 ? TX_LEAD + 10 : first + 10 * CASE_SLOTS;
+      differ = 0;
+      mismatch = "";
+      for (int k = first; k < last && k < tx_kept.size(); k++) begin
+        expected = k < TX_LEAD ? 32'h0 : tx_model[k - TX_LEAD];
+        if (tx_kept[k] !== expected) begin
+          if (differ == 0)
+            mismatch = $sformatf(", first tx sample %0d after the start (%h, expected %h)", k, tx_kept[k], expected);
+          differ++;
+        end
+      end
+      if (c < 0)
+        what = "up to slot 0";
+      else
+        what = $sformatf("A of %0d samples, B %0d and C %0d cycles later", CUT_LENGTHS[c / 6], CUT_GAPS[c % 6][0],
+                         CUT_GAPS[c % 6][1]);
+      check(differ == 0, $sformatf("cut frames: %s: %0d of %0d tx samples differ%s", what, differ, last - first,
+                                   mismatch));
+    end
+    $display("port_tb: frames cut after one sample, %0d cases, %0d errors", CUT_CASES, errors - section_errors);
+  endtask
+
   int stop_targets [6] = '{0, 5, 20, 36, 52, 67};
   // the fast spans cover one to four frames in steps of one fast tx cycle, so the underflow count since the last
   // tx reset has either parity
@@ -542,6 +806,8 @@ module port_tb;
       foreach (reset_edges[round])
         tx_reset_round(fast_edges[round], reset_edges[round]);
       $display("port_tb: tx resets, %0d errors", errors - section_errors);
+
+      cut_frames();
     end
 
     if (errors == 0)
