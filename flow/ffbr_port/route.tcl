@@ -58,6 +58,13 @@ source flow/common/recover_power.tcl
 if {[sta::worst_slack -min] < 10} {
     repair_hold_with $hold_cells 10
 }
+
+# test enable trees
+# both modes hold test_mode and scan_en by case analysis, so no repair sees the slew on their nets, and the clock
+# gates' SE pins were left behind weak buffers. With the case analysis lifted for one repair, those nets count too.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -92,3 +99,6 @@ report_checks -path_delay min -corner fast -format slack_only -digits 1
 report_checks -path_delay min -scenes shift_fast -format slack_only -digits 1
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/route_limits.rpt
+unset_case_analysis [get_ports {test_mode scan_en}]
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/route_limits_test_enable.rpt
+set_case_analysis 0 [get_ports {test_mode scan_en}]
