@@ -330,3 +330,27 @@ D5    medium    A holding register of 32 flops in ifft20 for the    The sample w
                 memories at 56.1% of the core, above the            that register's clock gate while the line must      flat-timing``
                 floorplan's 52 to 56% band.                         hold.
 ====  ========  ==================================================  ==================================================  ========================
+
+Release 1.5
+-----------
+
+Release 1.5 mends a case that the D2 mend left open. The mend was read
+against the RTL of the partition's band input path and of the switch's column
+registers, the other place where a load waits a few cycles behind its input.
+
+====  ========  ==================================================  ==================================================  ========================
+id    severity  failing case                                        fix                                                 covered by
+====  ========  ==================================================  ==================================================  ========================
+D6    high      Strobes at 0, 77 and 80: the frame of the second    The band input register takes every new sample.     ``port_tb`` cut frames
+                strobe is cut after one sample, which waits in the  A sample that arrives while one waits is the first  (TAPS 4 and 6); the
+                band input register while the last row is read,     of a frame that cuts the waiting sample's frame     top-level run
+                and the register did not take the next frame's      short, so the waiting sample is dropped.            ``early_strobe``;
+                first sample one to three cycles later. ifft20                                                          ``make lockstep``
+                shifted the cut frame's sample in as the next                                                           (``strobe_cut``, and
+                frame's sample 0, and that frame's tx samples were                                                      the fault
+                wrong on every output whose slot 0 differed.                                                            ``band_sample_kept``)
+D7    low       The switch's column registers load two cycles       No change. Each launch has its own load, so the     ``early_strobe``'s
+                after each launch, so after launches one to three   last launch's state always reaches the columns.     extra strobes
+                cycles apart the cut frame's one sample is read     The cut frame is never transformed, so its sample
+                with the later launch's source state.               reaches no tx pin.
+====  ========  ==================================================  ==================================================  ========================

@@ -315,6 +315,20 @@ manual now states:
   77 and 78 cycles the switch sent its last slot from the next frame.
 - A tx reset alone no longer sets TX_UNDERFLOW.
 
+Release 1.5
+-----------
+
+Release 1.5 mends one defect of release 1.4 with the same pins, outline,
+clocks, modes, port budgets and latency, and drops into its place in the same
+way. The views of both levels must be taken again.
+
+A whole output frame that starts one to three cycles after a frame cut short
+after its first sample now reaches every output exactly. Strobes at 0, 77 to
+79 and 80 give that case. In release 1.4 the partition transformed such a
+frame with the cut frame's sample in place of its own first sample, so every
+output whose slot 0 differs between the two frames sent wrong samples for 2 x
+TAPS periods. With the strobe every 80 cycles the block behaves as before.
+
 Bring-up
 --------
 
@@ -493,34 +507,35 @@ Measured results
 =====================================  =========  ================  ============  ===========
 figure                                 level      measured          limit         run
 =====================================  =========  ================  ============  ===========
-setup slack at SS                      flat       +1.2 ps           0             release 1.4
-hold slack at FF                       flat       +8.4 ps           0             release 1.4
-core insertion from the pin at SS      flat       527.0 ps          590 ps        release 1.4
-core skew across the block             flat       64.6 ps           100 ps        release 1.4
-core skew within a partition           flat       21.5 ps           80 ps         release 1.4
-setup slack at SS                      partition  +10.3 ps          0             release 1.4
-hold slack at FF                       partition  +7.7 ps           0             release 1.4
-setup slack at SS                      top        +91.5 ps          0             release 1.4
-hold slack at FF                       top        +12.5 ps          0             release 1.4
-core latency to own registers          partition  215.3 ps          --            release 1.4
-core latency to own registers          top        465.7 ps          --            release 1.4
-static IR drop per rail                partition  0.579%            1.0% share    release 1.4
-static IR drop per rail                top        1.110%            1.5% share    release 1.4
-hold buffers over standard-cell area   partition  1.60%             under 8%      release 1.4
-hold buffers over standard-cell area   top        6.02%             under 10%     release 1.4
-idle over full-load cell power         partition  2.20%             15%           release 1.4
-idle over full-load cell power         top        4.38%             15%           release 1.4
-standard-cell power, workload          partition  17.00 mW          21.95 mW      release 1.4
-standard-cell power, workload          top        16.78 mW          15.20 mW      release 1.4
-power under the workload               partition  23.2 mW           --            release 1.4
-power under the workload               top        303.4 mW          --            release 1.4
-flops a scan chain                     partition  661 to 668        700           release 1.4
-flops a scan chain                     top        687 to 689        700           release 1.4
-latency from rx pin to tx pin          top        1,472 cycles      1,600         release 1.4
+setup slack at SS                      flat       +23.2 ps          0             release 1.5
+hold slack at FF                       flat       +9.2 ps           0             release 1.5
+core insertion from the pin at SS      flat       533.7 ps          590 ps        release 1.5
+core skew across the block             flat       55.8 ps           100 ps        release 1.5
+core skew within a partition           flat       33.5 ps           80 ps         release 1.5
+setup slack at SS                      partition  +14.1 ps          0             release 1.5
+hold slack at FF                       partition  +7.6 ps           0             release 1.5
+setup slack at SS                      top        +79.7 ps          0             release 1.5
+hold slack at FF                       top        +12.1 ps          0             release 1.5
+core latency to own registers          partition  219.3 ps          --            release 1.5
+core latency to own registers          top        481.7 ps          --            release 1.5
+static IR drop per rail                partition  0.613%            1.0% share    release 1.5
+static IR drop per rail                top        1.120%            1.5% share    release 1.5
+hold buffers over standard-cell area   partition  1.44%             under 8%      release 1.5
+hold buffers over standard-cell area   top        5.25%             under 10%     release 1.5
+idle over full-load cell power         partition  2.35%             15%           release 1.5
+idle over full-load cell power         top        4.84%             15%           release 1.5
+standard-cell power, workload          partition  17.35 mW          21.95 mW      release 1.5
+standard-cell power, workload          top        16.46 mW          15.20 mW      release 1.5
+power under the workload               partition  23.4 mW           --            release 1.5
+power under the workload               top        304.9 mW          --            release 1.5
+flops a scan chain                     partition  661 to 668        700           release 1.5
+flops a scan chain                     top        687 to 689        700           release 1.5
+latency from rx pin to tx pin          top        1,472 cycles      1,600         release 1.5
 =====================================  =========  ================  ============  ===========
 
-The release 1.2 run is recorded in ``runs/release_1.2.rst``, and release
-1.1's figures in ``runs/release_1.1.rst``. The rows marked flat come from flat timing, which reads both
+The release 1.5 runs that gave these figures are recorded in
+``runs/release_1.5.rst``, the release 1.2 run in ``runs/release_1.2.rst``,
+and release 1.1's figures in ``runs/release_1.1.rst``. The rows marked flat come from flat timing, which reads both
 levels' final netlists and parasitics together, whereas the top's own
 sign-off reads the partitions through their timing models. Latency to own
 registers, IR drop and power are the sign-off command's figures for each

@@ -90,7 +90,8 @@ sample, 20 samples per output frame, exactly four cycles apart, channel 0
 first with ``band_in_first``. The first sample follows the strobe by at most
 20 cycles. Whole output frames may start 77 to 79 cycles apart (after a strobe
 77 to 79 cycles after the one before), and the partition transforms each
-exactly. The switch applies the output frame's parity to the samples before
+exactly. A whole frame that starts one to three cycles after a frame cut short
+after its first sample is transformed exactly as well. The switch applies the output frame's parity to the samples before
 it sends them, so the partition's synthesis needs no parity of its own and the
 band interface carries none towards the partition.
 

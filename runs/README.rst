@@ -131,6 +131,8 @@ BB     the same as AY, 83e1fa1     routed,    +14.3     0.0       +8.4 at    0  
                                    ECO, flat  flat                FF flat                     122,729 (82%)
 BC     the same, 5b5eab0           routed,    +1.2      0.0       +8.4 at    0         0      7,634 (56%),
                                    ECO, flat  flat                FF flat                     122,742 (82%)
+BD     the same, fd75e1a           routed,    +23.3     0.0       +9.2 at    0         0      7,683 (56%),
+                                   ECO, flat  flat                FF flat                     122,679 (82%)
 =====  ==========================  =========  ========  ========  =========  ========  =====  =====================
 
 The area is that of all instances, macros and partitions included, over the
@@ -247,6 +249,11 @@ waiting band_in sample in the partition's band input register and gives the
 partition of the release. BC rebuilds the top with the switch's column
 registers loaded two cycles after each launch and is the top of the
 release.
+
+Run BD rebuilds both levels from the RTL of fd75e1a, whose partition takes a
+band_in sample that arrives while one waits, and gives release 1.5's layouts
+(``runs/release_1.5.rst``). It ran with the flow and settings of release 1.4,
+the partition on 8 threads and the top on 4.
 
 Polyphase taps
 --------------
